@@ -1,0 +1,482 @@
+Interface
+=========
+
+The event builder takes hit words from the eight column groups of the end-of-column logic,
+stores them in SRAM pages by bunch, and sends every bunch to the link block as one frame of
+64-bit words once all enabled column groups have closed it. This document states what you see
+at the ports and registers, and is complete enough to verify the block from. The plan and its
+budgets are in the specification (doc/spec.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - port
+     - dir
+     - width
+     - side
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - core reset, active low, asserts asynchronously
+   * - ``bcr``
+     - in
+     - 1
+     - south
+     - bunch-counter reset, synchronous to ``clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - scan chain outputs, 0 while ``scan_en`` is 0
+   * - ``cg_valid``
+     - in
+     - 8
+     - north
+     - bit g: column group g presents a word
+   * - ``cg_data``
+     - in
+     - 256
+     - north
+     - word of group g in bits 32g+31 to 32g
+   * - ``cg_ready``
+     - out
+     - 8
+     - north
+     - bit g: group g's word is taken at this edge
+   * - ``frame_data``
+     - out
+     - 64
+     - west
+     - frame word
+   * - ``frame_valid``
+     - out
+     - 1
+     - west
+     - ``frame_data`` holds a word
+   * - ``frame_ready``
+     - in
+     - 1
+     - west
+     - the link block takes the word at this edge
+   * - ``pclk``
+     - in
+     - 1
+     - east
+     - APB clock, 20 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - east
+     - APB reset, active low, asserts asynchronously
+   * - ``paddr``
+     - in
+     - 12
+     - east
+     - APB byte address
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - east
+     - APB control
+   * - ``pwdata``
+     - in
+     - 32
+     - east
+     - APB write data
+   * - ``prdata``
+     - out
+     - 32
+     - east
+     - APB read data
+   * - ``pready``, ``pslverr``
+     - out
+     - 1
+     - east
+     - APB completion and error
+
+All column-group and link ports are sampled and driven on the rising edge of ``clk``, the APB
+ports on the rising edge of ``pclk``. Every output comes from a register, except ``scan_out``,
+which is a register gated by ``scan_en``. In functional mode ``scan_en`` and ``test_mode`` are
+0 and ``scan_in`` is not read.
+
+Column-group ports
+------------------
+
+Each group has one valid/ready port. A word transfers on a rising edge of ``clk`` at which
+``cg_valid[g]`` and ``cg_ready[g]`` are both 1. A group keeps its word and ``cg_valid[g]``
+until the transfer. ``cg_ready[g]`` does not depend on ``cg_valid[g]`` in the same cycle.
+
+.. list-table:: Hit word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31
+     - ``eob``
+     - 0: hit, 1: end-of-bunch (EOB) marker
+   * - 30:19
+     - ``bunch_id``
+     - bunch ID, 12 bits
+   * - 18:10
+     - ``row``
+     - pixel row, 0 to 511 (hit only)
+   * - 9:4
+     - ``column``
+     - pixel column within the group, 0 to 63 (hit only)
+   * - 3:0
+     - ``tot``
+     - time over threshold (hit only)
+
+In an EOB marker, bits 18:0 are not read.
+
+Traffic rules
+~~~~~~~~~~~~~
+
+For every triggered bunch, each group sends its hits of that bunch and then one EOB marker, also
+when it has no hits. All groups visit the bunches in the same order. Bunch IDs need not be
+consecutive, but they increase modulo 4096 in sending order, and the bunches in flight at one
+time span less than 2048 IDs. Bunch ID ``a`` is newer than ``b`` when ``(a - b) mod 4096`` lies
+between 1 and 2047, and older when it lies between 2049 and 4095.
+
+When ``cg_ready[g]`` is 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cg_ready[g]`` is 0 while the core is in reset, after a core reset until the configuration has
+arrived from the APB side (see Resets), and while group g's input FIFO is full. The FIFO holds
+8 words. It fills when the two write lanes are busy with other groups, or when group g has
+reached a bunch 32 slots ahead of the oldest slot not yet freed. A slot is freed once the last
+read of its pages has been issued, shortly before its frame leaves.
+
+A disabled group (its bit of ``GROUP_ENABLE`` is 0) has ``cg_ready[g]`` at 1 outside reset, from
+the edge after the core's copy of ``GROUP_ENABLE`` changes. Every word that it sends, and every
+word still in its FIFO when it was disabled, is discarded and counted in ``WORDS_DISCARDED``.
+
+Bunch alignment
+~~~~~~~~~~~~~~~
+
+The block keeps one slot for each bunch in flight, at most 32, in the order in which the bunches
+arrive. Each group has its own position in that order and moves on by one slot when it sends an
+EOB marker. The first word of any group for a slot opens the slot with that word's bunch ID.
+Every later word is compared with the bunch ID of the group's slot:
+
+- equal: the word belongs to the slot. A hit is stored; an EOB marker closes the slot for the
+  group.
+- older: the word is discarded and counted in ``WORDS_DISCARDED``. Its bunch has passed.
+- newer: the group closes its slot as missing (its bit is set in the frame's ``missing`` field,
+  and ``MISSING_EOB`` counts it), moves on to the next slot and compares again in the next cycle.
+
+A word that reaches a slot not yet opened is discarded and counted when its bunch is not newer
+than the youngest bunch in flight. A group that is enabled, or that leaves a core reset, starts
+at the next slot not yet opened. Until its first word matches or opens a slot, it opens no slot
+while another enabled group is active, but it holds back the slot at its position, so a newer word
+closes that slot as missing. The bunches that a group passed while it was disabled therefore carry
+its missing bit, and its words of older bunches are discarded.
+
+A bunch is complete when every enabled group has closed its slot. A group that is disabled while
+a bunch waits for it leaves that bunch once all the words that it had already taken have been
+stored, so the bunch completes without it.
+
+In normal traffic every slot holds exactly one bunch and no frame flags a missing group. After a
+core reset in mid-traffic, a lost EOB marker, or a group enabled in mid-traffic, the frames of the
+bunches then in flight may lack hits or be flagged, and a bunch that a group reaches only as
+older may have no frame. From the first bunch that every enabled group starts after the event,
+frames are complete again.
+
+Storage and drops
+~~~~~~~~~~~~~~~~~
+
+Hits are stored in 128 pages of 32 hits, at most 4096 hits in flight. Each bunch counts the
+hits it stores against ``TRUNC_LIMIT``. A hit is dropped:
+
+- when its bunch has already stored ``TRUNC_LIMIT`` hits. A new limit applies from the next hit
+  of every bunch. It is counted in ``HITS_TRUNCATED``
+  and the frame's ``truncated`` flag is set. Of two hits of one bunch taken in one cycle, the one
+  on write lane 0 counts first, so which of them is dropped at the limit is not defined at the
+  ports.
+- when no page is free for it. It is counted in ``HITS_OVERFLOW`` and the frame's ``overflow``
+  flag is set. When exactly one page is free and hits of two different bunches need a new page
+  in the same cycle, one of them takes it and the other is dropped.
+
+An EOB marker never needs a page, so every bunch completes and its pages drain. Every hit that
+is not dropped appears exactly once in its bunch's frame.
+
+Link port
+---------
+
+``frame_valid`` and ``frame_data`` follow the valid/ready rule of the column groups: a word
+transfers on a rising edge at which ``frame_valid`` and ``frame_ready`` are both 1, and once
+``frame_valid`` is 1 it and ``frame_data`` hold until the transfer. ``frame_valid`` does not
+depend on ``frame_ready`` in the same cycle. Frames follow one another without a gap word, in
+the order in which their bunches arrived.
+
+A frame is a header word, then payload words, then the CRC-16 in the low 16 bits of its last
+word.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:52
+     - ``bunch_id``
+     - bunch ID of the slot
+   * - 51:40
+     - ``bx``
+     - bunch counter in the cycle in which the bunch completed
+   * - 39:27
+     - ``hits``
+     - number of hit codes in the payload, 0 to 4096
+   * - 26:19
+     - ``missing``
+     - bit g: group g closed this bunch as missing
+   * - 18
+     - ``truncated``
+     - at least one hit of the bunch was dropped at the truncation limit
+   * - 17
+     - ``overflow``
+     - at least one hit of the bunch was dropped for want of a page
+   * - 16:0
+     - 0
+     -
+
+Hit codes
+~~~~~~~~~
+
+Each hit is coded as ``near`` or ``far`` against the previous hit of the same group in the
+same frame. The first hit of each group in a frame has no previous hit and is coded far. Every
+other hit is coded near when both differences fit, and far otherwise.
+
+.. list-table:: Hit codes, most significant bit first
+   :header-rows: 1
+
+   * - code
+     - bits
+     - fields
+   * - near
+     - 16
+     - ``1``, group (3), row minus previous row (4, two's complement, -8 to 7), column minus
+       previous column (4, two's complement, -8 to 7), tot (4)
+   * - far
+     - 23
+     - ``0``, group (3), row (9), column (6), tot (4)
+
+The order of the hits within a frame is not defined. A receiver decodes exactly ``hits`` codes.
+
+Payload and CRC
+~~~~~~~~~~~~~~~
+
+The codes are packed without gaps into the payload words, the first code from bit 63 of the first
+payload word, and a code may cross from one word into the next. The bits after the last code are
+0. When the last payload word has at least 16 bits left after the last code, the CRC occupies
+its bits 15:0. Otherwise, and when the frame has no hits, a trailer word follows whose bits
+63:16 are 0 and whose bits 15:0 hold the CRC.
+
+The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1 (0x1021), initial value 0xFFFF, no bit
+reflection and no final XOR (its value for the ASCII string ``123456789`` is 0x29B1). It covers
+every bit of the frame before the CRC field, most significant bit of each word first: the header,
+each payload word, and bits 63:16 of the last word.
+
+A frame with n code bits therefore has ``1 + ceil((n + 16) / 64)`` words.
+
+Registers
+---------
+
+The APB slave follows the AMBA APB protocol (APB3 with ``pready`` and ``pslverr``). Addresses
+are byte addresses of 32-bit registers. Reads and writes to registers on the APB side complete in
+the first access cycle. A read of a counter waits (``pready`` 0) until a snapshot of the counter
+has crossed from the core clock, which takes at most 12 ``pclk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 14 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4556_4201
+     - block identifier
+   * - 0x004
+     - ``GROUP_ENABLE``
+     - RW
+     - 0x0000_00FF
+     - bits 7:0, bit g enables column group g
+   * - 0x008
+     - ``TRUNC_LIMIT``
+     - RW
+     - 0x0000_1000
+     - bits 12:0, hits stored per bunch at most (values above 4096 act as 4096)
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x0000_0001
+     - bit 0: core in reset; bit 1: configuration update in flight
+   * - 0x010
+     - ``HITS_STORED``
+     - RO
+     - 0
+     - hits written to the page store
+   * - 0x014
+     - ``HITS_TRUNCATED``
+     - RO
+     - 0
+     - hits dropped at the truncation limit
+   * - 0x018
+     - ``HITS_OVERFLOW``
+     - RO
+     - 0
+     - hits dropped for want of a page
+   * - 0x01C
+     - ``WORDS_DISCARDED``
+     - RO
+     - 0
+     - words of passed bunches and of disabled groups
+   * - 0x020
+     - ``MISSING_EOB``
+     - RO
+     - 0
+     - slots closed as missing
+   * - 0x024
+     - ``FRAMES_SENT``
+     - RO
+     - 0
+     - frames whose last word has transferred
+   * - 0x028
+     - ``CHECK_ERRORS``
+     - RO
+     - 0
+     - stored words whose check failed on readout
+
+Bits not listed read as 0 and ignore writes. The counters (0x010 to 0x028) count in the core
+clock domain, are 32 bits wide, wrap, and are cleared by the core reset. An access to any other
+address, a write to a read-only register and a read of a counter while the core is in reset
+complete with ``pslverr`` 1, change nothing, and read 0. ``paddr[1:0]`` is not read.
+
+``GROUP_ENABLE`` and ``TRUNC_LIMIT`` are copied into the core clock domain after each write, and
+the core acts on the copy. ``STATUS`` bit 1 is 1 from the write until the copy has arrived, which
+takes at most 8 ``pclk`` cycles plus 4 ``clk`` cycles. Two writes in quick succession both land in
+the registers, and the core receives the last value, perhaps without the one between.
+
+Bunch counter
+-------------
+
+The bunch counter is 12 bits wide and steps once every second ``clk`` cycle, at the bunch
+crossing rate. ``bcr`` at 1 on a rising edge of ``clk`` clears it and restarts its two-cycle
+phase. The core reset also clears it. The header's ``bx`` field holds its value in the cycle in
+which the bunch completed.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop synchronizer in its own
+clock domain, so the logic leaves reset two edges after the pin rises.
+
+Core reset alone (``rst_n``)
+  While ``rst_n`` is 0, ``cg_ready`` and ``frame_valid`` are 0. The FIFOs, slots and pages are
+  emptied, a frame in progress is cut without its remaining words, the core's copy of the
+  configuration returns to the reset values of ``GROUP_ENABLE`` and ``TRUNC_LIMIT``, and the
+  counters and the bunch counter clear. The APB registers keep their values, APB writes during
+  the reset land in them, and reads of counters complete with ``pslverr``. When the core leaves
+  reset, the APB side sends the whole configuration, and ``cg_ready`` stays 0 until it has
+  arrived.
+APB reset alone (``presetn``)
+  While ``presetn`` is 0 or its synchronizer has not yet released, ``pready`` and ``pslverr``
+  are 0, so an access that starts then waits until the block leaves reset. The registers return
+  to their reset values, and once the reset ends those values are sent to the core. The core goes
+  on with its copy until they arrive.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two hits of one bunch in one cycle
+     - both are stored; lane 0 counts first against ``TRUNC_LIMIT``
+   * - one free page, two bunches need a page
+     - one hit takes the page, the other is dropped as overflow
+   * - a hit and then an EOB marker of one group
+     - the hit is counted in its bunch before the EOB marker closes the slot
+   * - a group disabled after it has taken hits
+     - the hits already taken are stored and sent; words still in its FIFO are discarded
+   * - an APB write during a core reset
+     - lands in the register and reaches the core after the reset
+   * - an APB write while an update is in flight
+     - lands in the register; the core receives the last value
+   * - reading and writing one page
+     - never: a bunch is read only after all its hits are written
+   * - a counter read during a core reset
+     - ``pslverr``, data 0
+   * - ``bcr`` and a counter step in one cycle
+     - ``bcr`` wins: the counter is 0
+
+Performance
+-----------
+
+Latency
+  From the edge at which the last EOB marker of a bunch transfers into the block to the first
+  edge at which that bunch's header word is on ``frame_data`` with ``frame_valid`` at 1, without
+  contention: at most 11 cycles. Without contention means that no other bunch is being read out,
+  ``frame_ready`` is 1, and the bunch's hits have reached the write lanes by the time its last EOB
+  marker transfers, so that the marker waits behind no hit in its FIFO. A bunch of 64 hits sent
+  back to back needs 32 cycles of the two lanes, and its last EOB marker waits behind them.
+Input rate
+  Two hits per cycle, sustained, when at least two groups have hits waiting. EOB markers use no
+  write lane.
+Output rate
+  One frame word per cycle while complete bunches are waiting and ``frame_ready`` is 1.
+
+The output carries 64 bits a cycle, so two hits a cycle in and one word a cycle out hold
+together when a hit costs at most 32 bits of frame, overhead included. The reference workload
+is bunches of 64 hits, eight from each group, with each group's hits of a bunch inside a box of
+8 rows by 8 columns. Its hits code as 8 far and 56 near codes, 1,080 bits, so a frame is 19 words
+for 64 hits, 19 bits a hit. Sparser traffic stores one page per 32 hits, so at two hits a cycle
+with the output stopped the 128 pages fill in 2,048 cycles.
+
+The testbench measures, on that workload:
+
+``hits_per_cycle``
+  hits transferred at the column-group ports, divided by the cycles from the first such
+  transfer to the last, both counted.
+``words_per_cycle``
+  with ``frame_ready`` held at 0 until at least 16 bunches are complete and then at 1, frame
+  words transferred, divided by the cycles from the first transfer to the last word of those
+  bunches, both counted.
+``latency_cycles``
+  the latency above, on a lone bunch after the block has been idle, whose EOB markers follow its
+  hits after the lanes have stored them.

@@ -1,0 +1,332 @@
+Specification
+=============
+
+merseburg-evb is the event builder of a hybrid pixel tracker readout chip. It sits in the
+periphery below the end-of-column logic of the pixel matrix, beside the link block. It takes hit
+words from the eight column groups, stores them in SRAM pages by bunch, and sends each bunch to
+the link block as one frame of 64-bit words once every enabled column group has closed it. It is
+built in sky130 (sky130_fd_sc_hd) at 80 MHz, twice the bunch-crossing rate, with eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 35,000 standard cells, as one flat level
+named ``evb``.
+
+What you see at the ports and registers is stated in the interface document (doc/interface.rst).
+This document gives the structure behind it, its sizes and margins, the floorplan and the clocks.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - unit
+     - job
+     - state
+   * - ``evb_ingress`` (8)
+     - valid/ready port and input FIFO of ``FIFO_DEPTH`` words
+     - FIFO entries, clock gated in halves of 16 flops
+   * - ``evb_arbiter``
+     - 8:2 round robin over FIFO heads that hold hits, two lane buses
+     - rotate pointer
+   * - ``evb_alloc``
+     - bunch table, page link table, free-page map, lane choice, two writes a cycle, truncation
+     - 32 entries, 128 x 7 link flops, 128 map flops; entries clock gated
+   * - ``evb_join``
+     - per-group slot pointers, bunch-ID alignment, EOB tokens, completion in slot order
+     - 8 pointers, slot IDs
+   * - ``evb_page_ram`` (8)
+     - wrapper of one macro, port 0 writes, port 1 reads, read-data capture
+     - macro, capture flops
+   * - ``evb_sequencer``
+     - walks the oldest complete bunch, reads eight words a beat, frees pages and slots
+     - hit queue
+   * - ``evb_compressor``
+     - near/far coding, packing of up to four hits a cycle, header, CRC-16
+     - packing register, output register
+   * - ``evb_apb_regs``
+     - APB slave on ``pclk``, configuration copy, counters and their snapshots
+     - registers, counters
+   * - ``evb_bunch_counter``
+     - 12-bit bunch-crossing count, one step every two cycles, cleared by ``bcr``
+     - 13 flops
+
+The wrappers ``evb_clock_gate`` (sky130_fd_sc_hd__sdlclkp), ``evb_sync`` (two flops) and
+``evb_reset_sync`` hold every clock gate and synchronizer, so that scan, timing exceptions and the
+crossing check find them by module.
+
+Page store
+----------
+
+A page is the address ``{page[6:0], beat[1:0]}`` in all eight macros, 32 words. Each macro has one
+write port, so the two write lanes are split by macro: lane 0 writes the even macros and lane 1
+the odd ones, and two writes in one cycle never collide. Lane k owns 16 words of every page, and
+its slot j (0 to 15) lies in macro 2(j mod 4)+k at beat j/4. The 128 pages hold 4,096 hits, 512
+words in each macro.
+
+A bunch entry holds, for each lane, its tail page and fill (0 to 16), and for the bunch its head
+page, the last page of its chain, the hit count, the bunch ID, the flags and which half lags. A
+lane whose half of its tail page is full moves to the next page of the chain, or at the end of the
+chain takes a free page, links it and makes it the last. Two lanes of one bunch that both need a
+page at the chain end share one page. Lanes of different bunches that both allocate take the lowest
+and the highest free page of the map, so one priority search from each side serves both. When both
+searches find the same page, lane 0 takes it and lane 1's hit is dropped as overflow.
+
+The lane of a hit follows its bunch. A single hit goes to its bunch's lagging half, and two granted
+hits swap lanes when that puts each on its bunch's lagging half. The halves of a bunch then differ
+by at most two words, so a bunch of n hits occupies ceil((n + 2) / 32) pages at most, and the
+store holds at least 128 x 32 - 2 x 32 = 4,032 hits for the 32 bunches in flight in the worst case
+of each bunch's last page half used.
+
+The stored word keeps the group, row, column and time over threshold (22 bits), the low 8 bits of
+the bunch ID and an even parity bit. The sequencer compares both on readout and counts mismatches
+in ``CHECK_ERRORS``; the hit is still sent.
+
+Slots and join
+--------------
+
+Bunches occupy a ring of 32 slots in arrival order. Each group keeps a pointer to the slot of its
+next word and advances it when it pops an EOB marker, or when a word of a newer bunch closes its
+slot as missing. A group may enter a slot only while it is less than 32 slots ahead of the oldest
+slot not yet freed, counted from the freed slot and not from the oldest unread one, because the
+sequencer still walks the entry of the slot it reads.
+
+A popped EOB marker becomes a token that reaches the join only after every hit that its group
+popped before it has been counted in the bunch entry. A disable takes the same path, so a bunch
+never completes ahead of hits that were already taken from the disabled group. A slot is complete
+when the pointer of every enabled group has passed it. This is the matching-counter join of
+"Design Principle of Massively Parallel Distributed-Memory Multiprocessor Architecture" (Amamiya
+and Kawano, section 4.1, the Activation Controller), counted per group, so a masked group leaves
+the join at once.
+
+Readout
+-------
+
+The sequencer takes the oldest complete slot, sends its header built from the entry alone, and
+then reads the chain one beat at a time, all eight macros at ``{page, beat}`` on port 1, up to
+eight hits a beat and four beats a page. Read data appears after the falling edge, so each macro's
+``dout1`` is captured by flops beside it on the next rising edge and moves on in the following
+cycle. A page is freed in the cycle after its last beat is read, and the slot after its last page.
+The next complete bunch is read ahead into the hit queue while the current frame drains.
+
+The first read of a bunch reaches the macros after its last write. A write reaches the macro pins
+two edges after the allocator decides it, and a read at least three edges after the join sees the
+slot complete, so read after write follows from the pipeline depths.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - rate
+     - what sets it
+   * - in
+     - 2 hits a cycle
+     - two write lanes, no bank conflict, allocation within the cycle
+   * - store to compressor
+     - up to 8 hits a beat read, 4 hits a cycle coded
+     - eight macros, four coders
+   * - out
+     - 1 word (64 bits) a cycle
+     - link block, four serializers of 1.28 Gb/s with 16 bits each
+
+The output budget is in bits. At 64 bits a cycle, two hits a cycle are drained only while a hit
+costs at most 32 bits of frame, header and CRC included. A near code is 16 bits, so four coders
+fill a word every cycle. The reference workload (64 hits a bunch, eight from each group, each
+group's hits inside an 8 by 8 pixel box) codes to 1,080 bits, 19 words a frame, 19 bits a hit.
+A bunch of eight hits, one from each group, codes to 184 bits in 5 words, 40 bits a hit, which the
+output sustains at 1.6 hits a cycle.
+
+Latency
+-------
+
+.. list-table:: Last EOB marker at the pins to the header at the pins, no contention
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - port to FIFO entry
+     - 1
+   * - EOB pop to token
+     - 1
+   * - token wire to the join
+     - 1
+   * - join to sequencer
+     - 1
+   * - header
+     - 1
+   * - packing and CRC
+     - 2
+   * - output register at the west edge
+     - 1
+   * - total
+     - 8 of 11
+
+The three spare cycles pay for further registers on long wires. Every register added on this path
+is entered in this table.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - uncertainty setup, hold
+   * - ``clk``
+     - south
+     - 12.5 ns in ``func``, 40 ns in ``shift``
+     - 0.375 ns, 0.05 ns
+   * - ``pclk``
+     - east
+     - 50 ns in ``func``, 40 ns in ``shift``, asynchronous to ``clk``
+     - 0.375 ns, 0.05 ns
+
+Configuration crosses from ``pclk`` to ``clk`` by a toggle handshake with held data. Counter reads
+cross back by request and acknowledge with a held snapshot, and the core reset state reaches
+``pclk`` through a synchronizer. Every crossing has a ``set_max_delay`` of at most 12.5 ns with its
+hold check cut.
+
+Timing is closed at ss_100C_1v60 with 5% on-chip variation, early and late, and hold also at
+ff_n40C_1v95. The SRAM macros have a typical view only, so they carry 10% derate and every figure
+through them is an estimate.
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1,
+``test_mode`` = 1, both clocks at 25 MHz). Scan is full, with eight chains, each within one clock
+domain, and no chain ends on a synchronizer's first stage. ``test_mode`` bypasses the reset
+synchronizers. Every clock gate is a sky130_fd_sc_hd__sdlclkp with SCE on ``scan_en``, so all are
+open in shift.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - side
+     - budget
+   * - column groups
+     - ``cg_valid``, ``cg_data``, ``cg_ready``
+     - north, group 0 west
+     - 4.4 ns in and out
+   * - link block
+     - ``frame_data``, ``frame_valid``, ``frame_ready``
+     - west
+     - 5.0 ns out and in
+   * - chip control
+     - ``clk``, ``rst_n``, ``bcr``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - ``bcr`` 6.2 ns, scan 10 ns in ``shift``
+   * - APB
+     - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``,
+       ``prdata``, ``pready``, ``pslverr``
+     - east
+     - 20 ns of 50 ns
+
+Budgets count from the mean clock arrival at this block's registers, because the neighbours are
+balanced to the same insertion delay. Input minimum delays are 0. Each input is driven by
+sky130_fd_sc_hd__buf_4 and each output loads 20 fF.
+
+Outline and utilization
+-----------------------
+
+Utilization is the area of all standard cells (taps, tree and repair buffers included, fill and
+decap left out) over the core less the macros, measured on the routed design by the project's own
+script. The sign-off figure utilisation_pct counts the macros as well and reads about 80%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - macro area, 8 x 683.1 x 416.54 um
+     - 2.276 mm2
+   * - synthesized cell area (first estimate)
+     - 0.45 mm2
+   * - routed cell area, 7 to 10 points more
+     - about 0.52 mm2
+   * - core, 2.276 + 0.52 / 0.42
+     - about 3.52 mm2, 3.25 x 1.08 mm at 3:1
+   * - strip, a tenth of the core less the macros
+     - 0.124 mm2, about 115 um at 1.08 mm
+   * - utilization after the strip, 42 / 0.9
+     - 46.7%
+
+The first routed pass measures the cell area, and the outline is set from it at RTL freeze.
+
+Floorplan
+---------
+
+The macros stand in two rows of four, because eight in one row would need 5.5 mm. The north row
+holds the even macros (lane 0) in R0 and the south row the odd ones (lane 1) in MX, so that both
+rows face their write pins (``din0``) to the middle band where the write lanes run, and their read
+pins (``dout1``) to the outer bands where the capture flops stand. Each row splits into two pairs
+around a center column about 290 um wide, and the two macros of a pair are mirrored (MY) so that
+they share one gap for their address pins. Every orientation keeps met4 vertical, since the macros'
+supply rings are met4 verticals that the met5 straps cross.
+
+The allocator, join, sequencer and compressor form one cluster around the center column, where
+the north bus from the FIFOs meets the write bus to the macros and the read data. The cluster also
+takes the bands beside the column, so that no region of it exceeds about 60% density. The eight
+FIFOs stand in the north band under their pins. The output register sits at the west edge and the
+APB block at the east edge. The bands are about 110 um north, 80 um in the middle and 60 um south.
+The north band carries the lane buses, the read data of the north row and the FIFOs' wiring,
+about 171 nets across the column's west edge against about 186 tracks of a 75 um band, hence its
+110 um.
+
+No macro and no timing-critical logic lies within 150 um of the east edge, and the north, west and
+south pins lie inside the narrow outline from the start, so that the strip can be given up without
+moving them.
+
+Power grid
+----------
+
+Cells use the met1 rails. Straps run on met4 (vertical, between the macros) and met5 (horizontal,
+over everything), and the met5 straps join each macro's met4 ring. The grid is fed at the met5
+strap ends on the west and east edges. Static drop must stay within 3% of the supply on each rail,
+with 4 mW for each macro.
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge. A placed trunk rises in the center column to a
+spine along the middle band, with branches through the macro gaps into the outer bands, and the
+tree builder makes the leaves under the spine taps. Trunk and spine use sky130_fd_sc_hd__clkbuf_16
+every 0.8 to 1 mm on a double-width, double-spacing rule. Insertion delay is at most 3.2 ns and skew
+at most 0.6 ns to every flop and macro clock pin at every corner, late derate included. The
+farthest sinks are group 0's FIFO entries in the north-west corner, so the tree is budgeted per
+segment at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - ns
+   * - trunk, 0.5 mm
+     - 0.4
+   * - spine to the west pair's gap, 0.9 mm
+     - 0.6
+   * - up the gap, 0.4 mm
+     - 0.5
+   * - along the north band, 0.6 mm
+     - 0.5
+   * - leaf buffer
+     - 0.4
+   * - clock gate driving its flops
+     - 0.35
+   * - total
+     - 2.75, about 2.9 with the 5% derate
+
+A FIFO entry is gated in two halves of 16 flops, so each gate drives its flops directly within the
+150 ps clock slew at the typical corner. Gated branches are balanced against free ones.
+
+Protocol models
+---------------
+
+Page ownership and bunch order are checked with two Murphi models before the allocator's RTL. The
+models, what they cover and what they leave out are described in doc/model.rst.
