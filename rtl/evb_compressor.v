@@ -1,0 +1,372 @@
+// Frame compressor
+
+module evb_compressor (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        seq_valid,
+    output wire        seq_ready,
+    input  wire        seq_header,
+    input  wire [63:0] seq_header_word,
+    input  wire [2:0]  seq_count,
+    input  wire [87:0] seq_hits,
+    input  wire        seq_last,
+    output wire [63:0] frame_data,
+    output wire        frame_valid,
+    input  wire        frame_ready,
+    output wire        frame_sent
+);
+
+    // Run the CRC bit by bit over data[width-1:0]
+    function [15:0] crc_serial;
+        input [15:0] crc_in;
+        input [63:0] data;
+        input integer width;
+        integer i;
+        reg [15:0] crc;
+        reg feedback;
+        begin
+            crc = crc_in;
+            for (i = width - 1; i >= 0; i = i - 1) begin
+                feedback = crc[15] ^ data[i];
+                crc = {crc[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
+            end
+            crc_serial = crc;
+        end
+    endfunction
+
+    // Find the data taps of each CRC bit
+    function [1023:0] data_masks;
+        input integer width;
+        integer i;
+        integer k;
+        reg [15:0] column;
+        begin
+            data_masks = {1024{1'b0}};
+            for (i = 0; i < width; i = i + 1) begin
+                column = crc_serial(16'h0000, {63'd0, 1'b1} << i, width);
+                for (k = 0; k < 16; k = k + 1) begin
+                    data_masks[64 * k + i] = column[k];
+                end
+            end
+        end
+    endfunction
+
+    // Find the state taps of each CRC bit
+    function [255:0] state_masks;
+        input integer width;
+        integer j;
+        integer k;
+        reg [15:0] column;
+        begin
+            state_masks = {256{1'b0}};
+            for (j = 0; j < 16; j = j + 1) begin
+                column = crc_serial({15'd0, 1'b1} << j, 64'd0, width);
+                for (k = 0; k < 16; k = k + 1) begin
+                    state_masks[16 * k + j] = column[k];
+                end
+            end
+        end
+    endfunction
+
+    localparam [1023:0] WORD_DATA_MASKS = data_masks(64);
+    localparam [255:0]  WORD_STATE_MASKS = state_masks(64);
+    localparam [1023:0] TAIL_DATA_MASKS = data_masks(48);
+    localparam [255:0]  TAIL_STATE_MASKS = state_masks(48);
+
+    integer h;
+    integer j;
+    integer b;
+    integer g;
+    integer u;
+    genvar n;
+
+    // Previous hit per group
+    reg  [71:0] prev_rows;
+    reg  [47:0] prev_columns;
+    reg  [7:0]  prev_valid;
+
+    // Skid entry and coded transfer
+    reg         skid_valid;
+    reg         skid_header;
+    reg         skid_last;
+    reg  [91:0] skid_vec;
+    reg  [6:0]  skid_bits;
+    reg         coded_valid;
+    reg         coded_header;
+    reg         coded_last;
+    reg  [91:0] coded_vec;
+    reg  [6:0]  coded_bits;
+
+    // Packing state
+    reg  [91:0] rest;
+    reg  [6:0]  rest_bits;
+    reg         ending;
+    reg  [15:0] crc;
+
+    // Output register
+    reg  [63:0] out_data;
+    reg         out_valid;
+    reg         out_last;
+    reg         sent;
+
+    wire        accept = seq_valid && !skid_valid;
+
+    // Split the hits
+    wire [3:0]  hit_valid;
+    wire [11:0] hit_groups;
+    wire [35:0] hit_rows;
+    wire [23:0] hit_columns;
+    wire [15:0] hit_tots;
+
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : g_field
+            assign hit_valid[n] = (seq_count > n);
+            assign hit_groups[3 * n +: 3] = seq_hits[22 * n + 19 +: 3];
+            assign hit_rows[9 * n +: 9] = seq_hits[22 * n + 10 +: 9];
+            assign hit_columns[6 * n +: 6] = seq_hits[22 * n + 4 +: 6];
+            assign hit_tots[4 * n +: 4] = seq_hits[22 * n +: 4];
+        end
+    endgenerate
+
+    // Look up each previous hit
+    // An earlier hit of the same group in this transfer overrides the register.
+    reg  [35:0] base_rows;
+    reg  [23:0] base_columns;
+    reg  [3:0]  base_valid;
+
+    always @* begin
+        for (h = 0; h < 4; h = h + 1) begin
+            base_rows[9 * h +: 9] = prev_rows[9 * hit_groups[3 * h +: 3] +: 9];
+            base_columns[6 * h +: 6] = prev_columns[6 * hit_groups[3 * h +: 3] +: 6];
+            base_valid[h] = prev_valid[hit_groups[3 * h +: 3]];
+            for (j = 0; j < h; j = j + 1) begin
+                if (hit_groups[3 * j +: 3] == hit_groups[3 * h +: 3]) begin
+                    base_rows[9 * h +: 9] = hit_rows[9 * j +: 9];
+                    base_columns[6 * h +: 6] = hit_columns[6 * j +: 6];
+                    base_valid[h] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Code each hit, left-aligned
+    wire [3:0]  near;
+    wire [91:0] codes;
+
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : g_code
+            wire [2:0] group = hit_groups[3 * n +: 3];
+            wire [8:0] row = hit_rows[9 * n +: 9];
+            wire [5:0] column = hit_columns[6 * n +: 6];
+            wire [3:0] tot = hit_tots[4 * n +: 4];
+            wire [9:0] row_step = {1'b0, row} - {1'b0, base_rows[9 * n +: 9]};
+            wire [6:0] column_step = {1'b0, column} - {1'b0, base_columns[6 * n +: 6]};
+            wire row_fits = (row_step[9:3] == 7'h00) || (row_step[9:3] == 7'h7F);
+            wire column_fits = (column_step[6:3] == 4'h0) || (column_step[6:3] == 4'hF);
+            wire [22:0] near_code = {1'b1, group, row_step[3:0], column_step[3:0], tot, 7'd0};
+            wire [22:0] far_code = {1'b0, group, row, column, tot};
+
+            assign near[n] = hit_valid[n] && base_valid[n] && row_fits && column_fits;
+            assign codes[23 * (3 - n) +: 23] = !hit_valid[n] ? 23'd0 : near[n] ? near_code : far_code;
+        end
+    endgenerate
+
+    // Pack the transfer's codes
+    wire [22:0] code0 = codes[91:69];
+    wire [22:0] code1 = codes[68:46];
+    wire [22:0] code2 = codes[45:23];
+    wire [22:0] code3 = codes[22:0];
+    wire [1:0]  near_ahead2 = {1'b0, near[0]} + {1'b0, near[1]};
+    wire [1:0]  near_ahead3 = near_ahead2 + {1'b0, near[2]};
+    reg  [91:0] place1;
+    reg  [91:0] place2;
+    reg  [91:0] place3;
+
+    always @* begin
+        place1 = near[0] ? {16'd0, code1, 53'd0} : {23'd0, code1, 46'd0};
+        case (near_ahead2)
+            2'd2: place2 = {32'd0, code2, 37'd0};
+            2'd1: place2 = {39'd0, code2, 30'd0};
+            default: place2 = {46'd0, code2, 23'd0};
+        endcase
+        case (near_ahead3)
+            2'd3: place3 = {48'd0, code3, 21'd0};
+            2'd2: place3 = {55'd0, code3, 14'd0};
+            2'd1: place3 = {62'd0, code3, 7'd0};
+            default: place3 = {69'd0, code3};
+        endcase
+    end
+
+    // Count the code bits
+    reg  [6:0]  hit_bits;
+
+    always @* begin
+        hit_bits = 7'd0;
+        for (b = 0; b < 4; b = b + 1) begin
+            if (hit_valid[b]) begin
+                hit_bits = hit_bits + (near[b] ? 7'd16 : 7'd23);
+            end
+        end
+    end
+
+    // Pass a header as a 64-bit code
+    wire [91:0] input_vec = seq_header ? {seq_header_word, 28'd0} : ({code0, 69'd0} | place1 | place2 | place3);
+    wire [6:0]  input_bits = seq_header ? 7'd64 : hit_bits;
+
+    // Find each group's latest hit
+    reg  [71:0] next_rows;
+    reg  [47:0] next_columns;
+    reg  [7:0]  next_valid;
+
+    always @* begin
+        next_rows = prev_rows;
+        next_columns = prev_columns;
+        next_valid = prev_valid;
+        for (g = 0; g < 8; g = g + 1) begin
+            for (u = 0; u < 4; u = u + 1) begin
+                if (hit_valid[u] && hit_groups[3 * u +: 3] == g[2:0]) begin
+                    next_rows[9 * g +: 9] = hit_rows[9 * u +: 9];
+                    next_columns[6 * g +: 6] = hit_columns[6 * u +: 6];
+                    next_valid[g] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Update the previous hits
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prev_rows <= 72'd0;
+            prev_columns <= 48'd0;
+            prev_valid <= 8'd0;
+        end else if (accept) begin
+            if (seq_header) begin
+                prev_valid <= 8'd0;
+            end else begin
+                prev_rows <= next_rows;
+                prev_columns <= next_columns;
+                prev_valid <= next_valid;
+            end
+        end
+    end
+
+    // Merge the pending bits with the coded transfer
+    // A transfer waits while 64 bits are pending, which bounds the merge at
+    // 155 bits.
+    wire        advance = !out_valid || frame_ready;
+    wire        take = coded_valid && !ending && !rest_bits[6];
+    wire [155:0] incoming = {coded_vec, 64'd0} >> rest_bits[5:0];
+    wire [155:0] merged = {rest, 64'd0} | (take ? incoming : 156'd0);
+    wire [7:0]  merged_bits = {1'b0, rest_bits} + (take ? {1'b0, coded_bits} : 8'd0);
+    wire        closing = ending || (take && coded_last);
+    wire        final_word = closing && (merged_bits <= 8'd48);
+    wire        emit = closing || merged_bits[7:6] != 2'b00;
+    wire [63:0] word = merged[155:92];
+    wire [6:0]  rest_left = merged_bits[6:0] - 7'd64;
+
+    // Restart the CRC at a header
+    wire [15:0] crc_base = (take && coded_header) ? 16'hFFFF : crc;
+    wire [15:0] crc_word;
+    wire [15:0] crc_tail;
+
+    generate
+        for (n = 0; n < 16; n = n + 1) begin : g_crc
+            assign crc_word[n] = (^(word & WORD_DATA_MASKS[64 * n +: 64])) ^ (^(crc_base & WORD_STATE_MASKS[16 * n +: 16]));
+            assign crc_tail[n] = (^(word[63:16] & TAIL_DATA_MASKS[64 * n +: 48])) ^ (^(crc_base & TAIL_STATE_MASKS[16 * n +: 16]));
+        end
+    endgenerate
+
+    // Park a transfer in the skid entry
+    // seq_ready comes from a register, so a transfer taken while the coded
+    // register stalls waits here.
+    wire        coded_free = !coded_valid || (advance && take);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_valid <= 1'b0;
+            skid_header <= 1'b0;
+            skid_last <= 1'b0;
+            skid_vec <= 92'd0;
+            skid_bits <= 7'd0;
+        end else if (skid_valid) begin
+            if (coded_free) begin
+                skid_valid <= 1'b0;
+            end
+        end else if (accept && !coded_free) begin
+            skid_valid <= 1'b1;
+            skid_header <= seq_header;
+            skid_last <= seq_last;
+            skid_vec <= input_vec;
+            skid_bits <= input_bits;
+        end
+    end
+
+    // Load the coded transfer
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coded_valid <= 1'b0;
+            coded_header <= 1'b0;
+            coded_last <= 1'b0;
+            coded_vec <= 92'd0;
+            coded_bits <= 7'd0;
+        end else if (coded_free) begin
+            if (skid_valid) begin
+                coded_valid <= 1'b1;
+                coded_header <= skid_header;
+                coded_last <= skid_last;
+                coded_vec <= skid_vec;
+                coded_bits <= skid_bits;
+            end else if (accept) begin
+                coded_valid <= 1'b1;
+                coded_header <= seq_header;
+                coded_last <= seq_last;
+                coded_vec <= input_vec;
+                coded_bits <= input_bits;
+            end else begin
+                coded_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Emit words and place the CRC
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rest <= 92'd0;
+            rest_bits <= 7'd0;
+            ending <= 1'b0;
+            crc <= 16'hFFFF;
+            out_data <= 64'd0;
+            out_valid <= 1'b0;
+            out_last <= 1'b0;
+        end else if (advance) begin
+            ending <= closing && !final_word;
+            out_valid <= emit;
+            if (emit) begin
+                rest <= merged[91:0];
+                rest_bits <= (merged_bits[7:6] != 2'b00) ? rest_left : 7'd0;
+                crc <= crc_word;
+                out_data <= final_word ? {word[63:16], crc_tail} : word;
+                out_last <= final_word;
+            end else begin
+                rest <= merged[155:64];
+                rest_bits <= merged_bits[6:0];
+            end
+        end
+    end
+
+    // Flag the last word a cycle late
+    // The register keeps frame_ready off the path to the frame counter.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sent <= 1'b0;
+        end else begin
+            sent <= out_valid && frame_ready && out_last;
+        end
+    end
+
+    assign seq_ready = !skid_valid;
+    assign frame_data = out_data;
+    assign frame_valid = out_valid;
+    assign frame_sent = sent;
+
+endmodule

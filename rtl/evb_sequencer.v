@@ -1,0 +1,320 @@
+// Readout sequencer
+
+module evb_sequencer (
+    input  wire         clk,
+    input  wire         rst_n,
+    // completed and freed slots
+    input  wire [5:0]   done_slot,
+    output wire [5:0]   free_pointer,
+    // entry of the slot being read
+    output wire [4:0]   read_slot,
+    input  wire         entry_has_page,
+    input  wire [6:0]   entry_head,
+    input  wire [6:0]   entry_last,
+    input  wire [1:0]   entry_started,
+    input  wire [13:0]  entry_tail,
+    input  wire [9:0]   entry_fill,
+    input  wire [12:0]  entry_count,
+    input  wire         entry_truncated,
+    input  wire         entry_overflow,
+    input  wire [11:0]  entry_bunch_id,
+    input  wire [7:0]   entry_missing,
+    input  wire [11:0]  entry_bx,
+    output wire [6:0]   link_page,
+    input  wire [6:0]   link_next,
+    // releases to the allocator
+    output wire         free_slot_valid,
+    output wire [4:0]   free_slot,
+    output wire         free_page_valid,
+    output wire [6:0]   free_page,
+    // page memory reads
+    output wire [7:0]   read_enable,
+    output wire [8:0]   read_address,
+    input  wire [255:0] read_data,
+    // frame stream to the compressor
+    output wire         seq_valid,
+    input  wire         seq_ready,
+    output wire         seq_header,
+    output wire [63:0]  seq_header_word,
+    output wire [2:0]   seq_count,
+    output wire [87:0]  seq_hits,
+    output wire         seq_last,
+    // counter increment
+    output wire [3:0]   count_check
+);
+
+    localparam [3:0] QUEUE_ITEMS = 4'd8;
+
+    integer i;
+
+    // Valid hits of a beat half with count hits
+    function [3:0] count_mask;
+        input [2:0] count;
+        begin
+            case (count)
+                3'd0: count_mask = 4'b0000;
+                3'd1: count_mask = 4'b0001;
+                3'd2: count_mask = 4'b0011;
+                3'd3: count_mask = 4'b0111;
+                default: count_mask = 4'b1111;
+            endcase
+        end
+    endfunction
+
+    // Walk state
+    reg  [5:0]   slot_pointer;
+    reg          busy;
+    reg  [6:0]   page;
+    reg  [1:0]   beat;
+    reg  [1:0]   passed;
+    reg  [3:0]   reserved;
+    reg  [2:0]   header_count;
+
+    wire         waiting = (slot_pointer != done_slot);
+    wire         start = ~busy & waiting & ~header_count[2];
+
+    // Take page and beat from the entry in the start cycle
+    wire [6:0]   current_page = start ? entry_head : page;
+    wire [1:0]   current_beat = start ? 2'd0 : beat;
+    wire [1:0]   current_passed = start ? ~entry_started : passed;
+    wire [4:0]   base = {1'b0, current_beat, 2'b00};
+    wire [1:0]   tail_here;
+    wire [4:0]   words [0:1];
+    wire [2:0]   beat_count [0:1];
+
+    genvar k;
+
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : g_half
+            wire [4:0] left = words[k] - base;
+            assign tail_here[k] = (current_page == entry_tail[7 * k +: 7]);
+            assign words[k] = current_passed[k] ? 5'd0 : (tail_here[k] ? entry_fill[5 * k +: 5] : 5'd16);
+            assign beat_count[k] = (words[k] <= base) ? 3'd0 : ((left >= 5'd4) ? 3'd4 : left[2:0]);
+        end
+    endgenerate
+
+    wire [1:0]   items = {1'b0, beat_count[0] != 3'd0} + {1'b0, beat_count[1] != 3'd0};
+    wire [4:0]   beat_end = base + 5'd4;
+    wire         page_done = (words[0] <= beat_end) & (words[1] <= beat_end);
+    wire         bunch_done = page_done & (current_page == entry_last);
+    wire         walking = busy | (start & entry_has_page);
+
+    // Change page only after the start cycle: the link read uses the page register, which
+    // keeps the entry read and the link read out of one path
+    wire         issue = walking & ({2'd0, items} + reserved <= QUEUE_ITEMS) & ~(start & page_done & ~bunch_done);
+    wire         finish = (issue & bunch_done) | (start & ~entry_has_page);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_pointer <= 6'd0;
+            busy <= 1'b0;
+        end else begin
+            if (finish) begin
+                slot_pointer <= slot_pointer + 6'd1;
+            end
+            busy <= walking & ~finish;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue & page_done) begin
+            page <= link_next;
+            beat <= 2'd0;
+            passed <= current_passed | tail_here;
+        end else if (walking) begin
+            page <= current_page;
+            beat <= current_beat + {1'b0, issue};
+            passed <= current_passed;
+        end
+    end
+
+    // Release pages and slots in the cycle after their last read is issued
+    reg          slot_release;
+    reg  [4:0]   slot_released;
+    reg          page_release;
+    reg  [6:0]   page_released;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_release <= 1'b0;
+            page_release <= 1'b0;
+        end else begin
+            slot_release <= finish;
+            page_release <= issue & page_done;
+        end
+    end
+
+    always @(posedge clk) begin
+        slot_released <= slot_pointer[4:0];
+        page_released <= current_page;
+    end
+
+    // Register the read command for all eight memories
+    wire [3:0]   mask_issue0 = count_mask(beat_count[0]);
+    wire [3:0]   mask_issue1 = count_mask(beat_count[1]);
+    reg  [7:0]   enable_command;
+    reg  [8:0]   address_command;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_command <= 8'd0;
+        end else begin
+            for (i = 0; i < 4; i = i + 1) begin
+                enable_command[2 * i] <= issue & mask_issue0[i];
+                enable_command[2 * i + 1] <= issue & mask_issue1[i];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        address_command <= {current_page, current_beat};
+    end
+
+    // Carry beat tags along the read through the memory and its capture flops
+    reg  [2:0]   tag_valid;
+    reg  [2:0]   tag_count0 [0:2];
+    reg  [2:0]   tag_count1 [0:2];
+    reg  [1:0]   tag_last [0:2];
+    reg  [7:0]   tag_bunch [0:2];
+
+    wire [1:0]   last_flags = bunch_done ? ((beat_count[1] != 3'd0) ? 2'b10 : 2'b01) : 2'b00;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_valid <= 3'd0;
+        end else begin
+            tag_valid <= {tag_valid[1:0], issue};
+        end
+    end
+
+    always @(posedge clk) begin
+        tag_count0[0] <= beat_count[0];
+        tag_count1[0] <= beat_count[1];
+        tag_last[0] <= last_flags;
+        tag_bunch[0] <= entry_bunch_id[7:0];
+        for (i = 1; i < 3; i = i + 1) begin
+            tag_count0[i] <= tag_count0[i - 1];
+            tag_count1[i] <= tag_count1[i - 1];
+            tag_last[i] <= tag_last[i - 1];
+            tag_bunch[i] <= tag_bunch[i - 1];
+        end
+    end
+
+    // Split the captured beat into two items and check each stored word
+    reg  [87:0]  item_hits [0:1];
+    reg  [7:0]   word_error;
+    wire [3:0]   mask_arrive0 = count_mask(tag_count0[2]);
+    wire [3:0]   mask_arrive1 = count_mask(tag_count1[2]);
+
+    always @* begin
+        for (i = 0; i < 4; i = i + 1) begin
+            item_hits[0][22 * i +: 22] = mask_arrive0[i] ? read_data[64 * i +: 22] : 22'd0;
+            item_hits[1][22 * i +: 22] = mask_arrive1[i] ? read_data[64 * i + 32 +: 22] : 22'd0;
+            word_error[2 * i] = mask_arrive0[i] & ((^read_data[64 * i +: 32]) | (read_data[64 * i + 22 +: 8] != tag_bunch[2]));
+            word_error[2 * i + 1] = mask_arrive1[i] & ((^read_data[64 * i + 32 +: 32]) | (read_data[64 * i + 54 +: 8] != tag_bunch[2]));
+        end
+    end
+
+    reg  [3:0]   error_sum;
+    reg  [3:0]   error_count;
+
+    always @* begin
+        error_sum = 4'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            error_sum = error_sum + {3'd0, word_error[i]};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_count <= 4'd0;
+        end else begin
+            error_count <= tag_valid[2] ? error_sum : 4'd0;
+        end
+    end
+
+    // Queue items as {last, count, hits}
+    reg  [91:0]  queue [0:7];
+    reg  [2:0]   queue_write;
+    reg  [2:0]   queue_read;
+    reg  [3:0]   queue_count;
+
+    wire         arrive0 = tag_valid[2] & (tag_count0[2] != 3'd0);
+    wire         arrive1 = tag_valid[2] & (tag_count1[2] != 3'd0);
+    wire [91:0]  item0 = {tag_last[2][0], tag_count0[2], item_hits[0]};
+    wire [91:0]  item1 = {tag_last[2][1], tag_count1[2], item_hits[1]};
+
+    always @(posedge clk) begin
+        if (arrive0) begin
+            queue[queue_write] <= item0;
+        end
+        if (arrive0 & arrive1) begin
+            queue[queue_write + 3'd1] <= item1;
+        end else if (arrive1) begin
+            queue[queue_write] <= item1;
+        end
+    end
+
+    // Queue headers with a flag for a frame without hits
+    reg  [47:0]  headers [0:3];
+    reg  [1:0]   header_write;
+    reg  [1:0]   header_read;
+
+    always @(posedge clk) begin
+        if (start) begin
+            headers[header_write] <= {~entry_has_page, entry_bunch_id, entry_bx, entry_count, entry_missing, entry_truncated, entry_overflow};
+        end
+    end
+
+    // Send a header, then the frame's items up to the one marked last
+    reg          header_phase;
+    wire [47:0]  header_head = headers[header_read];
+    wire [91:0]  queue_head = queue[queue_read];
+    wire         stream_valid = header_phase ? (header_count != 3'd0) : (queue_count != 4'd0);
+    wire         transfer = stream_valid & seq_ready;
+    wire         take_header = transfer & header_phase;
+    wire         take_item = transfer & ~header_phase;
+    wire         frame_end = header_phase ? header_head[47] : queue_head[91];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_phase <= 1'b1;
+            header_count <= 3'd0;
+            header_write <= 2'd0;
+            header_read <= 2'd0;
+            queue_count <= 4'd0;
+            queue_write <= 3'd0;
+            queue_read <= 3'd0;
+            reserved <= 4'd0;
+        end else begin
+            if (transfer) begin
+                header_phase <= frame_end;
+            end
+            header_count <= header_count + {2'd0, start} - {2'd0, take_header};
+            header_write <= header_write + {1'b0, start};
+            header_read <= header_read + {1'b0, take_header};
+            queue_count <= queue_count + {3'd0, arrive0} + {3'd0, arrive1} - {3'd0, take_item};
+            queue_write <= queue_write + {2'd0, arrive0} + {2'd0, arrive1};
+            queue_read <= queue_read + {2'd0, take_item};
+            reserved <= reserved + (issue ? {2'd0, items} : 4'd0) - {3'd0, take_item};
+        end
+    end
+
+    assign free_pointer = slot_pointer;
+    assign read_slot = slot_pointer[4:0];
+    assign link_page = page;
+    assign free_slot_valid = slot_release;
+    assign free_slot = slot_released;
+    assign free_page_valid = page_release;
+    assign free_page = page_released;
+    assign read_enable = enable_command;
+    assign read_address = address_command;
+    assign seq_valid = stream_valid;
+    assign seq_header = header_phase;
+    assign seq_header_word = {header_head[46:0], 17'd0};
+    assign seq_count = queue_head[90:88];
+    assign seq_hits = queue_head[87:0];
+    assign seq_last = frame_end;
+    assign count_check = error_count;
+
+endmodule
