@@ -170,9 +170,11 @@ When ``cg_ready[g]`` is 0
 
 ``cg_ready[g]`` is 0 while the core is in reset, after a core reset until the configuration has
 arrived from the APB side (see Resets), and while group g's input FIFO is full. The FIFO holds
-8 words. It fills when the two write lanes are busy with other groups, or when group g has
+4 words. It fills when the two write lanes are busy with other groups, or when group g has
 reached a bunch 32 slots ahead of the oldest slot not yet freed. A slot is freed once the last
-read of its pages has been issued, shortly before its frame leaves.
+read of its pages has been issued, before its frame leaves. While ``frame_ready`` is 0 the
+readout still takes up to 8 complete bunches out of the store ahead of their frames, so a group
+gets at least 32 and at most 40 bunches ahead of the oldest frame not yet sent.
 
 A disabled group (its bit of ``GROUP_ENABLE`` is 0) has ``cg_ready[g]`` at 1 outside reset, from
 the edge after the core's copy of ``GROUP_ENABLE`` changes. Every word that it sends, and every
@@ -449,8 +451,8 @@ Performance
 -----------
 
 Latency
-  From the edge at which the last EOB marker of a bunch transfers into the block to the first
-  edge at which that bunch's header word is on ``frame_data`` with ``frame_valid`` at 1, without
+  From the edge at which the last EOB marker of a bunch transfers into the block to the edge
+  that puts that bunch's header word on ``frame_data`` with ``frame_valid`` at 1, without
   contention: at most 11 cycles. Without contention means that no other bunch is being read out,
   ``frame_ready`` is 1, and the bunch's hits have reached the write lanes by the time its last EOB
   marker transfers, so that the marker waits behind no hit in its FIFO. A bunch of 64 hits sent

@@ -1,7 +1,7 @@
 // Event builder top
 
 module evb #(
-    parameter FIFO_DEPTH = 8
+    parameter FIFO_DEPTH = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -511,13 +511,13 @@ module evb_alloc (
 
     // Check that a page is taken only when free, and once
     always @(posedge clk) begin
-        if (got_l[0]) begin
+        if (rst_n && got_l[0]) begin
             assert (free_map[lowest]);
         end
-        if (got_l[1] && !share) begin
+        if (rst_n && got_l[1] && !share) begin
             assert (free_map[highest] && !(got_l[0] && lowest == highest));
         end
-        if (free_page_valid) begin
+        if (rst_n && free_page_valid) begin
             assert (!free_map[free_page]);
         end
     end
