@@ -1,0 +1,384 @@
+Verification
+============
+
+The event builder is verified at its ports by one self-checking testbench, ``evb_tb``
+(``tb/evb_tb.sv`` with its types in ``tb/evb_tb_pkg.sv``), against the Interface document. The
+testbench drives the eight column-group ports, the link port and the APB port, decodes every
+frame, and compares it with the bunches that it sent. A reference model in Python
+(``model/evb_model.py``) encodes and decodes frames independently of the testbench and predicts
+the frames of directed traffic, and the testbench reads its results from ``tests/cases``. The
+design itself is never looked into: every check uses the ports and the registers only.
+
+Test environment
+----------------
+
+``clk`` runs at the period given by ``+period_ns`` (12.5 ns by default) and ``pclk`` at 50 ns,
+started at a different fraction of the ``clk`` period in every run. The ``random`` and
+``apb_reset`` runs use 50.05 ns, so that the phase of the two clocks sweeps during the run.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, and ``scan_out`` is checked to be 0
+at every falling edge of ``clk``.
+
+The testbench changes its inputs and samples the outputs at the falling edge of ``clk`` (of
+``pclk`` for APB), so every transfer is known before the rising edge that makes it. Resets are
+asserted and released 2 ns after a rising edge of their own clock. Traffic comes from a
+generator of its own (xorshift), so both simulators see the same words.
+
+Every run starts with both resets. The configuration of the run is written over APB while the
+core is still in reset, and ``bcr`` is pulsed six cycles after each core reset ends. The
+testbench checks that ``cg_ready`` and ``frame_valid`` are 0 while ``rst_n`` is 0, that
+``cg_ready`` stays 0 for at least four edges after ``rst_n`` rises, and that ``pready`` and
+``pslverr`` are 0 during the APB reset and the two ``pclk`` edges after it.
+
+How frames are checked
+----------------------
+
+Frame words are taken whenever ``frame_valid`` and ``frame_ready`` are both 1. While a word
+waits, ``frame_valid`` must stay 1 and ``frame_data`` must not change. The decoder reads the
+header, then decodes near and far codes as their bits arrive, and a frame ends after exactly
+``1 + ceil((n + 16) / 64)`` words for ``n`` code bits. A whole frame must have:
+
+- header bits 16:0 at 0 and a hit count of at most 4096,
+- the first hit of each group coded far, and every other hit coded near exactly when both
+  differences fit in four bits,
+- zero bits between the last code and the CRC field,
+- the CRC-16 (0x1021, start 0xFFFF) of every bit before the CRC field in its last 16 bits.
+
+A model in the testbench follows the bunch slots from the words that the column-group ports
+actually take, in the order of their transfers: the first word of a slot opens it, an equal
+bunch ID stores a hit or closes the slot, an older word is discarded, and a newer word closes
+the slot as missing and moves on. Disabled groups are discarded. From this the testbench keeps
+one expected bunch for each slot, in arrival order, with the hits sent to it (as a multiset of
+group, row, column and time over threshold), its missing mask, the truncation limits in force
+while its hits arrived, and the edges of its first word and of its last close.
+
+Each frame must be the next expected bunch, with these checks:
+
+- every hit in the frame was sent for this bunch, and no more often than it was sent,
+- with a known limit and no page shortage possible, the frame holds exactly
+  ``min(sent, TRUNC_LIMIT)`` hits, ``truncated`` is set exactly when hits were dropped,
+  ``overflow`` is 0, and the hits of each group are the first ones that group sent,
+- where a page shortage is possible, every lost hit is flagged, ``overflow`` is set only there,
+  and ``truncated`` only where a limit was reached,
+- the ``missing`` field equals the model's mask,
+- ``bx`` is one of the values of the bunch counter between the bunch's last close and the
+  edge that put the header on ``frame_data``. The counter is modelled from ``bcr`` and the
+  cycles: cleared by ``bcr`` and by the core reset, one step every second cycle, ``bcr``
+  winning over a step. A frame whose window holds a counter value that the model cannot know
+  (after a core reset and before the next ``bcr``) is not checked against the counter.
+
+Events relax these checks only where the Interface document allows it. After a core reset,
+bunches then in flight may be absent, may lack any hit and may flag any group as missing, but
+may only hold hits that were sent to them after the reset. While an enable or disable may or may
+not have reached the core (from the start of the APB write until ``STATUS`` bit 1 has returned to
+0), the bunches then open may lack hits of that group. For a disable, the hits kept must be the
+first ones that the group sent, and must include every hit that it sent more than ten cycles
+before the write. The missing bit of a disabled group must stay 0. While a new truncation limit
+may or may not apply, both limits are allowed. Bunches that every enabled group starts after
+such a window are checked exactly again.
+
+At the end of every run the testbench lets all frames out and reads the counters. They are
+compared with the frames since the last core reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - counter
+     - expected
+   * - ``HITS_STORED``
+     - the hits in the frames
+   * - ``FRAMES_SENT``
+     - the frames received
+   * - ``MISSING_EOB``
+     - the missing bits set in the frames
+   * - ``HITS_TRUNCATED``, ``HITS_OVERFLOW``
+     - the hits lost by frames that flag only one of the two, exactly; hits of frames that flag
+       both, or that lost hits in an event, may go to either
+   * - ``WORDS_DISCARDED``
+     - the model's count of older words and words of disabled groups, as a range where an
+       event makes it uncertain (a disable adds up to a whole FIFO)
+   * - ``CHECK_ERRORS``
+     - 0
+
+Every APB access waits on ``pready``. Register accesses outside the APB reset must complete in
+their first access cycle, and counter reads within 12 ``pclk`` cycles. A ``pslverr`` must come
+with read data 0. After every configuration write ``STATUS`` bit 1 must read 1, and must fall
+within 8 ``pclk`` and 4 ``clk`` cycles. Disabled groups must hold ``cg_ready`` at 1.
+
+Runs
+----
+
+Each run is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` as its last line, or prints
+``BENCH FAIL`` with the reason and stops with ``$fatal``. Each has a watchdog on the ``clk``
+cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 52 8 10
+
+   * - run
+     - plusargs
+     - what it checks
+     - finding
+     - figure
+   * - workload
+     - ``+test=workload``
+     - The reference workload of the Interface document (section Performance): 136 bunches of
+       64 hits, eight from each group inside an 8 by 8 box, sent at full rate. ``frame_ready``
+       is held at 0 until 16 bunches are complete and then at 1. ``hits_per_cycle`` counts the
+       hits at the column-group ports over the cycles from the first hit transfer to the last;
+       ``words_per_cycle`` counts the frame words over the cycles from the first transfer to the
+       last word of those 16 bunches. Inside that window a cycle without a word fails the run.
+       About 5,300 cycles of steady traffic, which also serve for power.
+     - DR-6
+     - ``hits_per_cycle``, ``words_per_cycle``
+   * - latency
+     - ``+test=latency``
+     - Five lone bunches (0 to 64 hits) after 40 idle cycles: the edges from the transfer of the
+       last EOB marker to the edge that puts the header on ``frame_data``. The largest is
+       printed. Also the whole register map during the core reset: reset values, ``pslverr``
+       for other addresses, for writes to read-only registers and for counter reads, unlisted
+       bits, and ``paddr[1:0]`` not read.
+     - DR-9
+     - ``latency_cycles``
+   * - random
+     - ``+test=random``
+     - Three seeds, each after both resets: 140 bunches with 0 to 20 hits a group, bunch steps of
+       1 to 8 with one of 500 to 1500 and a wrap through 0, one or two groups disabled but
+       sending, a random limit (4096, 12, 3 or 0), clustered, random and shared hit places,
+       gaps on ``cg_valid``, ``frame_ready`` at 25, 60 and 100% and random ``bcr`` pulses.
+     - DR-7
+     -
+   * - core_reset
+     - ``+test=core_reset``
+     - Group 7 masked and the limit written before the reset, group 0 starting every bunch late
+       so that the groups stand at different bunches. The core reset comes while a counter read
+       waits; during it ``STATUS`` reads 1, a counter read ends with ``pslverr`` and the limit is
+       written again. A counter read starts in the first ``pclk`` cycle after the reset and the
+       groups offer words in the first ``clk`` cycle. The first bunches after the reset must use
+       the new limit and the mask. A second reset cuts a frame. Then one bunch of 4,080 hits must
+       be stored whole.
+     - DR-3, DR-4
+     -
+   * - apb_reset
+     - ``+test=apb_reset``
+     - Limit 40 on bunches of 48 hits. An APB reset in mid-traffic with a read that starts
+       during it and must wait, return the reset value and not disturb the frames; later a limit
+       write during traffic, and a second APB reset with a read in the first ``pclk`` cycle after
+       it. Bunches after each reset must hold all 48 hits.
+     -
+     -
+   * - enable
+     - ``+test=enable``
+     - Group 3 disabled while it alone holds a bunch open and sends a hit every cycle, group 6
+       while it sends a hit every third cycle and the others go on; both enabled again in
+       mid-traffic. Then one bunch of 4,080 hits must be stored whole, so no page was lost.
+     - DR-5, DR-3
+     -
+   * - lost_eob
+     - ``+test=lost_eob``
+     - The streams of ``tests/cases/lost_eob.hex``: a lost EOB marker after hits, a group that
+       sends nothing for a bunch, a late hit and a repeated EOB marker of passed bunches. Each
+       frame and every counter must equal the reference model's.
+     - DR-3
+     -
+   * - one_page
+     - ``+test=one_page``
+     - Bunch A of 4,064 hits fills 127 pages with ``frame_ready`` at 0, then a hit of A and the
+       first hit of bunch B ask for the last page in the same cycle. Exactly one bunch must
+       gain 24 or 32 hits, the other none, each loss flagged as overflow, no hit twice or in the
+       wrong bunch. Then one bunch of 4,080 hits must be stored whole.
+     - DR-1
+     -
+   * - capacity
+     - ``+test=capacity``
+     - Groups 0 and 1 fill the store with two bunches at two hits a cycle, then one hit at a time
+       until ``HITS_OVERFLOW`` becomes 1. ``HITS_STORED`` at that point must be at least
+       128 x 32 - 2 x 32 = 4,032, because each bunch may leave at most one page partly used.
+     - DR-2, DR-6
+     - ``store_hits_at_overflow``, ``fill_hits_per_cycle``
+   * - backlog
+     - ``+test=backlog``
+     - ``frame_ready`` held at 0 with 40 bunches of one hit a group queued: every group must take
+       68 to 84 words (32 to 40 bunches of 2 words and 4 in its FIFO) before its ``cg_ready``
+       stays 0.
+       Then 80 more bunches with ``frame_ready`` at 40%, so the groups push at the edge of the
+       slot window while frames are read.
+     - DR-8
+     -
+   * - equal_address
+     - ``+test=equal_address``
+     - The same row, column and time over threshold in every group, one of them twice in a
+       group, the corners of the pixel range, and steps of -8, +7 and +8 at the edge of the near
+       code.
+     - DR-7
+     -
+   * - truncation
+     - ``+test=truncation``
+     - Limit 25 with two groups on one bunch at two hits a cycle (the hits kept of each group
+       must be its first ones), exactly 25 hits without a flag, writes of the limit 0 to 3
+       ``pclk`` cycles apart (the core must use the last), limit 0, and limit 8191: a bunch of
+       4,100 hits must keep 4,096 and flag ``truncated``, not ``overflow``.
+     -
+     -
+
+Results
+-------
+
+Against the RTL of ``rtl/files.f`` at the time of writing, in the open simulator and in the
+team's simulator alike:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 48 24
+
+   * - run
+     - result
+     - figures
+     - cycles
+   * - workload
+     - pass
+     - ``hits_per_cycle`` 2.013, ``words_per_cycle`` 1.000
+     - 5,320
+   * - latency
+     - pass
+     - ``latency_cycles`` 6
+     - 1,595
+   * - random
+     - pass
+     -
+     - 7,853
+   * - core_reset
+     - pass
+     -
+     - 9,224
+   * - apb_reset
+     - pass
+     -
+     - 2,461
+   * - enable
+     - pass
+     -
+     - 7,889
+   * - lost_eob
+     - pass
+     -
+     - 1,331
+   * - one_page
+     - pass
+     -
+     - 12,182
+   * - capacity
+     - pass
+     - ``store_hits_at_overflow`` 4096, ``fill_hits_per_cycle`` 2.000
+     - 8,560
+   * - backlog
+     - pass
+     -
+     - 2,255
+   * - equal_address
+     - pass
+     -
+     - 1,329
+   * - truncation
+     - pass
+     -
+     - 8,244
+
+The ``backlog`` run first failed against an earlier text of the Interface document, which
+bounded a group at 32 bunches ahead of the oldest bunch not yet sent. The block counts the window
+from the oldest slot not yet freed, as the specification plans, and its readout takes small
+complete bunches out of the store ahead of their frames, so a group stood 37 bunches ahead with
+the output stopped. The document now states the read-ahead (at most 8 bunches), and the run checks
+32 to 40.
+
+The twelve runs take 3 to 5 s together in the open simulator (after a build of about 40 s)
+and about 13 s in the team's simulator, which may count a few more cycles in the reset runs.
+The latency of 6 cycles counts the edges from the transfer of the last EOB marker to the edge
+that loads the header into the output register.
+
+Reference model
+---------------
+
+``model/evb_model.py`` takes the word streams of the eight groups (each word with the idle
+cycles before it) and the register settings, and returns the expected frames in arrival order
+(bunch ID, multiset of hits, hit count, missing mask, truncated and overflow flags) and the
+counters. It applies the slot rules of the Interface document literally, in the order that the
+gaps give, so directed streams must leave enough idle cycles that the block sees the same order.
+It takes the page store as ideally packed and flags overflow only where even such a store is
+full. Its encoder codes hits in a given order, and its decoder checks the header, the codes,
+the length, the padding and the CRC. The testbench uses it for the ``lost_eob`` case and for
+the decoder self-test below.
+
+What is not checked
+-------------------
+
+- Whether outputs come from registers, and whether ``cg_ready`` or ``frame_valid`` depend on
+  ``cg_valid`` or ``frame_ready`` in the same cycle. The testbench changes its inputs and
+  samples the outputs at the same falling edge, so it cannot see such a path.
+- Counter wrap at 32 bits, which would take too many cycles.
+- Which of two hits taken in one cycle is dropped at the truncation limit, since the Interface
+  document leaves it open. Only that each group keeps its first hits is checked.
+- Which bunches survive a core reset or an enable, and with which hits, beyond the allowances
+  above. A group that is enabled while it stands ahead of the others is not tried: the
+  ``enable`` run holds each word of a disabled group until another group has opened its bunch.
+- Words of a disabled group that were still in its FIFO: they may be counted in
+  ``WORDS_DISCARDED`` or not, since the Interface document does not say.
+- ``STATUS`` right after an event. Bit 0 may read 0 for a few ``pclk`` cycles after ``rst_n``
+  falls, and bit 1 may read 1 for a few cycles after ``cg_ready`` has risen, because both cross
+  a synchronizer. The testbench waits four ``pclk`` cycles for bit 0 and up to 8 ``pclk`` and
+  4 ``clk`` cycles for bit 1.
+- Scan shift mode, which the testbench never enters.
+
+Testbench self-test
+-------------------
+
+The checks of the testbench are shown to fail on bad input by the modes below, which
+``make -f tb/bench.mk bench-selftest`` runs together with the reference model's own self-test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - plusargs
+     - must give
+   * - ``+test=decoder``
+     - pass: the 40 frames of ``tests/cases/model_frames.hex``, encoded by the reference model,
+       decode to the model's hits in the model's order
+   * - ``+test=decoder +inject=crc``
+     - fail on the CRC of model frame 2
+   * - ``+test=latency +inject=crc``
+     - fail on the CRC: bit 0 of the third frame is flipped as it arrives
+   * - ``+test=latency +inject=hit``
+     - fail on a hit that was not sent: the third frame's first hit is changed after its CRC
+       has passed
+   * - ``+test=workload +inject=gap``
+     - fail on a gap word: one valid cycle inside the ``words_per_cycle`` window is hidden
+   * - ``+test=latency +inject=bx``
+     - fail on ``bx``: the third frame's value is moved by 2048
+
+The reference model checks itself with ``python3 model/evb_model.py selftest``: the CRC of
+``123456789`` is 0x29B1, a reference bunch codes to 1,080 bits in 19 words, 300 random frames
+encode and decode, every single flipped bit is caught, and its bunch alignment gives the hand
+results of a few small cases.
+
+Running it
+----------
+
+You need Verilator, Python 3, and ``PDK_ROOT`` pointing at the PDK. The testbench reads the
+RTL files that ``rtl/files.f`` lists, and the cell and page memory models of the PDK in place
+(``sky130_fd_sc_hd.v`` with ``primitives.v``, ``-DFUNCTIONAL -DUNIT_DELAY=``, and
+``sky130_sram_2kbyte_1rw1r_32x512_8.v``). From the repository root:
+
+.. code-block:: sh
+
+   make -f tb/bench.mk bench            # all runs, their verdicts and figures
+   make -f tb/bench.mk bench-sim        # the same in the team's simulator
+   make -f tb/bench.mk bench-selftest   # the testbench's own checks must fail on bad input
+   make -f tb/bench.mk bench-cases      # writes tests/cases again from the reference model
+
+Logs go to ``build/tb/NAME.log``. To repeat one run, call
+``build/tb/verilator/Vevb_tb +test=NAME +period_ns=12.5``. The simulator's command line is kept
+with the other tool files (see ``tools/README.rst``). The page memory model prints a line for
+every access, so most of a log is memory traffic: ``grep -v 'Reading\|Writing'`` leaves the
+testbench's own messages.
