@@ -1,0 +1,100 @@
+# Event builder layout settings
+
+export DESIGN_NAME = evb
+export DESIGN_NICKNAME = evb
+export PLATFORM = sky130hd
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# Functional constraints, which the stock flow wants named; the flow itself
+# reads the netlist and constraints that synthesis wrote
+export SDC_FILE ?= $(abspath constraints/evb_func.sdc)
+
+# Page memories. The flow reads a copy of the Liberty view without the 0.04 ns
+# pin transition limit, which no cell meets; the SDC bounds those nets instead.
+SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_LIB_COPY ?= $(abspath build/lib/$(SRAM_NAME)_TT_1p8V_25C.lib)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_LIBS = $(SRAM_LIB_COPY)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+# Outline: base, or narrow with a strip cut from the east edge
+OUTLINE ?= base
+CORE_WIDTH = 3500.14
+CORE_HEIGHT = 1082.56
+MACRO_AREA = 2276307.8
+NARROW_STRIP := $(shell awk 'BEGIN {strip = 0.1 * ($(CORE_WIDTH) * $(CORE_HEIGHT) - $(MACRO_AREA)) / $(CORE_HEIGHT); printf "%.2f", 0.46 * int(strip / 0.46 + 0.5)}')
+CORE_MARGIN_X = 10.12
+CORE_MARGIN_Y = 10.88
+OUTLINE_WIDTH := $(if $(filter narrow,$(OUTLINE)),$(shell awk 'BEGIN {printf "%.2f", $(CORE_WIDTH) - $(NARROW_STRIP)}'),$(CORE_WIDTH))
+export DIE_AREA := 0 0 $(shell awk 'BEGIN {printf "%.2f %.2f", $(OUTLINE_WIDTH) + 2 * $(CORE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)}')
+export CORE_AREA := $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN {printf "%.2f %.2f", $(OUTLINE_WIDTH) + $(CORE_MARGIN_X), $(CORE_HEIGHT) + $(CORE_MARGIN_Y)}')
+export EVB_OUTLINE = $(OUTLINE)
+export EVB_NARROW_STRIP = $(NARROW_STRIP)
+
+# Macro rows, bands and keep-out
+export EVB_PAIR_GAP = 40
+# The keep-out is at least 150 um, and 35 um wider than the strip, so that the
+# narrow outline keeps a tapped channel east of the memories for their read address pins.
+export EVB_EAST_KEEPOUT := $(shell awk 'BEGIN {keepout = $(NARROW_STRIP) + 35; printf "%.2f", (keepout > 150 ? keepout : 150)}')
+export EVB_CENTER_COLUMN_MIN = 280
+export EVB_BAND_NORTH = 110
+export EVB_BAND_MIDDLE = 80
+export EVB_MACRO_HALO = 4
+
+# The memories are placed by hook. Without a zero halo the macro placer that
+# runs after it blocks whole bands beside the memories.
+export MACRO_PLACE_HALO = 0 0
+export EVB_MACRO_TOP_PITCH = 6.9
+export EVB_MACRO_TOP_OFFSET = 0.8
+
+# Regions
+export EVB_REGION_DENSITY = 0.50
+export EVB_FIFO_HEIGHT = 60
+export EVB_FIFO_BAND_RESERVE = 30
+export EVB_UNIT_NET_FANOUT = 16
+
+# Pins
+export EVB_PIN_LAYER_EW = met3
+export EVB_PIN_LAYER_NS = met2
+export IO_PLACER_H = $(EVB_PIN_LAYER_EW)
+export IO_PLACER_V = $(EVB_PIN_LAYER_NS)
+export EVB_NORTH_PIN_SPAN = 200
+export EVB_SOUTH_PIN_PITCH = 10
+export EVB_EAST_PIN_PITCH = 4.08
+
+# Power grid
+export EVB_MET4_WIDTH = 1.6
+export EVB_MET4_PITCH = 27.14
+export EVB_MET4_OFFSET = 13.57
+export EVB_MET5_WIDTH = 1.6
+export EVB_MET5_PITCH = 27.2
+export EVB_MET5_OFFSET = 13.6
+
+# Utilization of standard cells over the core less the memories, at placement
+export EVB_UTILIZATION_LOW = $(if $(filter narrow,$(OUTLINE)),33,30)
+export EVB_UTILIZATION_HIGH = $(if $(filter narrow,$(OUTLINE)),52,47)
+export EVB_DENSITY_MAX = 0.60
+export EVB_CONGESTION_ITERATIONS = 5
+export EVB_CONGESTION_OVERFLOW_MAX = 0
+
+# Scan
+export EVB_SCAN_CHAINS = 8
+export EVB_SCAN_STRIP = 100
+export EVB_SCAN_NO_END = *stage1*
+export EVB_SCAN_EN_FANOUT = 200
+
+# Floorplan hooks
+export POST_FLOORPLAN_TCL = $(abspath $(FLOW_DIR)/scan_swap.tcl)
+export IO_CONSTRAINTS = $(abspath $(FLOW_DIR)/pins.tcl)
+export MACRO_PLACEMENT_TCL = $(abspath $(FLOW_DIR)/macros.tcl)
+export POST_MACRO_PLACE_TCL = $(abspath $(FLOW_DIR)/regions.tcl)
+export TAPCELL_TCL = $(abspath $(FLOW_DIR)/tapcell.tcl)
+export PDN_TCL = $(abspath $(FLOW_DIR)/pdn.tcl)
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath $(FLOW_DIR)/scan_stitch.tcl)
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,100 @@
+# Placement regions and channel blockages
+
+source [file join [file dirname [info script]] plan.tcl]
+set plan [evb_plan]
+set block [ord::get_db_block]
+set dbu [plan_dbu]
+lassign [dict get $plan core] core_lx core_ly core_ux core_uy
+set halo $::env(EVB_MACRO_HALO)
+set density $::env(EVB_REGION_DENSITY)
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+
+# Macro boxes with their halo
+set macro_boxes {}
+foreach index {0 1 2 3 4 5 6 7} {
+    lassign [plan_box [[plan_macro $index] getBBox]] lx ly ux uy
+    lappend macro_boxes [list [expr {$lx - $halo}] [expr {$ly - $halo}] [expr {$ux + $halo}] [expr {$uy + $halo}]]
+}
+
+# Drop the macro placer's own keep-offs, which cover whole bands
+foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL"} {
+        puts "removing the macro placer's blockage at [plan_box [$blockage getBBox]]"
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# Keep the placer out of the gaps between the memories of a pair
+foreach {west east} {0 2 4 6 1 3 5 7} {
+    lassign [plan_box [[plan_macro $west] getBBox]] wlx wly wux wuy
+    lassign [plan_box [[plan_macro $east] getBBox]] elx ely eux euy
+    create_blockage -region [list $wux $wly $elx $wuy] -soft
+    puts [format "soft blockage in the gap of memories %d and %d, %.2f um wide" $west $east [expr {$elx - $wux}]]
+}
+
+# Make a fence from boxes in microns
+proc make_fence {name boxes insts} {
+    set block [ord::get_db_block]
+    set dbu [plan_dbu]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        lassign $box lx ly ux uy
+        odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+            [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    set capacity 0.0
+    foreach box $boxes {
+        lassign $box lx ly ux uy
+        set capacity [expr {$capacity + ($ux - $lx) * ($uy - $ly)}]
+    }
+    puts [format "fence %-10s %5d cells %8.0f um2 in %8.0f um2, %.0f%%" $name [llength $insts] \
+        [plan_area $insts] $capacity [expr {100.0 * [plan_area $insts] / $capacity}]]
+}
+
+# Find the cells of each unit
+set units [dict create apb {u_apb_regs. u_apb_reset_sync.}]
+for {set g 0} {$g < 8} {incr g} {
+    dict set units fifo$g [list "g_group\[$g\].u_ingress."]
+}
+set members [plan_units $units]
+
+# Fence each input FIFO in the north band under its pins. A FIFO wider than
+# its group's share of the band grows downwards instead.
+set fifo_height [expr {$row_height * round($::env(EVB_FIFO_HEIGHT) / $row_height)}]
+set widest [expr {[dict get $plan group_pitch] - 2 * $halo}]
+lassign [dict get $plan north_band] band_lx band_ly band_ux band_uy
+set deepest [expr {$band_uy - $band_ly - 2 * $halo - $::env(EVB_FIFO_BAND_RESERVE)}]
+set fifo_boxes {}
+for {set g 0} {$g < 8} {incr g} {
+    set insts [dict get $members fifo$g]
+    set area [plan_area $insts]
+    set height $fifo_height
+    set width [expr {$area / ($density * $height)}]
+    if {$width > $widest} {
+        set width $widest
+        set height [expr {min($deepest, $row_height * ceil($area / ($density * $width * $row_height)))}]
+    }
+    set center [lindex [dict get $plan group_x] $g]
+    set box [list [expr {$center - $width / 2}] [expr {$core_uy - $height}] [expr {$center + $width / 2}] $core_uy]
+    lappend fifo_boxes $box
+    make_fence fifo$g [list $box] $insts
+}
+
+# Fence the output register at the west edge of the middle band
+set output [plan_port_registers frame_*]
+lassign [dict get $plan middle_band] band_lx band_ly band_ux band_uy
+set rows [expr {floor(($band_uy - $band_ly - 2 * $halo) / $row_height) - 2}]
+set height [expr {$rows * $row_height}]
+set bottom [expr {$core_ly + $row_height * ceil((($band_ly + $band_uy - $height) / 2 - $core_ly) / $row_height)}]
+set width [expr {max(10.0, [plan_area $output] / ($density * $height))}]
+make_fence output [list [list $core_lx $bottom [expr {$core_lx + $width}] [expr {$bottom + $height}]]] $output
+
+# Fence the APB block in the east keep-out, around the memories and FIFOs
+set strip [list [expr {$core_ux - $::env(EVB_EAST_KEEPOUT)}] $core_ly $core_ux $core_uy]
+set apb_boxes [plan_subtract $strip [concat $macro_boxes $fifo_boxes]]
+make_fence apb $apb_boxes [dict get $members apb]
