@@ -71,7 +71,8 @@ synth: $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_SHIFT_SDC) $(SYNTH_DIR)/counts.txt
 
 # Equivalence of a netlist with the RTL, in functional mode. The scan outputs are
 # taken off both sides, since scan is stitched after synthesis.
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_NETLIST = $(EQUIVALENCE_NETLIST)
 EQCHECK_DIR = $(SYNTH_DIR)/eqcheck
 EQCHECK_WALL_S ?= 1800
 
@@ -79,8 +80,8 @@ EQCHECK_WALL_S ?= 1800
 # let it match any value, where the reference findings name x that the proof trips on.
 EQCHECK_GOLDEN_X ?= free
 
-.PHONY: eqcheck
-eqcheck: $(SYNTH_NETLIST) $(RTL_LIST) $(SRAM_LIB)
+.PHONY: equivalence
+equivalence: $(SYNTH_NETLIST) $(RTL_LIST) $(SRAM_LIB)
 	@test -f $(EQCHECK_NETLIST) || { echo "eqcheck: $(EQCHECK_NETLIST) is missing" >&2; exit 1; }
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in
@@ -127,3 +128,11 @@ eqcheck: $(SYNTH_NETLIST) $(RTL_LIST) $(SRAM_LIB)
 FORCE:
 
 .DEFAULT_GOAL := $(tools_default_goal)
+
+# Tools that the flow needs on the PATH
+.PHONY: tools-check
+tools-check:
+	@for command in $(SYNTH) $(notdir $(OPENROAD_EXE)) $(SIMULATOR) $(EQCHECK) laypnr; do \
+	  command -v $$command > /dev/null || { echo "tools: $$command is not installed" >&2; exit 1; }; \
+	  echo "tools: $$command found"; \
+	done
