@@ -25,7 +25,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# The clock gate cell's latch races its gated flops in simulation once flattened
-[[mutants.keep]]
-module = "evb_clock_gate"
-reason = "its latch cell must open on the clock edge before the gated flops sample, which holds only with the wrapper simulated as written"
