@@ -90,9 +90,11 @@ equivalence: $(SYNTH_NETLIST) $(RTL_LIST) $(SRAM_LIB)
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || \
 	  { cat $(EQCHECK_DIR)/ref.log; exit 1; }
 	@echo "eqcheck: $(EQCHECK_NETLIST) without scan_out"
-	@sed -E -e '0,/;/ { s/\<scan_out *, *//; s/, *scan_out *\)/)/ }' \
-	  -e 's/^([[:space:]]*)output[[:space:]]+(\[7:0\][[:space:]]+)?scan_out[[:space:]]*;/\1wire \2scan_out;/' \
-	  $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
+	@perl -0777 -pe 's/^(module\s+evb\s*\()(.*?)(\);)/my ($$h, $$p, $$t) = ($$1, $$2, $$3); $$p =~ s{\bscan_out\s*,\s*}{}; $$p =~ s{,\s*scan_out\s*$$}{}; "$$h$$p$$t"/sme' \
+	  $(EQCHECK_NETLIST) | sed -E 's/^([[:space:]]*)output[[:space:]]+(\[7:0\][[:space:]]+)?scan_out[[:space:]]*;/\1wire \2scan_out;/' \
+	  > $(EQCHECK_DIR)/in/net.v
+	@if sed -n '1,/;/p' $(EQCHECK_DIR)/in/net.v | grep -q '\<scan_out\>'; then \
+	  echo "eqcheck: scan_out is still a port of $(EQCHECK_DIR)/in/net.v" >&2; exit 1; fi
 	@if grep -Eq 'output[^;]*\<scan_out\>' $(EQCHECK_DIR)/in/net.v; then \
 	  echo "eqcheck: scan_out is still an output of $(EQCHECK_DIR)/in/net.v" >&2; exit 1; fi
 	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
