@@ -57,8 +57,9 @@ proc chain_clock {port} {
     return clk
 }
 
-# Scan chains, south. Each chain lies in one clock domain and is timed against
-# that clock. A chain that is not stitched yet is timed against clk.
+# Scan chains, south, with the shift budget in both modes. Each chain lies in
+# one clock domain and is timed against that clock. A chain that is not
+# stitched yet is timed against clk.
 set edges [dict create clk $core_edge pclk $apb_edge]
 foreach port [get_ports {scan_in[*]}] {
     set edge [dict get $edges [chain_clock $port]]
