@@ -18,8 +18,12 @@ gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
 
-# Save it 2000 pixels wide
+# Save it 2400 pixels wide, or as wide as asked
+set width 2400
+if {[info exists ::env(LAYOUT_PICTURE_WIDTH)]} {
+    set width $::env(LAYOUT_PICTURE_WIDTH)
+}
 lassign [plan_box [[ord::get_db_block] getDieArea]] lx ly ux uy
-save_image -area [list $lx $ly $ux $uy] -width 2400 $::env(LAYOUT_PICTURE)
+save_image -area [list $lx $ly $ux $uy] -width $width $::env(LAYOUT_PICTURE)
 puts "picture: $::env(LAYOUT_PICTURE)"
 exit

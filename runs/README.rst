@@ -1,0 +1,39 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at ss_100C_1v60 with ideal
+clocks unless a record says otherwise; a dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synthesis, FIFO depth 4 to 16
+     - a30f0c5
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 454,787 to 538,111
+     - synthesis_size.rst
+   * - base placement 1
+     - 0ef10e0
+     - detailed placement
+     - -5.75
+     - -12,699
+     - 0.37
+     - 11,305 at 5 rounds
+     - -
+     - 591,556
+     - place_base_1.rst
