@@ -37,3 +37,13 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - -
      - 591,556
      - place_base_1.rst
+   * - base route trial 1
+     - 0ef10e0
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 80,622 after 8 iterations
+     - -
+     - 591,556
+     - route_trial_1.rst
