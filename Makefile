@@ -9,7 +9,7 @@ SIGNOFF_CONFIG = signoff/evb.toml
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
--include model/model.mk
+include model/model.mk
 
 .PHONY: help lock ci-signoff early ci signoff
 

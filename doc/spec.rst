@@ -72,7 +72,10 @@ and the highest free page of the map, so one priority search from each side serv
 searches find the same page, lane 0 takes it and lane 1's hit is dropped as overflow.
 
 The lane of a hit follows its bunch. A single hit goes to its bunch's lagging half, and two granted
-hits swap lanes when that puts each on its bunch's lagging half. The halves of a bunch then differ
+hits swap lanes when that puts each on its bunch's lagging half. When both bunches lag on the same
+lane, the bunch that lags further takes it, and lane 0's bunch on a tie. A single lag bit is not
+enough for this, because a bunch that always meets another lagging on its own lane drifts apart
+without bound, so each entry keeps the margin between its halves. The halves of a bunch then differ
 by at most two words, so a bunch of n hits occupies ceil((n + 2) / 32) pages at most, and the
 store holds at least 128 x 32 - 2 x 32 = 4,032 hits for the 32 bunches in flight in the worst case
 of each bunch's last page half used.
@@ -105,7 +108,8 @@ The sequencer takes the oldest complete slot, sends its header built from the en
 then reads the chain one beat at a time, all eight macros at ``{page, beat}`` on port 1, up to
 eight hits a beat and four beats a page. Read data appears after the falling edge, so each macro's
 ``dout1`` is captured by flops beside it on the next rising edge and moves on in the following
-cycle. A page is freed in the cycle after its last beat is read, and the slot after its last page.
+cycle. A page is freed at the edge after its last beat is issued, and the slot at the edge after
+the issue of its last page's last beat.
 The next complete bunch is read ahead into the hit queue while the current frame drains.
 
 The first read of a bunch reaches the macros after its last write. A write reaches the macro pins
@@ -329,4 +333,23 @@ Protocol models
 ---------------
 
 Page ownership and bunch order are checked with two Murphi models before the allocator's RTL. The
-models, what they cover and what they leave out are described in doc/model.rst.
+models, what they cover and what they leave out are described in doc/model.rst. They fixed these
+rules, which the RTL follows:
+
+- Each group has a word pointer at its FIFO head and a join pointer moved by its tokens.
+- A word is compared with its slot by d = (word ID - slot ID) mod 4096: 0 is the same bunch,
+  1 to 2047 newer, 2048 to 4095 older. A newer word closes the slot for its group without being
+  popped and is compared again in the next cycle. An older word, an EOB marker included, is
+  discarded without a token.
+- A group outside the 32-slot window neither enters nor compares, or a group a full ring ahead
+  would close an older bunch's slot.
+- An EOB marker can open a slot, and a bunch with no hits leaves as a header and a trailer word.
+  The sequencer starts a slot only while it is still open, so an empty bunch that completes and
+  frees its slot within a cycle is not sent twice.
+- When two groups find the same unopened slot in one cycle, the lower-numbered group opens it.
+- Free-page candidates come from the map as it stood at the start of the cycle, so a page freed
+  at an edge can be taken from the next cycle on.
+- Truncation is decided before pages are taken, lane 0 first, and a truncated hit never takes a
+  page. The hit count counts stored hits only.
+- A write reaching the macro three edges after the allocator still keeps read after write; four
+  edges break it. The planned two edges leave one edge of margin.

@@ -2052,6 +2052,13 @@ module evb_tb;
         send(g, 0, eob_word(bunch));
       end
     end
+
+    // empty bunches back to back, each one header-only frame, sent once
+    for (int b = 0; b < 6; b++) begin
+      bunch = take_bunch(1);
+      for (int g = 0; g < 8; g++)
+        send(g, 0, eob_word(bunch));
+    end
     finish_test();
   endtask
 
