@@ -23,11 +23,12 @@ Data flow
      - job
      - state
    * - ``evb_ingress`` (8)
-     - valid/ready port and input FIFO of ``FIFO_DEPTH`` words
+     - valid/ready port and input FIFO of ``FIFO_DEPTH`` words, of which up to two wait in a
+       head buffer beside the arbiter and are returned as credits
      - FIFO entries, clock gated in halves of 16 flops
    * - ``evb_arbiter``
-     - 8:2 round robin over FIFO heads that hold hits, two lane buses
-     - rotate pointer
+     - head buffers, bunch-ID compare, 8:2 round robin over heads that hold hits, two lane buses
+     - head buffers, slot IDs, rotate pointer
    * - ``evb_alloc``
      - bunch table, page link table, free-page map, lane choice, two writes a cycle, truncation
      - 32 entries, 128 x 7 link flops, 128 map flops; entries clock gated
@@ -152,6 +153,8 @@ Latency
      - cycles
    * - port to FIFO entry
      - 1
+   * - FIFO to the head buffer beside the arbiter
+     - 1
    * - EOB pop to token
      - 1
    * - token wire to the join
@@ -160,15 +163,21 @@ Latency
      - 1
    * - header
      - 1
+   * - sequencer output register
+     - 1
+   * - coding
+     - 1
    * - packing and CRC
      - 2
    * - output register at the west edge
      - 1
    * - total
-     - 8 of 11
+     - 11 of 11
 
-The three spare cycles pay for further registers on long wires. Every register added on this path
-is entered in this table.
+The head buffer, the sequencer output register and the coding register were added to close timing
+after placement, so the budget has no spare cycle left. The latency run of the bench measures 9
+cycles against it. Every register added on this path is
+entered in this table.
 
 Clocks, resets and modes
 ------------------------

@@ -96,11 +96,10 @@ module evb #(
     );
 
     // Input FIFOs
-    wire [7:0]   pop;
-    wire [7:0]   head_valid;
-    wire [255:0] head_word;
+    wire [7:0]   fifo_send;
+    wire [255:0] fifo_word;
+    wire [7:0]   fifo_credit;
     wire [7:0]   group_active;
-    wire [7:0]   group_drop;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_group
@@ -115,11 +114,9 @@ module evb #(
                 .cg_valid   (cg_valid[g]),
                 .cg_data    (cg_data[32 * g +: 32]),
                 .cg_ready   (cg_ready[g]),
-                .pop        (pop[g]),
-                .head_valid (head_valid[g]),
-                .head_word  (head_word[32 * g +: 32]),
-                .active     (group_active[g]),
-                .drop       (group_drop[g])
+                .send       (fifo_send[g]),
+                .send_word  (fifo_word[32 * g +: 32]),
+                .credit     (fifo_credit[g])
             );
         end
     endgenerate
@@ -132,24 +129,25 @@ module evb #(
     wire [47:0]  group_slot;
     wire [5:0]   open_slot;
     wire [4:0]   read_slot;
+    wire [4:0]   header_slot;
     wire [11:0]  slot_bunch_id;
     wire [7:0]   slot_missing;
 
     evb_arbiter u_arbiter (
         .clk             (clk),
         .rst_n           (core_rst_n),
-        .head_valid      (head_valid),
-        .head_word       (head_word),
-        .group_active    (group_active),
-        .group_drop      (group_drop),
-        .pop             (pop),
+        .fifo_send       (fifo_send),
+        .fifo_word       (fifo_word),
+        .cfg_enable      (cfg_enable),
+        .credit          (fifo_credit),
         .lane_valid      (lane_valid),
         .lane_slot       (lane_slot),
         .lane_hit        (lane_hit),
         .free_slot       (free_pointer),
+        .group_active    (group_active),
         .group_slot      (group_slot),
         .open_slot       (open_slot),
-        .read_slot       (read_slot),
+        .read_slot       (header_slot),
         .read_bunch_id   (slot_bunch_id),
         .read_missing    (slot_missing),
         .count_discarded (count_discarded),
@@ -219,7 +217,7 @@ module evb #(
         .group_slot   (group_slot),
         .open_slot    (open_slot),
         .bunch_count  (bunch_count),
-        .read_slot    (read_slot),
+        .read_slot    (header_slot),
         .read_bx      (slot_bx),
         .done_slot    (done_slot)
     );
@@ -250,6 +248,7 @@ module evb #(
     wire [63:0]  seq_header_word;
     wire [2:0]   seq_count;
     wire [87:0]  seq_hits;
+    wire [43:0]  seq_base;
     wire         seq_last;
 
     evb_sequencer u_sequencer (
@@ -258,6 +257,7 @@ module evb #(
         .done_slot       (done_slot),
         .free_pointer    (free_pointer),
         .read_slot       (read_slot),
+        .header_slot     (header_slot),
         .entry_has_page  (entry_has_page),
         .entry_head      (entry_head),
         .entry_last      (entry_last),
@@ -285,6 +285,7 @@ module evb #(
         .seq_header_word (seq_header_word),
         .seq_count       (seq_count),
         .seq_hits        (seq_hits),
+        .seq_base        (seq_base),
         .seq_last        (seq_last),
         .count_check     (count_check)
     );
@@ -298,6 +299,7 @@ module evb #(
         .seq_header_word (seq_header_word),
         .seq_count       (seq_count),
         .seq_hits        (seq_hits),
+        .seq_base        (seq_base),
         .seq_last        (seq_last),
         .frame_data      (frame_data),
         .frame_valid     (frame_valid),

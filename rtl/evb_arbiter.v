@@ -3,18 +3,18 @@
 module evb_arbiter (
     input  wire         clk,
     input  wire         rst_n,
-    // FIFO heads
-    input  wire [7:0]   head_valid,
-    input  wire [255:0] head_word,
-    input  wire [7:0]   group_active,
-    input  wire [7:0]   group_drop,
-    output wire [7:0]   pop,
+    // words from the input FIFOs
+    input  wire [7:0]   fifo_send,
+    input  wire [255:0] fifo_word,
+    input  wire [7:0]   cfg_enable,
+    output wire [7:0]   credit,
     // lane buses to the allocator
     output wire [1:0]   lane_valid,
     output wire [9:0]   lane_slot,
     output wire [59:0]  lane_hit,
     // slot window and positions for the join
     input  wire [5:0]   free_slot,
+    output wire [7:0]   group_active,
     output wire [47:0]  group_slot,
     output wire [5:0]   open_slot,
     // sequencer reads
@@ -29,14 +29,105 @@ module evb_arbiter (
     genvar g;
     integer i;
 
+    // Compare two unsigned values as a sum of products
+    function at_least;
+        input [10:0] x;
+        input [10:0] y;
+        integer k;
+        reg [10:0] same;
+        reg [10:0] above;
+        begin
+            same = ~(x ^ y);
+            above = x & ~y;
+            at_least = &same;
+            for (k = 0; k < 11; k = k + 1) begin
+                at_least = at_least | (above[k] & (&(same | ~(11'h7FF << (k + 1)))));
+            end
+        end
+    endfunction
+
+    // Head buffers of two words, one per group. The FIFOs stand under their pins, so
+    // a pop returns to them as a registered credit and the grant loop stays here.
+    wire [7:0]   head_valid;
+    wire [255:0] head_word;
+    wire [7:0]   pop;
+    reg  [7:0]   pop_taken;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_head
+            reg  [31:0] first;
+            reg  [31:0] second;
+            reg         first_valid;
+            reg         second_valid;
+
+            // Keep the oldest word in the first entry, so that it feeds the classify directly
+            wire        move = pop[g] | ~first_valid;
+            wire        to_first = move & ~second_valid;
+
+            // Write every word sent into the second entry as well, which is free or moves
+            // up in that cycle, so that its enable does not wait for the grant
+            always @(posedge clk) begin
+                if (move) begin
+                    first <= second_valid ? second : fifo_word[32 * g +: 32];
+                end
+                if (fifo_send[g]) begin
+                    second <= fifo_word[32 * g +: 32];
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    first_valid <= 1'b0;
+                    second_valid <= 1'b0;
+                end else begin
+                    first_valid <= ~move | second_valid | fifo_send[g];
+                    second_valid <= (fifo_send[g] & ~to_first) | (second_valid & ~move);
+                end
+            end
+
+            assign head_valid[g] = first_valid;
+            assign head_word[32 * g +: 32] = first;
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pop_taken <= 8'd0;
+        end else begin
+            pop_taken <= pop;
+        end
+    end
+
+    // Copy the group enables here as well as in the FIFOs, to keep them off the long wires
+    reg  [7:0]   enabled;
+    reg  [7:0]   idle_before;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enabled <= 8'd0;
+            idle_before <= 8'hFF;
+        end else begin
+            enabled <= cfg_enable;
+            idle_before <= ~enabled;
+        end
+    end
+
+    assign group_active = enabled;
+
+    // Drop the words of a disabled group
+    wire [7:0]   drop = ~group_active & head_valid;
+
     // Slot table
     reg  [5:0]   open_pointer;
     reg  [383:0] bunch_ids;
     reg  [255:0] missing;
 
-    // Group positions: the slot of the next word, and the bunch ID its words are compared with
+    // Group positions: the slot of the next word, and the bunch ID its words are compared with.
+    // A group that was inactive in the last cycle stands at the open pointer, whatever its
+    // position register holds, so that the opening of a slot does not reach the register.
     reg  [47:0]  position;
     reg  [95:0]  compare_id;
+    reg  [7:0]   use_youngest;
     reg  [7:0]   at_open;
     reg  [11:0]  youngest_id;
 
@@ -44,6 +135,14 @@ module evb_arbiter (
     // so that a group ahead of the others cannot make their bunches look older
     reg  [7:0]   joining;
     wire         any_settled = |(group_active & ~joining);
+
+    reg  [47:0]  place;
+
+    always @* begin
+        for (i = 0; i < 8; i = i + 1) begin
+            place[6 * i +: 6] = idle_before[i] ? open_pointer : position[6 * i +: 6];
+        end
+    end
 
     wire [5:0]   in_flight = open_pointer - free_slot;
     wire         in_use = (in_flight != 6'd0);
@@ -60,10 +159,12 @@ module evb_arbiter (
         for (g = 0; g < 8; g = g + 1) begin : g_classify
             wire        eob = head_word[32 * g + 31];
             wire [11:0] bunch_id = head_word[32 * g + 19 +: 12];
-            wire [11:0] slot_id = compare_id[12 * g +: 12];
-            wire [11:0] distance = bunch_id - slot_id;
+            wire [11:0] slot_id = use_youngest[g] ? youngest_id : compare_id[12 * g +: 12];
             wire        equal = (bunch_id == slot_id);
-            wire        behind = (distance >= 12'h800);
+
+            // Take bit 11 of the distance from a flat compare of the low bits, because a
+            // carry chain through twelve bits does not fit in front of the grants
+            wire        behind = ~(bunch_id[11] ^ slot_id[11] ^ at_least(bunch_id[10:0], slot_id[10:0]));
             wire        newer = ~equal & ~behind;
             wire        older = ~equal & behind;
             wire        live = group_active[g] & head_valid[g];
@@ -103,44 +204,51 @@ module evb_arbiter (
         end
     end
 
-    // Grant two lanes round robin, from the rotate pointer upwards
-    reg  [2:0]   rotate;
+    // Grant two lanes round robin, from the rotate mask upwards. The requests are laid
+    // out twice, those at and above the mask first, and the first two are found by
+    // prefix reductions rather than by two find-first steps in series.
     reg  [7:0]   upper_mask;
+    wire [15:0]  ordered = {request & ~upper_mask, request & upper_mask};
+    reg  [15:0]  one_below;
+    reg  [15:0]  two_below;
 
     always @* begin
-        for (i = 0; i < 8; i = i + 1) begin
-            upper_mask[i] = (i >= rotate);
+        for (i = 0; i < 16; i = i + 1) begin
+            one_below[i] = |(ordered & ((16'd1 << i) - 16'd1));
+        end
+        for (i = 0; i < 16; i = i + 1) begin
+            two_below[i] = |(ordered & one_below & ((16'd1 << i) - 16'd1));
         end
     end
 
-    wire [7:0]   upper = request & upper_mask;
-    wire [7:0]   lower = request & ~upper_mask;
-    wire [7:0]   upper_first = upper & (~upper + 8'd1);
-    wire [7:0]   lower_first = lower & (~lower + 8'd1);
-    wire [7:0]   upper_rest = upper & ~upper_first;
-    wire [7:0]   lower_rest = lower & ~lower_first;
-    wire [7:0]   upper_second = upper_rest & (~upper_rest + 8'd1);
-    wire [7:0]   lower_second = lower_rest & (~lower_rest + 8'd1);
-    wire [7:0]   grant_first = (|upper) ? upper_first : lower_first;
-    wire [7:0]   grant_second = (|upper) ? ((|upper_rest) ? upper_second : lower_first) : lower_second;
+    wire [15:0]  first_ordered = ordered & ~one_below;
+    wire [15:0]  second_ordered = ordered & one_below & ~two_below;
+    wire [7:0]   grant_first = first_ordered[7:0] | first_ordered[15:8];
+    wire [7:0]   grant_second = second_ordered[7:0] | second_ordered[15:8];
     wire [7:0]   grant_last = (|grant_second) ? grant_second : grant_first;
 
-    reg  [2:0]   last_index;
+    // Pop from fewer than two requests ahead, apart from the lane bus selects
+    wire [15:0]  granted_ordered = ordered & ~two_below;
+    wire [7:0]   granted = granted_ordered[7:0] | granted_ordered[15:8];
+
+    // Move the mask above the last grant
+    reg  [7:0]   mask_next;
 
     always @* begin
-        last_index = 3'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            if (grant_last[i]) begin
-                last_index = i[2:0];
-            end
+        mask_next = 8'd0;
+        for (i = 1; i < 8; i = i + 1) begin
+            mask_next[i] = |(grant_last & ((8'd1 << i) - 8'd1));
+        end
+        if (grant_last[7]) begin
+            mask_next = 8'hFF;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rotate <= 3'd0;
+            upper_mask <= 8'hFF;
         end else if (|request) begin
-            rotate <= last_index + 3'd1;
+            upper_mask <= mask_next;
         end
     end
 
@@ -153,10 +261,10 @@ module evb_arbiter (
         bus_second = 35'd0;
         for (i = 0; i < 8; i = i + 1) begin
             if (grant_first[i]) begin
-                bus_first = bus_first | {position[6 * i +: 5], head_word[32 * i + 19 +: 8], i[2:0], head_word[32 * i +: 19]};
+                bus_first = bus_first | {place[6 * i +: 5], head_word[32 * i + 19 +: 8], i[2:0], head_word[32 * i +: 19]};
             end
             if (grant_second[i]) begin
-                bus_second = bus_second | {position[6 * i +: 5], head_word[32 * i + 19 +: 8], i[2:0], head_word[32 * i +: 19]};
+                bus_second = bus_second | {place[6 * i +: 5], head_word[32 * i + 19 +: 8], i[2:0], head_word[32 * i +: 19]};
             end
         end
     end
@@ -164,7 +272,7 @@ module evb_arbiter (
     assign lane_valid = {|grant_second, |grant_first};
     assign lane_slot = {bus_second[34:30], bus_first[34:30]};
     assign lane_hit = {bus_second[29:0], bus_first[29:0]};
-    assign pop = grant_first | grant_second | close | discard;
+    assign pop = granted | close | discard | drop;
 
     // Advance positions; an inactive group waits at the next unopened slot
     wire [5:0]   open_next = open_pointer + {5'd0, opening};
@@ -172,34 +280,40 @@ module evb_arbiter (
     reg  [47:0]  position_next;
     reg  [7:0]   at_open_next;
 
+    // An active group never passes the open pointer, so whether it stands at the open
+    // slot next follows from flags of this cycle's registers and not from an adder
+    reg  [7:0]   behind_one;
+    reg  [7:0]   at_flag;
+
     always @* begin
         for (i = 0; i < 8; i = i + 1) begin
-            if (!group_active[i]) begin
-                position_next[6 * i +: 6] = open_next;
-            end else if (advance[i]) begin
-                position_next[6 * i +: 6] = position[6 * i +: 6] + 6'd1;
-            end else begin
-                position_next[6 * i +: 6] = position[6 * i +: 6];
-            end
-            at_open_next[i] = (position_next[6 * i +: 6] == open_next);
+            behind_one[i] = (place[6 * i +: 6] + 6'd1 == open_pointer);
+            position_next[6 * i +: 6] = place[6 * i +: 6] + {5'd0, advance[i]};
+            at_flag[i] = ~group_active[i] | (advance[i] ? behind_one[i] : at_open[i]);
+            at_open_next[i] = ~group_active[i] | (at_flag[i] & ~opening);
         end
     end
 
-    // Load the compare ID for the next cycle: the youngest bunch at an unopened slot, a
-    // slot opened in this cycle, or the slot ahead. Reading the slot ahead in parallel
+    // Load the compare ID for the next cycle: the youngest bunch at the open slot, whether
+    // opened in this cycle or not, or the slot ahead. Reading the slot ahead in parallel
     // keeps the slot table read off the path from the FIFO heads to the grants.
     reg  [95:0]  compare_next;
-    reg  [4:0]   ahead;
+    reg  [11:0]  ahead_id;
+    reg  [39:0]  ahead;
+    reg  [39:0]  ahead_next;
+
+    // Write the slot table a cycle after the opening, and read around the late write
+    reg          table_write;
+    reg  [4:0]   table_slot;
+    reg  [11:0]  table_id;
 
     always @* begin
         for (i = 0; i < 8; i = i + 1) begin
-            ahead = position[6 * i +: 5] + 5'd1;
-            if (at_open_next[i]) begin
-                compare_next[12 * i +: 12] = opening ? open_id : youngest_id;
-            end else if (position_next[6 * i +: 6] == open_pointer) begin
-                compare_next[12 * i +: 12] = open_id;
-            end else if (advance[i]) begin
-                compare_next[12 * i +: 12] = bunch_ids[12 * ahead +: 12];
+            ahead_id = (table_write && table_slot == ahead[5 * i +: 5]) ? table_id : bunch_ids[12 * ahead[5 * i +: 5] +: 12];
+            if (advance[i]) begin
+                compare_next[12 * i +: 12] = ahead_id;
+            end else if (use_youngest[i]) begin
+                compare_next[12 * i +: 12] = youngest_id;
             end else begin
                 compare_next[12 * i +: 12] = compare_id[12 * i +: 12];
             end
@@ -220,7 +334,24 @@ module evb_arbiter (
         end
     end
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            use_youngest <= 8'hFF;
+        end else begin
+            use_youngest <= at_flag;
+        end
+    end
+
+    // Keep the slot ahead of each group in a register. A group that was inactive stands at
+    // the open slot and does not advance, so its stale value is never read.
+    always @* begin
+        for (i = 0; i < 8; i = i + 1) begin
+            ahead_next[5 * i +: 5] = place[6 * i +: 5] + (advance[i] ? 5'd2 : 5'd1);
+        end
+    end
+
     always @(posedge clk) begin
+        ahead <= ahead_next;
         compare_id <= compare_next;
         if (opening) begin
             youngest_id <= open_id;
@@ -228,21 +359,42 @@ module evb_arbiter (
     end
 
     // Record the bunch ID of an opened slot
-    always @(posedge clk) begin
-        if (opening) begin
-            bunch_ids[12 * open_pointer[4:0] +: 12] <= open_id;
+    reg  [7:0]   skip_taken;
+    reg  [39:0]  skip_slot;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_write <= 1'b0;
+            skip_taken <= 8'd0;
+        end else begin
+            table_write <= opening;
+            skip_taken <= skip;
         end
     end
 
-    // Mark the groups that skipped a slot
     always @(posedge clk) begin
+        table_slot <= open_pointer[4:0];
+        table_id <= open_id;
         for (i = 0; i < 8; i = i + 1) begin
-            if (skip[i]) begin
-                missing[8 * position[6 * i +: 5] + i] <= 1'b1;
-            end
+            skip_slot[5 * i +: 5] <= place[6 * i +: 5];
         end
-        if (opening) begin
-            missing[8 * open_pointer[4:0] +: 8] <= 8'd0;
+    end
+
+    always @(posedge clk) begin
+        if (table_write) begin
+            bunch_ids[12 * table_slot +: 12] <= table_id;
+        end
+    end
+
+    // Mark the groups that skipped a slot, after clearing a slot opened a cycle before
+    always @(posedge clk) begin
+        if (table_write) begin
+            missing[8 * table_slot +: 8] <= 8'd0;
+        end
+        for (i = 0; i < 8; i = i + 1) begin
+            if (skip_taken[i]) begin
+                missing[8 * skip_slot[5 * i +: 5] + i] <= 1'b1;
+            end
         end
     end
 
@@ -257,7 +409,7 @@ module evb_arbiter (
         discarded_sum = 4'd0;
         missing_sum = 4'd0;
         for (i = 0; i < 8; i = i + 1) begin
-            discarded_sum = discarded_sum + {3'd0, discard[i] | group_drop[i]};
+            discarded_sum = discarded_sum + {3'd0, discard[i] | drop[i]};
             missing_sum = missing_sum + {3'd0, skip[i]};
         end
     end
@@ -272,9 +424,10 @@ module evb_arbiter (
         end
     end
 
+    assign credit = pop_taken;
     assign count_discarded = discarded_count;
     assign count_missing = missing_count;
-    assign group_slot = position;
+    assign group_slot = place;
     assign open_slot = open_pointer;
     assign read_bunch_id = bunch_ids[12 * read_slot +: 12];
     assign read_missing = missing[8 * read_slot +: 8];

@@ -9,6 +9,7 @@ module evb_compressor (
     input  wire [63:0] seq_header_word,
     input  wire [2:0]  seq_count,
     input  wire [87:0] seq_hits,
+    input  wire [43:0] seq_base,
     input  wire        seq_last,
     output wire [63:0] frame_data,
     output wire        frame_valid,
@@ -31,6 +32,57 @@ module evb_compressor (
                 crc = {crc[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
             end
             crc_serial = crc;
+        end
+    endfunction
+
+    // Compare three bits as a sum of products
+    function below;
+        input [2:0] x;
+        input [2:0] y;
+        begin
+            below = (~x[2] & y[2]) |
+                (~(x[2] ^ y[2]) & ~x[1] & y[1]) |
+                (~(x[2] ^ y[2]) & ~(x[1] ^ y[1]) & ~x[0] & y[0]);
+        end
+    endfunction
+
+    // Tell whether x is y + 1, from the trailing ones of y
+    function follows;
+        input [6:0] x;
+        input [6:0] y;
+        integer k;
+        reg carry;
+        reg [6:0] plus;
+        begin
+            carry = 1'b1;
+            for (k = 0; k < 7; k = k + 1) begin
+                plus[k] = y[k] ^ carry;
+                carry = carry & y[k];
+            end
+            follows = (x == plus);
+        end
+    endfunction
+
+    // Add two bit counts with every carry as a flat sum of products, so that the
+    // synthesis does not map a chain of full adders
+    function [7:0] count_sum;
+        input [6:0] a;
+        input [6:0] b;
+        integer k;
+        integer m;
+        reg [6:0] both;
+        reg [6:0] either;
+        reg [7:0] carry;
+        begin
+            both = a & b;
+            either = a ^ b;
+            carry = 8'd0;
+            for (k = 1; k < 8; k = k + 1) begin
+                for (m = 0; m < k; m = m + 1) begin
+                    carry[k] = carry[k] | (both[m] & (&(either | ~(7'h7F << (m + 1)) | (7'h7F << k))));
+                end
+            end
+            count_sum = {carry[7], either ^ carry[6:0]};
         end
     endfunction
 
@@ -85,12 +137,19 @@ module evb_compressor (
     reg  [47:0] prev_columns;
     reg  [7:0]  prev_valid;
 
-    // Skid entry and coded transfer
+    // Skid entry, coded transfer and packed transfer
     reg         skid_valid;
     reg         skid_header;
     reg         skid_last;
     reg  [91:0] skid_vec;
-    reg  [6:0]  skid_bits;
+    reg  [3:0]  skid_near;
+    reg  [3:0]  skid_used;
+    reg         code_valid;
+    reg         code_header;
+    reg         code_last;
+    reg  [91:0] code_vec;
+    reg  [3:0]  code_near;
+    reg  [3:0]  code_used;
     reg         coded_valid;
     reg         coded_header;
     reg         coded_last;
@@ -128,21 +187,27 @@ module evb_compressor (
         end
     endgenerate
 
-    // Look up each previous hit
-    // An earlier hit of the same group in this transfer overrides the register.
+    // Look up each previous hit by its one-hot base select
     reg  [35:0] base_rows;
     reg  [23:0] base_columns;
     reg  [3:0]  base_valid;
 
     always @* begin
         for (h = 0; h < 4; h = h + 1) begin
-            base_rows[9 * h +: 9] = prev_rows[9 * hit_groups[3 * h +: 3] +: 9];
-            base_columns[6 * h +: 6] = prev_columns[6 * hit_groups[3 * h +: 3] +: 6];
-            base_valid[h] = prev_valid[hit_groups[3 * h +: 3]];
-            for (j = 0; j < h; j = j + 1) begin
-                if (hit_groups[3 * j +: 3] == hit_groups[3 * h +: 3]) begin
-                    base_rows[9 * h +: 9] = hit_rows[9 * j +: 9];
-                    base_columns[6 * h +: 6] = hit_columns[6 * j +: 6];
+            base_rows[9 * h +: 9] = 9'd0;
+            base_columns[6 * h +: 6] = 6'd0;
+            base_valid[h] = 1'b0;
+            for (g = 0; g < 8; g = g + 1) begin
+                if (seq_base[11 * h + g]) begin
+                    base_rows[9 * h +: 9] = base_rows[9 * h +: 9] | prev_rows[9 * g +: 9];
+                    base_columns[6 * h +: 6] = base_columns[6 * h +: 6] | prev_columns[6 * g +: 6];
+                    base_valid[h] = base_valid[h] | prev_valid[g];
+                end
+            end
+            for (j = 0; j < 3; j = j + 1) begin
+                if (seq_base[11 * h + 8 + j]) begin
+                    base_rows[9 * h +: 9] = base_rows[9 * h +: 9] | hit_rows[9 * j +: 9];
+                    base_columns[6 * h +: 6] = base_columns[6 * h +: 6] | hit_columns[6 * j +: 6];
                     base_valid[h] = 1'b1;
                 end
             end
@@ -159,11 +224,24 @@ module evb_compressor (
             wire [8:0] row = hit_rows[9 * n +: 9];
             wire [5:0] column = hit_columns[6 * n +: 6];
             wire [3:0] tot = hit_tots[4 * n +: 4];
-            wire [9:0] row_step = {1'b0, row} - {1'b0, base_rows[9 * n +: 9]};
-            wire [6:0] column_step = {1'b0, column} - {1'b0, base_columns[6 * n +: 6]};
-            wire row_fits = (row_step[9:3] == 7'h00) || (row_step[9:3] == 7'h7F);
-            wire column_fits = (column_step[6:3] == 4'h0) || (column_step[6:3] == 4'hF);
-            wire [22:0] near_code = {1'b1, group, row_step[3:0], column_step[3:0], tot, 7'd0};
+            wire [8:0] base_row = base_rows[9 * n +: 9];
+            wire [5:0] base_column = base_columns[6 * n +: 6];
+            wire [3:0] row_step = row[3:0] - base_row[3:0];
+            wire [3:0] column_step = column[3:0] - base_column[3:0];
+
+            // Test the step range on the bits above the low three and their borrow, so
+            // that no full-width subtraction lies on the path
+            wire row_borrow = below(row[2:0], base_row[2:0]);
+            wire column_borrow = below(column[2:0], base_column[2:0]);
+            wire [6:0] row_high = {1'b0, row[8:3]};
+            wire [6:0] base_row_high = {1'b0, base_row[8:3]};
+            wire [6:0] column_high = {4'd0, column[5:3]};
+            wire [6:0] base_column_high = {4'd0, base_column[5:3]};
+            wire row_fits = (row_high == base_row_high) ||
+                (row_borrow ? follows(row_high, base_row_high) : follows(base_row_high, row_high));
+            wire column_fits = (column_high == base_column_high) ||
+                (column_borrow ? follows(column_high, base_column_high) : follows(base_column_high, column_high));
+            wire [22:0] near_code = {1'b1, group, row_step, column_step, tot, 7'd0};
             wire [22:0] far_code = {1'b0, group, row, column, tot};
 
             assign near[n] = hit_valid[n] && base_valid[n] && row_fits && column_fits;
@@ -171,19 +249,22 @@ module evb_compressor (
         end
     endgenerate
 
-    // Pack the transfer's codes
-    wire [22:0] code0 = codes[91:69];
-    wire [22:0] code1 = codes[68:46];
-    wire [22:0] code2 = codes[45:23];
-    wire [22:0] code3 = codes[22:0];
-    wire [1:0]  near_ahead2 = {1'b0, near[0]} + {1'b0, near[1]};
-    wire [1:0]  near_ahead3 = near_ahead2 + {1'b0, near[2]};
+    // Pass a header as a 64-bit code
+    wire [91:0] input_vec = seq_header ? {seq_header_word, 28'd0} : codes;
+
+    // Pack the coded transfer
+    wire [22:0] code0 = code_vec[91:69];
+    wire [22:0] code1 = code_vec[68:46];
+    wire [22:0] code2 = code_vec[45:23];
+    wire [22:0] code3 = code_vec[22:0];
+    wire [1:0]  near_ahead2 = {1'b0, code_near[0]} + {1'b0, code_near[1]};
+    wire [1:0]  near_ahead3 = near_ahead2 + {1'b0, code_near[2]};
     reg  [91:0] place1;
     reg  [91:0] place2;
     reg  [91:0] place3;
 
     always @* begin
-        place1 = near[0] ? {16'd0, code1, 53'd0} : {23'd0, code1, 46'd0};
+        place1 = code_near[0] ? {16'd0, code1, 53'd0} : {23'd0, code1, 46'd0};
         case (near_ahead2)
             2'd2: place2 = {32'd0, code2, 37'd0};
             2'd1: place2 = {39'd0, code2, 30'd0};
@@ -203,15 +284,14 @@ module evb_compressor (
     always @* begin
         hit_bits = 7'd0;
         for (b = 0; b < 4; b = b + 1) begin
-            if (hit_valid[b]) begin
-                hit_bits = hit_bits + (near[b] ? 7'd16 : 7'd23);
+            if (code_used[b]) begin
+                hit_bits = hit_bits + (code_near[b] ? 7'd16 : 7'd23);
             end
         end
     end
 
-    // Pass a header as a 64-bit code
-    wire [91:0] input_vec = seq_header ? {seq_header_word, 28'd0} : ({code0, 69'd0} | place1 | place2 | place3);
-    wire [6:0]  input_bits = seq_header ? 7'd64 : hit_bits;
+    wire [91:0] packed_vec = code_header ? code_vec : ({code0, 69'd0} | place1 | place2 | place3);
+    wire [6:0]  packed_bits = code_header ? 7'd64 : hit_bits;
 
     // Find each group's latest hit
     reg  [71:0] next_rows;
@@ -253,11 +333,17 @@ module evb_compressor (
     // Merge the pending bits with the coded transfer
     // A transfer waits while 64 bits are pending, which bounds the merge at
     // 155 bits.
-    wire        advance = !out_valid || frame_ready;
+    // Park an emitted word while the link stalls, so that frame_ready steers only the
+    // output register and the merge runs on a registered condition
+    reg  [63:0] hold_data;
+    reg         hold_valid;
+    reg         hold_last;
+    wire        out_free = !out_valid || frame_ready;
+    wire        advance = !hold_valid;
     wire        take = coded_valid && !ending && !rest_bits[6];
     wire [155:0] incoming = {coded_vec, 64'd0} >> rest_bits[5:0];
     wire [155:0] merged = {rest, 64'd0} | (take ? incoming : 156'd0);
-    wire [7:0]  merged_bits = {1'b0, rest_bits} + (take ? {1'b0, coded_bits} : 8'd0);
+    wire [7:0]  merged_bits = count_sum(rest_bits, take ? coded_bits : 7'd0);
     wire        closing = ending || (take && coded_last);
     wire        final_word = closing && (merged_bits <= 8'd48);
     wire        emit = closing || merged_bits[7:6] != 2'b00;
@@ -277,9 +363,10 @@ module evb_compressor (
     endgenerate
 
     // Park a transfer in the skid entry
-    // seq_ready comes from a register, so a transfer taken while the coded
-    // register stalls waits here.
+    // seq_ready comes from a register, so a transfer taken while the code register
+    // stalls waits here.
     wire        coded_free = !coded_valid || (advance && take);
+    wire        code_free = !code_valid || coded_free;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -287,21 +374,53 @@ module evb_compressor (
             skid_header <= 1'b0;
             skid_last <= 1'b0;
             skid_vec <= 92'd0;
-            skid_bits <= 7'd0;
+            skid_near <= 4'd0;
+            skid_used <= 4'd0;
         end else if (skid_valid) begin
-            if (coded_free) begin
+            if (code_free) begin
                 skid_valid <= 1'b0;
             end
-        end else if (accept && !coded_free) begin
+        end else if (accept && !code_free) begin
             skid_valid <= 1'b1;
             skid_header <= seq_header;
             skid_last <= seq_last;
             skid_vec <= input_vec;
-            skid_bits <= input_bits;
+            skid_near <= near;
+            skid_used <= hit_valid;
         end
     end
 
-    // Load the coded transfer
+    // Load the code register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_valid <= 1'b0;
+            code_header <= 1'b0;
+            code_last <= 1'b0;
+            code_vec <= 92'd0;
+            code_near <= 4'd0;
+            code_used <= 4'd0;
+        end else if (code_free) begin
+            if (skid_valid) begin
+                code_valid <= 1'b1;
+                code_header <= skid_header;
+                code_last <= skid_last;
+                code_vec <= skid_vec;
+                code_near <= skid_near;
+                code_used <= skid_used;
+            end else if (accept) begin
+                code_valid <= 1'b1;
+                code_header <= seq_header;
+                code_last <= seq_last;
+                code_vec <= input_vec;
+                code_near <= near;
+                code_used <= hit_valid;
+            end else begin
+                code_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Load the packed transfer
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             coded_valid <= 1'b0;
@@ -310,46 +429,69 @@ module evb_compressor (
             coded_vec <= 92'd0;
             coded_bits <= 7'd0;
         end else if (coded_free) begin
-            if (skid_valid) begin
-                coded_valid <= 1'b1;
-                coded_header <= skid_header;
-                coded_last <= skid_last;
-                coded_vec <= skid_vec;
-                coded_bits <= skid_bits;
-            end else if (accept) begin
-                coded_valid <= 1'b1;
-                coded_header <= seq_header;
-                coded_last <= seq_last;
-                coded_vec <= input_vec;
-                coded_bits <= input_bits;
-            end else begin
-                coded_valid <= 1'b0;
+            coded_valid <= code_valid;
+            if (code_valid) begin
+                coded_header <= code_header;
+                coded_last <= code_last;
+                coded_vec <= packed_vec;
+                coded_bits <= packed_bits;
             end
         end
     end
 
     // Emit words and place the CRC
+    wire [63:0] emit_data = final_word ? {word[63:16], crc_tail} : word;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rest <= 92'd0;
             rest_bits <= 7'd0;
             ending <= 1'b0;
             crc <= 16'hFFFF;
-            out_data <= 64'd0;
-            out_valid <= 1'b0;
-            out_last <= 1'b0;
         end else if (advance) begin
             ending <= closing && !final_word;
-            out_valid <= emit;
             if (emit) begin
                 rest <= merged[91:0];
                 rest_bits <= (merged_bits[7:6] != 2'b00) ? rest_left : 7'd0;
                 crc <= crc_word;
-                out_data <= final_word ? {word[63:16], crc_tail} : word;
-                out_last <= final_word;
             end else begin
                 rest <= merged[155:64];
                 rest_bits <= merged_bits[6:0];
+            end
+        end
+    end
+
+    // Load the output register from the parked word first. The data are loaded whether
+    // or not a word is emitted, because frame_data is not read while frame_valid is 0
+    // and the emit decision then stays off the enable of 64 flops.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_data <= 64'd0;
+            out_valid <= 1'b0;
+            out_last <= 1'b0;
+            hold_data <= 64'd0;
+            hold_valid <= 1'b0;
+            hold_last <= 1'b0;
+        end else begin
+            if (out_free) begin
+                if (hold_valid) begin
+                    out_valid <= 1'b1;
+                    out_data <= hold_data;
+                    out_last <= hold_last;
+                end else begin
+                    out_valid <= emit;
+                    out_data <= emit_data;
+                    out_last <= final_word;
+                end
+            end
+            if (hold_valid) begin
+                if (out_free) begin
+                    hold_valid <= 1'b0;
+                end
+            end else if (emit && !out_free) begin
+                hold_valid <= 1'b1;
+                hold_data <= emit_data;
+                hold_last <= final_word;
             end
         end
     end

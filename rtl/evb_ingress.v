@@ -12,12 +12,10 @@ module evb_ingress #(
     input  wire        cg_valid,
     input  wire [31:0] cg_data,
     output wire        cg_ready,
-    // head towards the arbiter
-    input  wire        pop,
-    output wire        head_valid,
-    output wire [31:0] head_word,
-    output wire        active,
-    output wire        drop
+    // words towards the head buffer beside the arbiter
+    output wire        send,
+    output wire [31:0] send_word,
+    input  wire        credit
 );
 
     function integer bits_for;
@@ -30,10 +28,13 @@ module evb_ingress #(
         end
     endfunction
 
-    localparam INDEX_BITS = bits_for(FIFO_DEPTH);
-    localparam COUNT_BITS = bits_for(FIFO_DEPTH + 1);
+    // The head buffer holds two words of the group, so the entries here only ever hold
+    // FIFO_DEPTH - 2 words while the group is enabled and three while it drains disabled
+    localparam STORE_DEPTH = FIFO_DEPTH - 1;
+    localparam INDEX_BITS = bits_for(STORE_DEPTH);
+    localparam COUNT_BITS = bits_for(FIFO_DEPTH + 3);
 
-    localparam [INDEX_BITS-1:0] LAST_INDEX = FIFO_DEPTH[INDEX_BITS-1:0] - 1'b1;
+    localparam [INDEX_BITS-1:0] LAST_INDEX = STORE_DEPTH[INDEX_BITS-1:0] - 1'b1;
     localparam [COUNT_BITS-1:0] FULL_COUNT = FIFO_DEPTH[COUNT_BITS-1:0];
 
     genvar e;
@@ -41,43 +42,51 @@ module evb_ingress #(
     reg  [INDEX_BITS-1:0] write_index;
     reg  [INDEX_BITS-1:0] read_index;
     reg  [COUNT_BITS-1:0] fill;
+    reg  [1:0]            owed;
     reg                   ready;
-    reg                   enabled;
 
     wire                  push = cg_valid & ready;
     wire                  not_empty = (fill != {COUNT_BITS{1'b0}});
 
-    // Drain the FIFO one word a cycle while the group is disabled
-    wire                  take = not_empty & (enabled ? pop : 1'b1);
-    wire [COUNT_BITS-1:0] fill_next = fill + {{(COUNT_BITS-1){1'b0}}, push} - {{(COUNT_BITS-1){1'b0}}, take};
+    // Send while the head buffer has room, counting the credit returned in this cycle
+    wire                  send_now = not_empty & (~owed[1] | credit);
+    wire [COUNT_BITS-1:0] fill_next = fill + {{(COUNT_BITS-1){1'b0}}, push} - {{(COUNT_BITS-1){1'b0}}, send_now};
+    wire [1:0]            owed_next = owed + {1'b0, send_now} - {1'b0, credit};
+    wire [COUNT_BITS-1:0] held_next = fill_next + {{(COUNT_BITS-2){1'b0}}, owed_next};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_index <= {INDEX_BITS{1'b0}};
             read_index <= {INDEX_BITS{1'b0}};
             fill <= {COUNT_BITS{1'b0}};
+            owed <= 2'd0;
             ready <= 1'b0;
-            enabled <= 1'b0;
         end else begin
             if (push) begin
                 write_index <= (write_index == LAST_INDEX) ? {INDEX_BITS{1'b0}} : write_index + 1'b1;
             end
-            if (take) begin
+            if (send_now) begin
                 read_index <= (read_index == LAST_INDEX) ? {INDEX_BITS{1'b0}} : read_index + 1'b1;
             end
             fill <= fill_next;
-            enabled <= cfg_enable;
+            owed <= owed_next;
 
-            // Stay ready while disabled, because the drain frees a place every cycle
-            ready <= cfg_loaded & (~cfg_enable | (fill_next != FULL_COUNT));
+            // Stay ready while disabled, because the head buffer drops a word every cycle
+            ready <= cfg_loaded & (~cfg_enable | (held_next < FULL_COUNT));
         end
     end
 
-    // Entries, each half behind its own clock gate
-    wire [32*FIFO_DEPTH-1:0] entries;
+    // Entries, each half behind its own clock gate, and zeros past the last one
+    wire [32*(1<<INDEX_BITS)-1:0] entries;
 
     generate
-        for (e = 0; e < FIFO_DEPTH; e = e + 1) begin : g_entry
+        if (STORE_DEPTH < (1 << INDEX_BITS)) begin : g_pad
+            assign entries[32*(1<<INDEX_BITS)-1:32*STORE_DEPTH] = {(32*((1<<INDEX_BITS)-STORE_DEPTH)){1'b0}};
+        end
+    endgenerate
+
+    generate
+        for (e = 0; e < STORE_DEPTH; e = e + 1) begin : g_entry
             localparam [INDEX_BITS-1:0] INDEX = e;
             wire       write_here = push & (write_index == INDEX);
             wire       low_clock;
@@ -112,9 +121,7 @@ module evb_ingress #(
     endgenerate
 
     assign cg_ready = ready;
-    assign head_valid = not_empty;
-    assign head_word = entries[32 * read_index +: 32];
-    assign active = enabled;
-    assign drop = not_empty & ~enabled;
+    assign send = send_now;
+    assign send_word = entries[32 * read_index +: 32];
 
 endmodule

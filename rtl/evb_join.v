@@ -44,7 +44,8 @@ module evb_join (
         end
     end
 
-    wire         complete = (done != open_copy) & ~waiting;
+    wire         open_waiting = (done != open_copy);
+    wire         complete = open_waiting & ~waiting;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -54,11 +55,13 @@ module evb_join (
         end
     end
 
-    // Keep the bunch counter at completion for the header
+    // Keep the bunch counter at completion for the header. The oldest open slot takes the
+    // counter in every cycle, so the last write is the one of its completing cycle and the
+    // write enable does not wait for the group compare.
     reg  [383:0] bx_table;
 
     always @(posedge clk) begin
-        if (complete) begin
+        if (open_waiting) begin
             bx_table[12 * done[4:0] +: 12] <= bunch_count;
         end
     end

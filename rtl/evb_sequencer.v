@@ -6,8 +6,9 @@ module evb_sequencer (
     // completed and freed slots
     input  wire [5:0]   done_slot,
     output wire [5:0]   free_pointer,
-    // entry of the slot being read
+    // entry of the slot being read, from the allocator and from the slot tables
     output wire [4:0]   read_slot,
+    output wire [4:0]   header_slot,
     input  wire         entry_has_page,
     input  wire [6:0]   entry_head,
     input  wire [6:0]   entry_last,
@@ -38,6 +39,7 @@ module evb_sequencer (
     output wire [63:0]  seq_header_word,
     output wire [2:0]   seq_count,
     output wire [87:0]  seq_hits,
+    output wire [43:0]  seq_base,
     output wire         seq_last,
     // counter increment
     output wire [3:0]   count_check
@@ -46,6 +48,8 @@ module evb_sequencer (
     localparam [3:0] QUEUE_ITEMS = 4'd8;
 
     integer i;
+    integer h;
+    integer j;
 
     // Valid hits of a beat half with count hits
     function [3:0] count_mask;
@@ -73,11 +77,23 @@ module evb_sequencer (
     wire         waiting = (slot_pointer != done_slot);
     wire         start = ~busy & waiting & ~header_count[2];
 
-    // Take page and beat from the entry in the start cycle
-    wire [6:0]   current_page = start ? entry_head : page;
-    wire [1:0]   current_beat = start ? 2'd0 : beat;
-    wire [1:0]   current_passed = start ? ~entry_started : passed;
-    wire [4:0]   base = {1'b0, current_beat, 2'b00};
+    // Copy the entry in every idle cycle and walk from the copy, so that neither the
+    // slot read through the allocator nor the completion compare reaches the issue path
+    reg          walk_has_page;
+    reg  [6:0]   walk_last;
+    reg  [13:0]  walk_tail;
+    reg  [9:0]   walk_fill;
+
+    always @(posedge clk) begin
+        if (!busy) begin
+            walk_has_page <= entry_has_page;
+            walk_last <= entry_last;
+            walk_tail <= entry_tail;
+            walk_fill <= entry_fill;
+        end
+    end
+
+    wire [4:0]   base = {1'b0, beat, 2'b00};
     wire [1:0]   tail_here;
     wire [4:0]   words [0:1];
     wire [2:0]   beat_count [0:1];
@@ -87,8 +103,8 @@ module evb_sequencer (
     generate
         for (k = 0; k < 2; k = k + 1) begin : g_half
             wire [4:0] left = words[k] - base;
-            assign tail_here[k] = (current_page == entry_tail[7 * k +: 7]);
-            assign words[k] = current_passed[k] ? 5'd0 : (tail_here[k] ? entry_fill[5 * k +: 5] : 5'd16);
+            assign tail_here[k] = (page == walk_tail[7 * k +: 7]);
+            assign words[k] = passed[k] ? 5'd0 : (tail_here[k] ? walk_fill[5 * k +: 5] : 5'd16);
             assign beat_count[k] = (words[k] <= base) ? 3'd0 : ((left >= 5'd4) ? 3'd4 : left[2:0]);
         end
     endgenerate
@@ -96,35 +112,46 @@ module evb_sequencer (
     wire [1:0]   items = {1'b0, beat_count[0] != 3'd0} + {1'b0, beat_count[1] != 3'd0};
     wire [4:0]   beat_end = base + 5'd4;
     wire         page_done = (words[0] <= beat_end) & (words[1] <= beat_end);
-    wire         bunch_done = page_done & (current_page == entry_last);
-    wire         walking = busy | (start & entry_has_page);
+    wire         bunch_done = page_done & (page == walk_last);
+    wire         walking = busy & walk_has_page;
 
-    // Change page only after the start cycle: the link read uses the page register, which
-    // keeps the entry read and the link read out of one path
-    wire         issue = walking & ({2'd0, items} + reserved <= QUEUE_ITEMS) & ~(start & page_done & ~bunch_done);
-    wire         finish = (issue & bunch_done) | (start & ~entry_has_page);
+    // Read from the cycle after the start; the link read uses the page register
+    wire         issue = walking & ({2'd0, items} + reserved <= QUEUE_ITEMS);
+    wire         finish = busy & (~walk_has_page | (issue & bunch_done));
+
+    // Keep two more copies of the slot pointer, one for the entry read through the
+    // allocator and one for the slot tables, because each read fans out to hundreds of
+    // multiplexer inputs
+    reg  [4:0]   entry_pointer;
+    reg  [4:0]   table_pointer;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_pointer <= 6'd0;
+            entry_pointer <= 5'd0;
+            table_pointer <= 5'd0;
             busy <= 1'b0;
         end else begin
             if (finish) begin
                 slot_pointer <= slot_pointer + 6'd1;
+                entry_pointer <= entry_pointer + 5'd1;
+                table_pointer <= table_pointer + 5'd1;
             end
-            busy <= walking & ~finish;
+            busy <= start | (busy & ~finish);
         end
     end
 
     always @(posedge clk) begin
-        if (issue & page_done) begin
+        if (!busy) begin
+            page <= entry_head;
+            beat <= 2'd0;
+            passed <= ~entry_started;
+        end else if (issue & page_done) begin
             page <= link_next;
             beat <= 2'd0;
-            passed <= current_passed | tail_here;
-        end else if (walking) begin
-            page <= current_page;
-            beat <= current_beat + {1'b0, issue};
-            passed <= current_passed;
+            passed <= passed | tail_here;
+        end else if (issue) begin
+            beat <= beat + 2'd1;
         end
     end
 
@@ -146,7 +173,7 @@ module evb_sequencer (
 
     always @(posedge clk) begin
         slot_released <= slot_pointer[4:0];
-        page_released <= current_page;
+        page_released <= page;
     end
 
     // Register the read command for all eight memories
@@ -167,7 +194,7 @@ module evb_sequencer (
     end
 
     always @(posedge clk) begin
-        address_command <= {current_page, current_beat};
+        address_command <= {page, beat};
     end
 
     // Carry beat tags along the read through the memory and its capture flops
@@ -215,13 +242,23 @@ module evb_sequencer (
         end
     end
 
+    // Count the failed checks a cycle later, because the read data come from all over the die
+    reg  [7:0]   error_flags;
     reg  [3:0]   error_sum;
     reg  [3:0]   error_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_flags <= 8'd0;
+        end else begin
+            error_flags <= tag_valid[2] ? word_error : 8'd0;
+        end
+    end
 
     always @* begin
         error_sum = 4'd0;
         for (i = 0; i < 8; i = i + 1) begin
-            error_sum = error_sum + {3'd0, word_error[i]};
+            error_sum = error_sum + {3'd0, error_flags[i]};
         end
     end
 
@@ -229,7 +266,7 @@ module evb_sequencer (
         if (!rst_n) begin
             error_count <= 4'd0;
         end else begin
-            error_count <= tag_valid[2] ? error_sum : 4'd0;
+            error_count <= error_sum;
         end
     end
 
@@ -260,8 +297,9 @@ module evb_sequencer (
     reg  [1:0]   header_write;
     reg  [1:0]   header_read;
 
+    // Write the free header place in every idle cycle; only a start moves header_write
     always @(posedge clk) begin
-        if (start) begin
+        if (!busy && !header_count[2]) begin
             headers[header_write] <= {~entry_has_page, entry_bunch_id, entry_bx, entry_count, entry_missing, entry_truncated, entry_overflow};
         end
     end
@@ -271,7 +309,8 @@ module evb_sequencer (
     wire [47:0]  header_head = headers[header_read];
     wire [91:0]  queue_head = queue[queue_read];
     wire         stream_valid = header_phase ? (header_count != 3'd0) : (queue_count != 4'd0);
-    wire         transfer = stream_valid & seq_ready;
+    reg          out_valid;
+    wire         transfer = stream_valid & (~out_valid | seq_ready);
     wire         take_header = transfer & header_phase;
     wire         take_item = transfer & ~header_phase;
     wire         frame_end = header_phase ? header_head[47] : queue_head[91];
@@ -300,8 +339,50 @@ module evb_sequencer (
         end
     end
 
+    // Choose the base of each hit's code ahead of the register: one-hot, either the
+    // previous hit of its group (bits 7:0) or the latest earlier hit of this item with
+    // the same group (bits 10:8)
+    reg  [43:0]  base_select;
+
+    always @* begin
+        for (h = 0; h < 4; h = h + 1) begin
+            base_select[11 * h +: 11] = {3'd0, 8'd1 << queue_head[22 * h + 19 +: 3]};
+            for (j = 0; j < h; j = j + 1) begin
+                if (queue_head[22 * j + 19 +: 3] == queue_head[22 * h + 19 +: 3]) begin
+                    base_select[11 * h +: 11] = 11'd256 << j;
+                end
+            end
+        end
+    end
+
+    // Register the stream towards the compressor; a header shares the hit field
+    reg          out_header;
+    reg          out_last;
+    reg  [2:0]   out_count;
+    reg  [87:0]  out_payload;
+    reg  [43:0]  out_base;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+        end else if (~out_valid | seq_ready) begin
+            out_valid <= stream_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (transfer) begin
+            out_header <= header_phase;
+            out_last <= frame_end;
+            out_count <= queue_head[90:88];
+            out_payload <= header_phase ? {41'd0, header_head[46:0]} : queue_head[87:0];
+            out_base <= base_select;
+        end
+    end
+
     assign free_pointer = slot_pointer;
-    assign read_slot = slot_pointer[4:0];
+    assign read_slot = entry_pointer;
+    assign header_slot = table_pointer;
     assign link_page = page;
     assign free_slot_valid = slot_release;
     assign free_slot = slot_released;
@@ -309,12 +390,13 @@ module evb_sequencer (
     assign free_page = page_released;
     assign read_enable = enable_command;
     assign read_address = address_command;
-    assign seq_valid = stream_valid;
-    assign seq_header = header_phase;
-    assign seq_header_word = {header_head[46:0], 17'd0};
-    assign seq_count = queue_head[90:88];
-    assign seq_hits = queue_head[87:0];
-    assign seq_last = frame_end;
+    assign seq_valid = out_valid;
+    assign seq_header = out_header;
+    assign seq_header_word = {out_payload[46:0], 17'd0};
+    assign seq_count = out_count;
+    assign seq_hits = out_payload;
+    assign seq_base = out_base;
+    assign seq_last = out_last;
     assign count_check = error_count;
 
 endmodule
