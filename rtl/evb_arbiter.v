@@ -28,6 +28,7 @@ module evb_arbiter (
 
     genvar g;
     integer i;
+    integer entry;
 
     // Compare two unsigned values as a sum of products
     function at_least;
@@ -380,16 +381,22 @@ module evb_arbiter (
         end
     end
 
+    // Write each slot's ID at its own entry. An indexed part-select write becomes a
+    // shift that some simulators evaluate wrongly once the RTL is flattened.
     always @(posedge clk) begin
-        if (table_write) begin
-            bunch_ids[12 * table_slot +: 12] <= table_id;
+        for (entry = 0; entry < 32; entry = entry + 1) begin
+            if (table_write && table_slot == entry[4:0]) begin
+                bunch_ids[12 * entry +: 12] <= table_id;
+            end
         end
     end
 
     // Mark the groups that skipped a slot, after clearing a slot opened a cycle before
     always @(posedge clk) begin
-        if (table_write) begin
-            missing[8 * table_slot +: 8] <= 8'd0;
+        for (entry = 0; entry < 32; entry = entry + 1) begin
+            if (table_write && table_slot == entry[4:0]) begin
+                missing[8 * entry +: 8] <= 8'd0;
+            end
         end
         for (i = 0; i < 8; i = i + 1) begin
             if (skip_taken[i]) begin

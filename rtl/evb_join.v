@@ -13,6 +13,7 @@ module evb_join (
 );
 
     integer g;
+    integer slot;
 
     // Copy the groups' positions, one register along the token path
     reg  [7:0]   active_copy;
@@ -61,8 +62,10 @@ module evb_join (
     reg  [383:0] bx_table;
 
     always @(posedge clk) begin
-        if (open_waiting) begin
-            bx_table[12 * done[4:0] +: 12] <= bunch_count;
+        for (slot = 0; slot < 32; slot = slot + 1) begin
+            if (open_waiting && done[4:0] == slot[4:0]) begin
+                bx_table[12 * slot +: 12] <= bunch_count;
+            end
         end
     end
 
