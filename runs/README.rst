@@ -47,3 +47,23 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - -
      - 591,556
      - route_trial_1.rst
+   * - base placement 2, unit registers
+     - 7a5306a
+     - detailed placement
+     - -5.76
+     - -8,712
+     - 0.33
+     - -
+     - -
+     - -
+     - place_base_2.rst
+   * - base placement 2, allocator restructured
+     - e72cc7e
+     - detailed placement
+     - -5.63
+     - -1,201
+     - 0.33
+     - -
+     - -
+     - -
+     - place_base_2.rst
