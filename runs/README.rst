@@ -67,3 +67,13 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - -
      - -
      - place_base_2.rst
+   * - base route trial 2
+     - e72cc7e
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 131,860 after 9 iterations
+     - -
+     - -
+     - route_trial_1.rst

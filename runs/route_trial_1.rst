@@ -39,3 +39,14 @@ as DR-10 warned for a narrower column. The placement density cap does not limit 
 Next: reduce the allocator's wiring in the RTL (the timing restructure removes the two 32:1
 entry reads from the loop), then spread the cluster wider at a lower density and judge it again
 at global route before any detailed routing. No detailed routing was started.
+
+Second trial
+------------
+
+The placement of commit e72cc7e (54,508 cells) was routed globally with the adjustments that a
+flat sky130 block with SRAMs needed elsewhere (met1 0.45, met2 0.35, met3 to met5 0.1). Demand
+reached 79.5% of the derated resources, and the overflow stood at 131,860 tracks after 9
+congestion iterations, worse than the first trial with the stock 0.2 because met1 and met2 lose
+more tracks. The run was stopped there. The block's wiring does not fit the present core at any
+of these settings, so the next floorplan pass must lower the wire demand of the center cluster
+or give it more area before detailed routing is tried.
