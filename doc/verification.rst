@@ -179,7 +179,9 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
      - ``+test=lost_eob``
      - The streams of ``tests/cases/lost_eob.hex``: a lost EOB marker after hits, a group that
        sends nothing for a bunch, a late hit and a repeated EOB marker of passed bunches. Each
-       frame and every counter must equal the reference model's.
+       frame and every counter must equal the reference model's. Then 36 bunches in which one
+       group in turn loses its EOB marker, so that every slot carries a missing bit, and 36
+       whole bunches, whose frames must flag no group.
      - DR-3
      -
    * - one_page
@@ -187,7 +189,15 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
      - Bunch A of 4,064 hits fills 127 pages with ``frame_ready`` at 0, then a hit of A and the
        first hit of bunch B ask for the last page in the same cycle. Exactly one bunch must
        gain 24 or 32 hits, the other none, each loss flagged as overflow, no hit twice or in the
-       wrong bunch. Then one bunch of 4,080 hits must be stored whole.
+       wrong bunch. Then one bunch of 4,080 hits must be stored whole. Two more pairs of
+       bunches leave free pages inside the chain of a bunch that is still open. In the first,
+       an older bunch stores its hits on pages 104 to 107 after a newer bunch has taken pages
+       0 to 103, and the newer bunch then takes 108 to 111. Once the older one is sent, the
+       newer one takes 104 and 105 from the low end of the map. In the second, an older bunch
+       on pages 0 to 9 is sent while a newer one holds 10 to 127. Three single hits put the
+       newer bunch's second half one word ahead, and hits in pairs from two groups then make
+       that half take pages 9 and 8 alone from the high end. Each of these frames must hold
+       every hit exactly once.
      - DR-1
      -
    * - capacity
@@ -195,6 +205,9 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
      - Groups 0 and 1 fill the store with two bunches at two hits a cycle, then one hit at a time
        until ``HITS_OVERFLOW`` becomes 1. ``HITS_STORED`` at that point must be at least
        128 x 32 - 2 x 32 = 4,032, because each bunch may leave at most one page partly used.
+       Then groups 0 to 2 take turns to send 64 bunches of 100 to 160 hits with gaps, so that
+       three bunches of several pages store at once and meet on the lanes in changing pairs.
+       Every one of these frames is checked exactly.
      - DR-2, DR-6
      - ``store_hits_at_overflow``, ``fill_hits_per_cycle``
    * - backlog
@@ -218,7 +231,9 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
      - Limit 25 with two groups on one bunch at two hits a cycle (the hits kept of each group
        must be its first ones), exactly 25 hits without a flag, writes of the limit 0 to 3
        ``pclk`` cycles apart (the core must use the last), limit 0, and limit 8191: a bunch of
-       4,100 hits must keep 4,096 and flag ``truncated``, not ``overflow``.
+       4,100 hits must keep 4,096 and flag ``truncated``, not ``overflow``. Last, limit 10 on
+       32 bunches of 12 hits, one in every slot, and then 32 bunches of exactly 10 hits in the
+       same slots, which must not flag ``truncated``.
      -
      -
 
@@ -226,7 +241,7 @@ Results
 -------
 
 Against the RTL of ``rtl/files.f`` at the time of writing, in the open simulator and in the
-team's simulator alike:
+team's simulator alike, except that the ``capacity`` run counts 13,196 cycles in the latter:
 
 .. list-table::
    :header-rows: 1
@@ -238,40 +253,40 @@ team's simulator alike:
      - cycles
    * - workload
      - pass
-     - ``hits_per_cycle`` 2.013, ``words_per_cycle`` 1.000
-     - 5,320
+     - ``hits_per_cycle`` 2.005, ``words_per_cycle`` 1.000
+     - 5,324
    * - latency
      - pass
-     - ``latency_cycles`` 6
-     - 1,595
+     - ``latency_cycles`` 9
+     - 1,631
    * - random
      - pass
      -
-     - 7,853
+     - 7,829
    * - core_reset
      - pass
      -
-     - 9,224
+     - 9,340
    * - apb_reset
      - pass
      -
-     - 2,461
+     - 2,465
    * - enable
      - pass
      -
-     - 7,889
+     - 7,917
    * - lost_eob
      - pass
      -
-     - 1,331
+     - 2,207
    * - one_page
      - pass
      -
-     - 12,182
+     - 22,818
    * - capacity
      - pass
-     - ``store_hits_at_overflow`` 4096, ``fill_hits_per_cycle`` 2.000
-     - 8,560
+     - ``store_hits_at_overflow`` 4096, ``fill_hits_per_cycle`` 1.999
+     - 13,360
    * - backlog
      - pass
      -
@@ -279,11 +294,11 @@ team's simulator alike:
    * - equal_address
      - pass
      -
-     - 1,329
+     - 1,345
    * - truncation
      - pass
      -
-     - 8,244
+     - 9,060
 
 The ``backlog`` run first failed against an earlier text of the Interface document, which
 bounded a group at 32 bunches ahead of the oldest bunch not yet sent. The block counts the window
@@ -292,10 +307,9 @@ complete bunches out of the store ahead of their frames, so a group stood 37 bun
 the output stopped. The document now states the read-ahead (at most 8 bunches), and the run checks
 32 to 40.
 
-The twelve runs take 3 to 5 s together in the open simulator (after a build of about 40 s)
-and about 13 s in the team's simulator, which may count a few more cycles in the reset runs.
-The latency of 6 cycles counts the edges from the transfer of the last EOB marker to the edge
-that loads the header into the output register.
+The twelve runs take about 5 s together in the open simulator (after a build of about 50 s)
+and about 15 s in the team's simulator. The latency of 9 cycles counts the edges from the
+transfer of the last EOB marker to the edge that puts the header on ``frame_data``.
 
 Reference model
 ---------------
@@ -328,6 +342,9 @@ What is not checked
   falls, and bit 1 may read 1 for a few cycles after ``cg_ready`` has risen, because both cross
   a synchronizer. The testbench waits four ``pclk`` cycles for bit 0 and up to 8 ``pclk`` and
   4 ``clk`` cycles for bit 1.
+- A bunch half that moves on to a page other than the last of its chain. The lane choice keeps
+  the two halves of a bunch within a few words of each other, so a half always moves on to the
+  last page, and no traffic at the ports reaches the allocator's path for that case.
 - Scan shift mode, which the testbench never enters.
 
 Testbench self-test

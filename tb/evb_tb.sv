@@ -1381,6 +1381,100 @@ module evb_tb;
     note($sformatf("bunch %0d of 4080 hits stored whole, so all 128 pages were free", bunch));
   endtask
 
+  // Wait until the frame of a bunch has arrived
+  task automatic wait_received(input int bunch, input int limit = 20000);
+    int index;
+    int waited = 0;
+    index = find_record(bunch);
+    while (index >= recs.size() || !recs[index].received) begin
+      @(negedge clk);
+      waited++;
+      index = find_record(bunch);
+      if (waited > limit)
+        fail($sformatf("frame of bunch %0d not sent after %0d cycles", bunch, waited));
+    end
+  endtask
+
+  // Put an older bunch A on pages 104 to 107 inside the pages of a newer bunch B.
+  // A opens with an EOB marker and stores its hits after B has taken pages 0 to 103,
+  // and B then takes 108 to 111. Once A is sent, B takes 104 and 105 from the lowest
+  // end, a pair of free pages with none below them and none in 108 to 111.
+  task automatic fragment_low();
+    int older;
+    int newer;
+    older = take_bunch(2);
+    newer = take_bunch(2);
+    set_ready(1);
+    send(1, 0, eob_word(older));
+    raster_hits(1, newer, 0, 3328);
+    wait_groups(8'h03, 10000);
+    raster_hits(0, older, 0, 128);
+    wait_groups(8'h03);
+    raster_hits(1, newer, 3328, 128);
+    wait_groups(8'h03);
+    send(0, 0, eob_word(older));
+    wait_received(older);
+    note($sformatf("bunch %0d sent, pages 104 to 107 free inside bunch %0d at cycle %0d", older, newer, cycle));
+    raster_hits(1, newer, 3456, 160);
+    eob_all(8'h03, newer);
+    wait_groups(8'h03);
+    wait_frames();
+  endtask
+
+  // Put an older bunch A on pages 0 to 9 and a newer bunch B on pages 10 to 127.
+  // Once A is sent, three single hits put B's second half one word ahead, and hits in
+  // pairs from two groups then make that half take its pages from the highest end
+  // alone, page 9 and then page 8, with no page free above 63.
+  task automatic fragment_high();
+    int older;
+    int newer;
+    older = take_bunch(2);
+    newer = take_bunch(2);
+    set_ready(1);
+    raster_hits(0, older, 0, 320);
+    wait_groups(8'h03);
+    send(1, 0, eob_word(older));
+    raster_hits(1, newer, 0, 3776);
+    wait_groups(8'h03, 10000);
+    send(0, 0, eob_word(older));
+    wait_received(older);
+    note($sformatf("bunch %0d sent, pages 0 to 9 free below bunch %0d at cycle %0d", older, newer, cycle));
+    raster_hits(1, newer, 3776, 3, 3);
+    wait_groups(8'h03);
+    wait_cycles(10);
+    raster_hits(0, newer, 8192, 80);
+    raster_hits(1, newer, 3779, 80);
+    eob_all(8'h03, newer);
+    wait_groups(8'h03);
+    wait_frames();
+  endtask
+
+  // Let groups 0 to 2 take turns to fill a bunch with 100 to 160 hits while the other
+  // two pass it with an EOB marker, so that three bunches of several pages store at
+  // once. Gaps make the bunches meet on the lanes in changing pairs, so that a bunch now
+  // and then loses its lagging lane and its second half takes a page alone.
+  task automatic contest(Random rng, int bunches);
+    int bunch;
+    configure(8'h07, 4096);
+    bunch = take_bunch(1);
+    send(0, 0, eob_word(bunch));
+    eob_all(8'h06, bunch, 4);
+    wait_groups(8'h07);
+    note($sformatf("%0d bunches of three groups in turn from cycle %0d", bunches, cycle));
+    for (int b = 0; b < bunches; b++) begin
+      bunch = take_bunch(1);
+      for (int g = 0; g < 3; g++) begin
+        if (b % 3 == g)
+          for (int i = rng.range(100, 160); i > 0; i--)
+            send(g, rng.chance(10) ? rng.range(1, 3) : 0,
+                 hit_word(bunch, rng.below(512), rng.below(64), rng.below(16)));
+        send(g, 0, eob_word(bunch));
+      end
+    end
+    wait_groups(8'h07);
+    wait_frames();
+  endtask
+
   // Sequences in one process
   typedef enum int {SEQUENCE_START_UP, SEQUENCE_CONFIGURE, SEQUENCE_COUNTERS, SEQUENCE_FINISH} sequence_t;
 
@@ -1820,6 +1914,7 @@ module evb_tb;
   logic [63:0] case_memory[0:16383];
 
   task automatic run_lost_eob();
+    int bunch;
     int at = 0;
     int count;
     int frames;
@@ -1865,6 +1960,22 @@ module evb_tb;
     wait_frames();
     if (file_frames.size() != 0)
       fail($sformatf("%0d frames of the reference model never arrived", file_frames.size()));
+    check_counters();
+    file_expected = 0;
+
+    // lose one EOB marker in every slot, then fill every slot whole again
+    next_bunch_id = (recs[recs.size() - 1].id + 3) & 12'hFFF;
+    for (int b = 0; b < 72; b++) begin
+      bunch = take_bunch(1);
+      for (int g = 0; g < 8; g++) begin
+        send(g, 0, hit_word(bunch, 40 * g + b % 7, b % 64, g));
+        if (b >= 36 || g != b % 8)
+          send(g, 0, eob_word(bunch));
+      end
+    end
+    wait_groups(8'hFF);
+    wait_frames();
+    note("36 bunches with a lost EOB marker, then 36 whole ones");
     finish_test();
   endtask
 
@@ -1920,10 +2031,15 @@ module evb_tb;
     overflow_possible = 0;
     next_bunch_id = second + 5;
     check_store_empty(0, 8'h03);
+
+    // free pages inside the chain of an open bunch
+    fragment_low();
+    fragment_high();
     finish_test();
   endtask
 
   task automatic run_capacity();
+    Random     rng = new(64'd5);
     bit [31:0] stored;
     bit [31:0] overflow;
     int        first;
@@ -1979,6 +2095,10 @@ module evb_tb;
     wait_frames();
     check_counters();
     overflow_possible = 0;
+
+    // let three bunches from their own groups contend for the lanes
+    next_bunch_id = second + 9;
+    contest(rng, 64);
     finish_test();
   endtask
 
@@ -2139,6 +2259,20 @@ module evb_tb;
     wait_groups(8'hFF, 10000);
     wait_frames();
     note($sformatf("bunch %0d of 4100 hits truncated at 4096 with the limit at 8191", bunch));
+
+    // truncate every slot, then reuse it with a bunch within the limit
+    configure(8'hFF, 10);
+    for (int b = 0; b < 64; b++) begin
+      bunch = take_bunch(1);
+      for (int g = 0; g < 8; g++) begin
+        if (g < 2)
+          mixed_hits(rng, g, bunch, b < 32 ? 6 : 5, 0);
+        send(g, 0, eob_word(bunch));
+      end
+    end
+    wait_groups(8'hFF);
+    wait_frames();
+    note("64 bunches with limit 10: 32 of 12 hits, then 32 of 10");
     finish_test();
   endtask
 
