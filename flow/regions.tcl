@@ -61,6 +61,7 @@ set units [dict create apb {u_apb_regs. u_apb_reset_sync.}]
 for {set g 0} {$g < 8} {incr g} {
     dict set units fifo$g [list "g_group\[$g\].u_ingress."]
 }
+dict set units heads {u_arbiter.g_head}
 set members [plan_units $units]
 
 # Fence each input FIFO in the north band under its pins. A FIFO wider than
@@ -84,6 +85,16 @@ for {set g 0} {$g < 8} {incr g} {
     lappend fifo_boxes $box
     make_fence fifo$g [list $box] $insts
 }
+
+# Fence the arbiter head buffers at the top of the center column, between the FIFOs
+# of groups 3 and 4. Left free, they follow their FIFOs along the north band, and the
+# grant loop then crosses the die twice in a cycle.
+set heads [dict get $members heads]
+lassign [dict get $plan column] column_lx column_ly column_ux column_uy
+set left [expr {$column_lx + $halo}]
+set right [expr {$column_ux - $halo}]
+set height [expr {$row_height * ceil([plan_area $heads] / ($density * ($right - $left) * $row_height))}]
+make_fence heads [list [list $left [expr {$core_uy - $height}] $right $core_uy]] $heads
 
 # Fence the output register at the west edge of the middle band
 set output [plan_port_registers frame_*]

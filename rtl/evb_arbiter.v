@@ -56,38 +56,55 @@ module evb_arbiter (
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_head
-            reg  [31:0] first;
-            reg  [31:0] second;
+            reg  [31:0] entry0;
+            reg  [31:0] entry1;
+            reg  [12:0] first;
+            reg         write_pointer;
+            reg         read_pointer;
             reg         first_valid;
             reg         second_valid;
 
-            // Keep the oldest word in the first entry, so that it feeds the classify directly
             wire        move = pop[g] | ~first_valid;
             wire        to_first = move & ~second_valid;
+            wire [31:0] oldest = read_pointer ? entry1 : entry0;
+            wire [31:0] younger = read_pointer ? entry0 : entry1;
 
-            // Write every word sent into the second entry as well, which is free or moves
-            // up in that cycle, so that its enable does not wait for the grant
+            // Write each word at the write pointer and pop by moving the read pointer, so
+            // that the late pop reaches few flops. A word may arrive into a full buffer
+            // only in the cycle of a pop, and it then takes the entry being read.
+            always @(posedge clk) begin
+                if (fifo_send[g] & ~write_pointer) begin
+                    entry0 <= fifo_word[32 * g +: 32];
+                end
+                if (fifo_send[g] & write_pointer) begin
+                    entry1 <= fifo_word[32 * g +: 32];
+                end
+            end
+
+            // Keep the EOB flag and bunch ID of the oldest word in a register of their own,
+            // so that the classify starts from a flop and not from the entry multiplexer
             always @(posedge clk) begin
                 if (move) begin
-                    first <= second_valid ? second : fifo_word[32 * g +: 32];
-                end
-                if (fifo_send[g]) begin
-                    second <= fifo_word[32 * g +: 32];
+                    first <= second_valid ? younger[31:19] : fifo_word[32 * g + 19 +: 13];
                 end
             end
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
+                    write_pointer <= 1'b0;
+                    read_pointer <= 1'b0;
                     first_valid <= 1'b0;
                     second_valid <= 1'b0;
                 end else begin
+                    write_pointer <= write_pointer ^ fifo_send[g];
+                    read_pointer <= read_pointer ^ pop[g];
                     first_valid <= ~move | second_valid | fifo_send[g];
                     second_valid <= (fifo_send[g] & ~to_first) | (second_valid & ~move);
                 end
             end
 
             assign head_valid[g] = first_valid;
-            assign head_word[32 * g +: 32] = first;
+            assign head_word[32 * g +: 32] = {first, oldest[18:0]};
         end
     endgenerate
 
@@ -127,8 +144,7 @@ module evb_arbiter (
     // A group that was inactive in the last cycle stands at the open pointer, whatever its
     // position register holds, so that the opening of a slot does not reach the register.
     reg  [47:0]  position;
-    reg  [95:0]  compare_id;
-    reg  [7:0]   use_youngest;
+    reg  [95:0]  slot_ids;
     reg  [7:0]   at_open;
     reg  [11:0]  youngest_id;
 
@@ -160,7 +176,7 @@ module evb_arbiter (
         for (g = 0; g < 8; g = g + 1) begin : g_classify
             wire        eob = head_word[32 * g + 31];
             wire [11:0] bunch_id = head_word[32 * g + 19 +: 12];
-            wire [11:0] slot_id = use_youngest[g] ? youngest_id : compare_id[12 * g +: 12];
+            wire [11:0] slot_id = slot_ids[12 * g +: 12];
             wire        equal = (bunch_id == slot_id);
 
             // Take bit 11 of the distance from a flat compare of the low bits, because a
@@ -297,7 +313,9 @@ module evb_arbiter (
 
     // Load the compare ID for the next cycle: the youngest bunch at the open slot, whether
     // opened in this cycle or not, or the slot ahead. Reading the slot ahead in parallel
-    // keeps the slot table read off the path from the FIFO heads to the grants.
+    // keeps the slot table read off the path from the FIFO heads to the grants, and
+    // choosing the youngest bunch here keeps that choice off it as well. The ID of a slot
+    // opened in this cycle comes last, because it waits for the open grant.
     reg  [95:0]  compare_next;
     reg  [11:0]  ahead_id;
     reg  [39:0]  ahead;
@@ -311,12 +329,14 @@ module evb_arbiter (
     always @* begin
         for (i = 0; i < 8; i = i + 1) begin
             ahead_id = (table_write && table_slot == ahead[5 * i +: 5]) ? table_id : bunch_ids[12 * ahead[5 * i +: 5] +: 12];
-            if (advance[i]) begin
-                compare_next[12 * i +: 12] = ahead_id;
-            end else if (use_youngest[i]) begin
+            if (at_flag[i] & opening) begin
+                compare_next[12 * i +: 12] = open_id;
+            end else if (at_flag[i]) begin
                 compare_next[12 * i +: 12] = youngest_id;
+            end else if (advance[i]) begin
+                compare_next[12 * i +: 12] = ahead_id;
             end else begin
-                compare_next[12 * i +: 12] = compare_id[12 * i +: 12];
+                compare_next[12 * i +: 12] = slot_ids[12 * i +: 12];
             end
         end
     end
@@ -335,14 +355,6 @@ module evb_arbiter (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            use_youngest <= 8'hFF;
-        end else begin
-            use_youngest <= at_flag;
-        end
-    end
-
     // Keep the slot ahead of each group in a register. A group that was inactive stands at
     // the open slot and does not advance, so its stale value is never read.
     always @* begin
@@ -353,7 +365,7 @@ module evb_arbiter (
 
     always @(posedge clk) begin
         ahead <= ahead_next;
-        compare_id <= compare_next;
+        slot_ids <= compare_next;
         if (opening) begin
             youngest_id <= open_id;
         end

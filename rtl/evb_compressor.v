@@ -35,31 +35,54 @@ module evb_compressor (
         end
     endfunction
 
-    // Compare three bits as a sum of products
+    // Tell whether x is below y by indexing a thermometer code of y with x. Written as a
+    // borrow chain, the compare is mapped onto full adders, which are slow here.
     function below;
         input [2:0] x;
         input [2:0] y;
+        integer v;
+        reg [7:0] above;
         begin
-            below = (~x[2] & y[2]) |
-                (~(x[2] ^ y[2]) & ~x[1] & y[1]) |
-                (~(x[2] ^ y[2]) & ~(x[1] ^ y[1]) & ~x[0] & y[0]);
+            for (v = 0; v < 8; v = v + 1) begin
+                above[v] = (y > v);
+            end
+            below = above[x];
         end
     endfunction
 
-    // Tell whether x is y + 1, from the trailing ones of y
+    // Tell whether x is y + 1: x and y agree above some bit k that is set in x and clear
+    // in y, and below k x is all zeros and y all ones. Bit 6 is clear in both operands,
+    // so no wrap to zero has to be covered.
     function follows;
         input [6:0] x;
         input [6:0] y;
         integer k;
-        reg carry;
-        reg [6:0] plus;
+        integer m;
+        reg term;
         begin
-            carry = 1'b1;
+            follows = 1'b0;
             for (k = 0; k < 7; k = k + 1) begin
-                plus[k] = y[k] ^ carry;
-                carry = carry & y[k];
+                term = x[k] & ~y[k];
+                for (m = 0; m < k; m = m + 1) begin
+                    term = term & ~x[m] & y[m];
+                end
+                for (m = k + 1; m < 7; m = m + 1) begin
+                    term = term & ~(x[m] ^ y[m]);
+                end
+                follows = follows | term;
             end
-            follows = (x == plus);
+        end
+    endfunction
+
+    // Subtract four bits with each borrow taken from a compare of the bits below
+    function [3:0] step;
+        input [3:0] x;
+        input [3:0] y;
+        begin
+            step[0] = x[0] ^ y[0];
+            step[1] = x[1] ^ y[1] ^ (~x[0] & y[0]);
+            step[2] = x[2] ^ y[2] ^ below({1'b0, x[1:0]}, {1'b0, y[1:0]});
+            step[3] = x[3] ^ y[3] ^ below(x[2:0], y[2:0]);
         end
     endfunction
 
@@ -226,8 +249,8 @@ module evb_compressor (
             wire [3:0] tot = hit_tots[4 * n +: 4];
             wire [8:0] base_row = base_rows[9 * n +: 9];
             wire [5:0] base_column = base_columns[6 * n +: 6];
-            wire [3:0] row_step = row[3:0] - base_row[3:0];
-            wire [3:0] column_step = column[3:0] - base_column[3:0];
+            wire [3:0] row_step = step(row[3:0], base_row[3:0]);
+            wire [3:0] column_step = step(column[3:0], base_column[3:0]);
 
             // Test the step range on the bits above the low three and their borrow, so
             // that no full-width subtraction lies on the path
@@ -362,26 +385,51 @@ module evb_compressor (
         end
     endgenerate
 
-    // Park a transfer in the skid entry
-    // seq_ready comes from a register, so a transfer taken while the code register
-    // stalls waits here.
-    wire        coded_free = !coded_valid || (advance && take);
-    wire        code_free = !code_valid || coded_free;
+    // Register the two stage enables from the next state of the flags they are made of,
+    // because each reaches some hundred flops spread along the middle band
+    reg         coded_free;
+    reg         code_free;
+    wire        coded_valid_next = coded_free ? code_valid : coded_valid;
+    wire        code_valid_next = code_free ? (skid_valid || accept) : code_valid;
+    wire        hold_valid_next = hold_valid ? !out_free : (emit && !out_free);
+    wire        ending_next = advance ? (closing && !final_word) : ending;
+    wire        rest_full_next = !advance ? rest_bits[6] : (!emit ? merged_bits[6] : ((merged_bits[7:6] != 2'b00) && rest_left[6]));
+    wire        coded_free_next = !coded_valid_next || (!hold_valid_next && !ending_next && !rest_full_next);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            coded_free <= 1'b1;
+            code_free <= 1'b1;
+        end else begin
+            coded_free <= coded_free_next;
+            code_free <= !code_valid_next || coded_free_next;
+        end
+    end
+
+    // Park a transfer in the skid entry
+    // seq_ready comes from a register, so a transfer taken while the code register
+    // stalls waits here.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             skid_valid <= 1'b0;
-            skid_header <= 1'b0;
-            skid_last <= 1'b0;
-            skid_vec <= 92'd0;
-            skid_near <= 4'd0;
-            skid_used <= 4'd0;
         end else if (skid_valid) begin
             if (code_free) begin
                 skid_valid <= 1'b0;
             end
         end else if (accept && !code_free) begin
             skid_valid <= 1'b1;
+        end
+    end
+
+    // Load the empty skid entry in every cycle, so that its enable waits on no handshake
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_header <= 1'b0;
+            skid_last <= 1'b0;
+            skid_vec <= 92'd0;
+            skid_near <= 4'd0;
+            skid_used <= 4'd0;
+        end else if (!skid_valid) begin
             skid_header <= seq_header;
             skid_last <= seq_last;
             skid_vec <= input_vec;
@@ -390,10 +438,18 @@ module evb_compressor (
         end
     end
 
-    // Load the code register
+    // Load the code register. The data are loaded also when nothing is accepted, because
+    // they are not read while code_valid is 0.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             code_valid <= 1'b0;
+        end else if (code_free) begin
+            code_valid <= skid_valid || accept;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             code_header <= 1'b0;
             code_last <= 1'b0;
             code_vec <= 92'd0;
@@ -401,21 +457,17 @@ module evb_compressor (
             code_used <= 4'd0;
         end else if (code_free) begin
             if (skid_valid) begin
-                code_valid <= 1'b1;
                 code_header <= skid_header;
                 code_last <= skid_last;
                 code_vec <= skid_vec;
                 code_near <= skid_near;
                 code_used <= skid_used;
-            end else if (accept) begin
-                code_valid <= 1'b1;
+            end else begin
                 code_header <= seq_header;
                 code_last <= seq_last;
                 code_vec <= input_vec;
                 code_near <= near;
                 code_used <= hit_valid;
-            end else begin
-                code_valid <= 1'b0;
             end
         end
     end

@@ -115,8 +115,12 @@ module evb_sequencer (
     wire         bunch_done = page_done & (page == walk_last);
     wire         walking = busy & walk_has_page;
 
-    // Read from the cycle after the start; the link read uses the page register
-    wire         issue = walking & ({2'd0, items} + reserved <= QUEUE_ITEMS);
+    // Read from the cycle after the start; the link read uses the page register. The
+    // queue room is compared with constants, so that no adder lies in front of the issue.
+    wire         room_one = (reserved <= QUEUE_ITEMS - 4'd1);
+    wire         room_two = (reserved <= QUEUE_ITEMS - 4'd2);
+    wire         room = items[1] ? room_two : (items[0] ? room_one : (reserved <= QUEUE_ITEMS));
+    wire         issue = walking & room;
     wire         finish = busy & (~walk_has_page | (issue & bunch_done));
 
     // Keep two more copies of the slot pointer, one for the entry read through the
@@ -306,22 +310,29 @@ module evb_sequencer (
 
     // Send a header, then the frame's items up to the one marked last
     reg          header_phase;
+    reg          header_waiting;
+    reg          queue_waiting;
     wire [47:0]  header_head = headers[header_read];
     wire [91:0]  queue_head = queue[queue_read];
-    wire         stream_valid = header_phase ? (header_count != 3'd0) : (queue_count != 4'd0);
+    wire         stream_valid = header_phase ? header_waiting : queue_waiting;
     reg          out_valid;
-    wire         transfer = stream_valid & (~out_valid | seq_ready);
+    wire         out_free = ~out_valid | seq_ready;
+    wire         transfer = stream_valid & out_free;
     wire         take_header = transfer & header_phase;
     wire         take_item = transfer & ~header_phase;
     wire         frame_end = header_phase ? header_head[47] : queue_head[91];
+    wire [2:0]   header_count_next = header_count + {2'd0, start} - {2'd0, take_header};
+    wire [3:0]   queue_count_next = queue_count + {3'd0, arrive0} + {3'd0, arrive1} - {3'd0, take_item};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             header_phase <= 1'b1;
             header_count <= 3'd0;
+            header_waiting <= 1'b0;
             header_write <= 2'd0;
             header_read <= 2'd0;
             queue_count <= 4'd0;
+            queue_waiting <= 1'b0;
             queue_write <= 3'd0;
             queue_read <= 3'd0;
             reserved <= 4'd0;
@@ -329,10 +340,12 @@ module evb_sequencer (
             if (transfer) begin
                 header_phase <= frame_end;
             end
-            header_count <= header_count + {2'd0, start} - {2'd0, take_header};
+            header_count <= header_count_next;
+            header_waiting <= (header_count_next != 3'd0);
             header_write <= header_write + {1'b0, start};
             header_read <= header_read + {1'b0, take_header};
-            queue_count <= queue_count + {3'd0, arrive0} + {3'd0, arrive1} - {3'd0, take_item};
+            queue_count <= queue_count_next;
+            queue_waiting <= (queue_count_next != 4'd0);
             queue_write <= queue_write + {2'd0, arrive0} + {2'd0, arrive1};
             queue_read <= queue_read + {2'd0, take_item};
             reserved <= reserved + (issue ? {2'd0, items} : 4'd0) - {3'd0, take_item};
@@ -365,13 +378,16 @@ module evb_sequencer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-        end else if (~out_valid | seq_ready) begin
+        end else if (out_free) begin
             out_valid <= stream_valid;
         end
     end
 
+    // Load the data whenever the register is free, also without a transfer, because the
+    // compressor reads them only while seq_valid is asserted. The enable of some
+    // 180 flops then waits on no count.
     always @(posedge clk) begin
-        if (transfer) begin
+        if (out_free) begin
             out_header <= header_phase;
             out_last <= frame_end;
             out_count <= queue_head[90:88];
