@@ -59,3 +59,38 @@ Placement varied by about 1.5 ns in worst slack between nearly equal netlists in
 single-run figures of a unit are rough. The latency table of the specification now has no spare
 cycle (11 of 11 budgeted, 9 measured), so later fixes on the EOB-to-header path cannot add a
 register.
+
+Second round
+------------
+
+Commit 251aa70
+took the arbiter's head-buffer loop and the compressor's near/far decision further, and fenced
+the head buffers at the top of the center column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e72cc7e
+     - head buffers by pointer, fence
+   * - cells (synthesis)
+     - 54,508
+     - 54,969
+   * - worst setup slack (ns)
+     - -5.63
+     - -3.20
+   * - total negative slack (ns)
+     - -1,201
+     - -560
+   * - worst hold slack (ns)
+     - 0.33
+     - 0.37
+   * - utilization after detailed placement
+     - -
+     - 45.57%
+
+Per unit, in the engineering runs of this round: arbiter -3.20 (70 endpoints failing), allocator
+-2.51 (787), sequencer -1.89 (28), compressor -1.05 (24). The arbiter's worst path now crosses
+the 32-entry slot table read, whose flops spread over the cluster, and the sequencer's path goes
+through the allocator's entry read and back. Both are mostly wire. A fence around the whole
+arbiter pushed utilization past the floorplan check's 47% in one run and was dropped.
