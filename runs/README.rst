@@ -77,3 +77,13 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - -
      - -
      - route_trial_1.rst
+   * - base placement 3, head buffers by pointer
+     - 251aa70
+     - detailed placement
+     - -3.20
+     - -560
+     - 0.37
+     - -
+     - -
+     - -
+     - place_base_2.rst

@@ -18,7 +18,7 @@ at the east edge.
 The design is **not signed off**. It has reached placement. Its placed timing still misses the
 core clock, and its placement does not route in the present core. The clock tree, detailed
 routing and a full sign-off run have not been done yet. The bench and mutant figures come from
-commit 46c354f, the placement figures from the commits named in their run records.
+commit 251aa70, the placement figures from the commits named in their run records.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -27,9 +27,10 @@ commit 46c354f, the placement figures from the commits named in their run record
 | latency, last EOB in to header out | at most 11 cycles | 9 | bench run `latency` |
 | store capacity before the first overflow | at least 4,032 hits | 4,096 | bench run `capacity` |
 | mutants caught, overall and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff --only mutants` |
-| size | about 35,000 cells | 54,508 synthesized (FIFO depth 4) | runs/synthesis_size.rst |
-| setup at ss_100C_1v60, placed | worst slack at least -0.625 ns | -5.63 ns, TNS -1,201 ns (not met) | runs/place_base_2.rst |
-| utilization, cells over core less macros | 42% routed | 39.1% placed (first placement) | runs/place_base_1.rst |
+| coverage, lines and branches | at least 90% each | passed | `signoff --only coverage` |
+| size | about 35,000 cells | 54,969 synthesized (FIFO depth 4) | runs/synthesis_size.rst |
+| setup at ss_100C_1v60, placed | worst slack at least -0.625 ns | -3.20 ns, TNS -560 ns (not met) | runs/place_base_2.rst |
+| utilization, cells over core less macros | 42% routed | 45.6% after detailed placement | runs/place_base_2.rst |
 | global routing | no overflow | 80,622 tracks of overflow (not met) | runs/route_trial_1.rst |
 | outline | about 3:1, long side north | 3.52 x 1.10 mm die, 3.19:1 | flow/config.mk |
 | clock insertion delay, skew | at most 3.2 ns, 0.6 ns | not built | |
@@ -45,11 +46,12 @@ scan swap and stitch, and placement with its own checks.
 
 Open, each listed in `signoff/pending` or in the run records:
 
-- placed setup timing, now worst in the arbiter's head-buffer loop and the lane bus into the
-  allocator;
+- placed setup timing, now worst in the arbiter's slot-table read, the allocator and the
+  sequencer's entry read;
 - global-route congestion in the center cluster and the north band (own congestion check);
-- the cell count, 56% over the planned 35,000 at the smallest FIFO depth;
-- coverage, which joins CI at RTL freeze;
+- the cell count, 57% over the planned 35,000 at the smallest FIFO depth, and the utilization
+  that follows from it;
+- coverage, which passes but joins CI only at RTL freeze;
 - clock tree, routing, GDS, sign-off in both modes, the narrow outline.
 
 ## Running it
