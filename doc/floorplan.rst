@@ -285,8 +285,9 @@ detailed placement (``3_3_place_gp.v``, ``3_place.v``).
 Results
 -------
 
-These figures come from the runs of the synthesized netlist (8,383 flops, all
-swapped to scan) with the functional constraints, four threads each. They are
+These figures come from the first placement runs (runs/place_base_1.rst), on
+the netlist of commit 4213e24 (8,383 flops, all swapped to scan) with the
+functional constraints, four threads each. Later runs are in runs/. They are
 figures at placement: the clock tree, routing and their repair are still to
 come, and the congestion figures come from a global route of five rounds.
 
