@@ -59,7 +59,8 @@ Open, each listed in `signoff/pending` or in the run records:
 `make ci` is the test command. It runs `signoff run signoff/evb.toml --only
 lock,design,bench,mutants`, synthesis, the flow through global placement with its gate check,
 the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks
-on the placed layout. `.ci/run` calls it.
+on the placed layout. `.ci/run` calls it, and from a clean clone it took 8 minutes on the
+development machine at commit 251aa70.
 
 | command | what it does |
 |---|---|
