@@ -9,9 +9,9 @@ limits, masks and counters. It is built in sky130 (sky130_fd_sc_hd and sky130_sr
 
 ![Placed base outline](doc/images/layout_base_placed.png)
 
-The picture shows the base outline after detailed placement: two rows of four SRAMs, the
-allocator cluster in the center column, the FIFO fences under the north pins and the APB block
-at the east edge.
+The picture shows the base outline after the detailed placement of the first run
+(runs/place_base_1.rst): two rows of four SRAMs, the allocator cluster in the center column, the
+FIFO fences under the north pins and the APB block at the east edge.
 
 ## Status
 
