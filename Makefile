@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include tools/gate_sim.mk
 
 .PHONY: help lock ci-signoff early ci signoff
 
