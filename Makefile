@@ -30,7 +30,7 @@ lock:
 
 # Sign-off's function checks on the sources
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 # Sign-off's early checks on the placed layout
 early: place

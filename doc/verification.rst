@@ -57,6 +57,9 @@ Each frame must be the next expected bunch, with these checks:
 - with a known limit and no page shortage possible, the frame holds exactly
   ``min(sent, TRUNC_LIMIT)`` hits, ``truncated`` is set exactly when hits were dropped,
   ``overflow`` is 0, and the hits of each group are the first ones that group sent,
+- where the limit was written while the block was idle during the bunch, the frame holds exactly
+  the hits that the limit in force at each transfer admits, and ``truncated`` is set exactly when
+  hits were dropped, but the hits kept need not be each group's first ones,
 - where a page shortage is possible, every lost hit is flagged, ``overflow`` is set only there,
   and ``truncated`` only where a limit was reached,
 - the ``missing`` field equals the model's mask,
@@ -197,8 +200,11 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
        on pages 0 to 9 is sent while a newer one holds 10 to 127. Three single hits put the
        newer bunch's second half one word ahead, and hits in pairs from two groups then make
        that half take pages 9 and 8 alone from the high end. Each of these frames must hold
-       every hit exactly once.
-     - DR-1
+       every hit exactly once. Last, lane races (see Coverage and mutants) put half 0 of a
+       bunch 41 hits ahead of half 1, and then half 1 of another bunch 17 hits ahead of half 0,
+       so that the lagging half moves on to pages inside its chain. Every frame of the races
+       must hold exactly the hits that the limits in force admit.
+     - DR-1, DR-2
      -
    * - capacity
      - ``+test=capacity``
@@ -241,7 +247,8 @@ Results
 -------
 
 Against the RTL of ``rtl/files.f`` at the time of writing, in the open simulator and in the
-team's simulator alike, except that the ``capacity`` run counts 13,196 cycles in the latter:
+team's simulator alike, except that the ``capacity`` run counts 13,196 cycles and the
+``one_page`` run 31,018 in the latter:
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +289,7 @@ team's simulator alike, except that the ``capacity`` run counts 13,196 cycles in
    * - one_page
      - pass
      -
-     - 22,818
+     - 30,962
    * - capacity
      - pass
      - ``store_hits_at_overflow`` 4096, ``fill_hits_per_cycle`` 1.999
@@ -307,9 +314,92 @@ complete bunches out of the store ahead of their frames, so a group stood 37 bun
 the output stopped. The document now states the read-ahead (at most 8 bunches), and the run checks
 32 to 40.
 
-The twelve runs take about 5 s together in the open simulator (after a build of about 50 s)
+The twelve runs take about 6 s together in the open simulator (after a build of about 60 s)
 and about 15 s in the team's simulator. The latency of 9 cycles counts the edges from the
 transfer of the last EOB marker to the edge that puts the header on ``frame_data``.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures how much of the RTL the twelve runs reach, and which small faults in it they
+catch. Both checks build the testbench in Verilator and run all twelve runs:
+
+.. code-block:: sh
+
+   signoff run signoff/evb.toml --only coverage --out build/cov/signoff_cov
+   signoff run signoff/evb.toml --only mutants --out build/cov/signoff_mut
+
+The coverage check asks for 90% of the lines and 90% of the branches. The mutant check draws 30
+mutants over the whole RTL and 20 more in control logic, and asks that 26 and 14 of them make a
+run fail. ``coverage/uncovered.txt`` and ``mutants/mutants.csv`` in the output folders list what
+was not reached and each mutant with the run that caught it.
+
+The figures below come from sign-off 1.6d on the RTL of commit 6782cd0, with the testbench
+before and after the lane races of the ``one_page`` run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - before
+     - after
+   * - lines
+     - 1,046 of 1,055 (99.1%)
+     - 1,054 of 1,055 (99.9%)
+   * - branches
+     - 484 of 492 (98.4%)
+     - 490 of 492 (99.6%)
+   * - mutants caught, overall
+     - 28 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+   * - survivors
+     - 4 and 28
+     - 4
+   * - time of the coverage check
+     - 43 s
+     - 50 s
+   * - time of the mutant check
+     - 193 s
+     - 240 s
+
+Before the lane races, the allocator's move of a bunch half to a page inside its chain was never
+reached: the fetch of that page's successor (``rtl/evb_alloc.v`` lines 653 to 659), the
+assertions on it, the entry update in a cycle that only fetches, and the margin's stop at 31.
+Mutant 28 stood there, ``fetched[1] = link[fetch_page[1]]`` (line 510) with the index constant
+inverted, so that half 1 takes the successor of half 0's page. The halves of a bunch were
+believed never to stand more than a page apart, but the path can be reached at the ports.
+
+The lane choice sends a hit to the lagging half of its bunch, and when two bunches lag on the
+same lane, the one with the larger margin takes it and the other hit goes to its leading half.
+A bunch at the truncation limit still takes part in that choice, but its hits are dropped, so
+its lag and margin stay as they are. The ``one_page`` run holds such a bunch with group 0 and
+races a newer bunch of group 1 against it. The newer bunch loses until its margin is one more
+than the held one's, is then filled to the limit and held in turn, and each rung of the ladder
+adds one to the margin. A margin of 17, with the lagging half on a page boundary, moves that half
+to a page inside its chain. The margin stops at 31, so a bunch raced against a held margin of 31
+loses every time, and its halves drift apart without bound (41 hits in the run). Every frame is
+still whole. With mutant 28, the ``one_page`` run now fails on padding bits that are not 0.
+
+Two branches are still not reached:
+
+- ``rtl/evb_alloc.v`` line 273, the lane choice for lane 1 without lane 0. The arbiter raises
+  lane 1 only for a second grant, which needs a first one, so the case cannot occur.
+- ``rtl/evb_reset_sync.v`` line 25, the bypass of the reset synchronizer in test mode. The
+  testbench holds ``test_mode`` at 0, and the Interface document gives no behavior for it.
+
+Mutant 4 survives and is equivalent. It inverts bit 60 of the constant in
+``out_payload <= header_phase ? {41'd0, header_head[46:0]} : queue_head[87:0];``
+(``rtl/evb_sequencer.v`` line 394), so a header sets bit 60 of ``seq_hits``, which is row bit 6
+of the third hit. The same load, under the same condition, sets ``seq_header``, and the compressor
+reads a header only from ``seq_header_word`` (bits 46:0). What it forms from the hit field of a
+header is dropped: ``input_vec`` takes the header word, the previous hits of the groups load only
+outside a header, and ``code_near`` and ``code_used`` count only while ``code_header`` is 0. No
+port can show the bit. Sign-off's proof of this did not end within its time, so the mutant counts
+as a survivor.
 
 Reference model
 ---------------
@@ -342,9 +432,11 @@ What is not checked
   falls, and bit 1 may read 1 for a few cycles after ``cg_ready`` has risen, because both cross
   a synchronizer. The testbench waits four ``pclk`` cycles for bit 0 and up to 8 ``pclk`` and
   4 ``clk`` cycles for bit 1.
-- A bunch half that moves on to a page other than the last of its chain. The lane choice keeps
-  the two halves of a bunch within a few words of each other, so a half always moves on to the
-  last page, and no traffic at the ports reaches the allocator's path for that case.
+- Whether the lane races reach the allocator's move to a page inside a chain. The ports do not
+  show it, so only coverage tells (see Coverage and mutants).
+- The store capacity while the halves of a bunch stand far apart. A half that runs ahead takes
+  pages whose other half stays empty until the lagging half catches up, so fewer hits than the
+  4,032 of the ``capacity`` run may fit before the first overflow.
 - Scan shift mode, which the testbench never enters.
 
 Testbench self-test
@@ -373,6 +465,12 @@ The checks of the testbench are shown to fail on bad input by the modes below, w
      - fail on a gap word: one valid cycle inside the ``words_per_cycle`` window is hidden
    * - ``+test=latency +inject=bx``
      - fail on ``bx``: the third frame's value is moved by 2048
+   * - ``+test=one_page +inject=kept``
+     - fail on the hit count: one hit fewer is counted as kept in the third frame checked
+       against limits written during its bunch
+
+The ``bench-selftest`` list does not hold the last mode yet. Start it by hand as shown under
+Running it.
 
 The reference model checks itself with ``python3 model/evb_model.py selftest``: the CRC of
 ``123456789`` is 0x29B1, a reference bunch codes to 1,080 bits in 19 words, 300 random frames

@@ -56,7 +56,8 @@ bench: $(BENCH_BINARY) $(BENCH_DATA)
 # Checks of the testbench itself: model frames decode, and bad input fails
 BENCH_SELFTEST = "test=decoder:PASS:" "test=decoder,inject=crc:FAIL:CRC" \
 	"test=latency,inject=crc:FAIL:CRC" "test=latency,inject=hit:FAIL:not sent" \
-	"test=workload,inject=gap:FAIL:gap word" "test=latency,inject=bx:FAIL:has bx"
+	"test=workload,inject=gap:FAIL:gap word" "test=latency,inject=bx:FAIL:has bx" \
+	"test=one_page,inject=kept:FAIL:expected"
 
 .PHONY: bench-selftest
 bench-selftest: $(BENCH_BINARY) $(BENCH_DATA)

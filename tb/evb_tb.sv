@@ -246,6 +246,10 @@ module evb_tb;
 
   function automatic void record_hit(BunchRecord record, hit_key_t key, longint at_edge);
     record.add_hit(key, at_edge);
+    if (model_limit_moving || model_limit_low != model_limit_high)
+      record.kept_known = 0;
+    else if (record.kept < model_limit_low)
+      record.kept++;
     if (model_limit_low < record.limit_low)
       record.limit_low = model_limit_low;
     if (model_limit_high > record.limit_high)
@@ -517,6 +521,7 @@ module evb_tb;
   longint gap_samples = 0;
   real    words_per_cycle = 0.0;
 
+  int     kept_checked = 0;
   int     latency_max = -1;
   int     latency_record = -1;
 
@@ -589,6 +594,7 @@ module evb_tb;
     int           expected_count;
     bit           accountable;
     bit           fully_known;
+    bit           limits_known;
 
     frames_seen++;
     if (inject == "crc" && frames_seen == 3) begin
@@ -649,6 +655,11 @@ module evb_tb;
     fully_known = accountable && !record.limit_moved && record.limit_low == record.limit_high
                   && !record.overflow_ok;
 
+    // A bunch that saw limits written while the block was idle has an exact count, but its
+    // hits kept need not be each group's first ones
+    limits_known = accountable && !record.limit_moved && record.limit_low != record.limit_high
+                   && !record.overflow_ok && record.kept_known;
+
     if (fully_known) begin
       frames_exact++;
       expected_count = sent < record.limit_low ? sent : record.limit_low;
@@ -664,6 +675,21 @@ module evb_tb;
         if (!prefix_matches(record, g, per_group[g], group_count[g]))
           fail($sformatf("bunch %0d: the %0d stored hits of group %0d are not its first ones", bunch,
                          group_count[g], g));
+    end else if (limits_known) begin
+      frames_exact++;
+      kept_checked++;
+      if (inject == "kept" && kept_checked == 3) begin
+        note("counting one hit less as kept in the third frame checked against changed limits");
+        record.kept--;
+      end
+      if (count != record.kept)
+        fail($sformatf("bunch %0d: %0d hits in the frame, expected %0d (%0d sent, limits %0d to %0d)", bunch,
+                       count, record.kept, sent, record.limit_low, record.limit_high));
+      if (truncated != (sent > record.kept))
+        fail($sformatf("bunch %0d: truncated flag %0d with %0d hits sent and %0d kept", bunch, truncated, sent,
+                       record.kept));
+      if (overflow)
+        fail($sformatf("bunch %0d: overflow flag set, but the page store cannot be full", bunch));
     end else begin
       if (overflow && !record.overflow_ok)
         fail($sformatf("bunch %0d: overflow flag set, but the page store cannot be full", bunch));
@@ -1449,6 +1475,90 @@ module evb_tb;
     wait_frames();
   endtask
 
+  // Lane races
+  // A bunch held at the truncation limit keeps its lag and margin, because its dropped
+  // hits still win lanes. A newer bunch of group 1 loses to it until it lags by one hit
+  // more, and is then held at the limit in turn. Group 1 sends every lone hit, so group 0
+  // comes first in each pair and wins the ties.
+  int ladder_hits = 0;
+
+  function automatic void ladder_send(int group, int bunch, int count);
+    for (int i = 0; i < count; i++) begin
+      send(group, 0, hit_word(bunch, (ladder_hits / 64) % 512, ladder_hits % 64, ladder_hits % 16));
+      ladder_hits++;
+    end
+  endfunction
+
+  // Wait until the lanes have taken every word
+  task automatic ladder_settle();
+    wait_groups(8'h03);
+    wait_cycles(12);
+  endtask
+
+  // Pairs from both groups in the same cycles
+  task automatic ladder_pairs(int held, int rising, int count);
+    ladder_send(0, held, count);
+    ladder_send(1, rising, count);
+    ladder_settle();
+  endtask
+
+  // Fill the bunch exactly to a limit of its count's parity. A pair that met the limit
+  // with one hit left would put that hit on half 0 and move the margin.
+  task automatic ladder_hold(int bunch, int count);
+    int limit = 60 + count % 2;
+    configure(8'h03, limit);
+    ladder_pairs(bunch, bunch, (limit - count) / 2);
+  endtask
+
+  // Lone hits alternate the halves from half 0. The last bunch is left with its lagging
+  // half on a page boundary, so its next hit moves that half to a page inside its chain.
+  // The margin stops at 31, and a bunch raced against a margin of 31 loses every time.
+  task automatic inner_page(bit lag, int top);
+    int held;
+    int rising;
+    int count;
+    int losses;
+    int lead;
+
+    set_ready(1);
+    held = take_bunch(1);
+    ladder_send(1, held, lag ? 1 : 3);
+    ladder_settle();
+    ladder_hold(held, lag ? 1 : 3);
+
+    for (int margin = 1; margin <= top; margin++) begin
+      // lone hits open the next bunch
+      rising = take_bunch(1);
+      send(1, 0, eob_word(held));
+      count = lag ? 1 : 4;
+      if (margin == 16 && top == 16)
+        count = lag ? 33 : 32;
+      losses = margin + 1 - count % 2;
+      if (margin == 31)
+        losses += 9;
+      lead = count % 2 + losses;
+      ladder_send(1, rising, count);
+      ladder_settle();
+
+      // race it against the held bunch
+      ladder_pairs(held, rising, losses);
+      count += losses;
+      send(0, 0, eob_word(held));
+      ladder_settle();
+      if (margin < top)
+        ladder_hold(rising, count);
+      held = rising;
+    end
+    note($sformatf("bunch %0d: half %0d leads by %0d hits at cycle %0d", held, 1 - lag, lead, cycle));
+
+    // move the lagging half on
+    configure(8'h03, 4096);
+    ladder_send(1, held, 60);
+    eob_all(8'h03, held);
+    wait_groups(8'h03);
+    wait_frames();
+  endtask
+
   // Let groups 0 to 2 take turns to fill a bunch with 100 to 160 hits while the other
   // two pass it with an EOB marker, so that three bunches of several pages store at
   // once. Gaps make the bunches meet on the lanes in changing pairs, so that a bunch now
@@ -2035,6 +2145,10 @@ module evb_tb;
     // free pages inside the chain of an open bunch
     fragment_low();
     fragment_high();
+
+    // a half that moves on to a page other than the last of its chain
+    inner_page(1, 31);
+    inner_page(0, 16);
     finish_test();
   endtask
 

@@ -113,6 +113,10 @@ package evb_tb_pkg;
     bit          overflow_ok;
     bit          bx_unknown;
 
+    // hits kept under the limits in force at each transfer
+    int          kept;
+    bit          kept_known;
+
     // observations
     longint      first_edge;
     longint      close_edge;
@@ -139,6 +143,8 @@ package evb_tb_pkg;
       limit_moved = 0;
       overflow_ok = 0;
       bx_unknown = 0;
+      kept = 0;
+      kept_known = 1;
       close_edge = 0;
       header_edge = 0;
       received = 0;
