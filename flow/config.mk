@@ -14,14 +14,15 @@ export SDC_FILE ?= $(abspath constraints/evb_func.sdc)
 SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 export SRAM_LIB_COPY ?= $(abspath build/lib/$(SRAM_NAME)_TT_1p8V_25C.lib)
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export SRAM_LEF_COPY ?= $(abspath build/lib/$(SRAM_NAME).lef)
+export ADDITIONAL_LEFS = $(SRAM_LEF_COPY)
 export ADDITIONAL_LIBS = $(SRAM_LIB_COPY)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
 # Outline: base, or narrow with a strip cut from the east edge
 OUTLINE ?= base
-CORE_WIDTH = 3500.14
-CORE_HEIGHT = 1082.56
+CORE_WIDTH = 3900.08
+CORE_HEIGHT = 1311.68
 MACRO_AREA = 2276307.8
 NARROW_STRIP := $(shell awk 'BEGIN {strip = 0.1 * ($(CORE_WIDTH) * $(CORE_HEIGHT) - $(MACRO_AREA)) / $(CORE_HEIGHT); printf "%.2f", 0.46 * int(strip / 0.46 + 0.5)}')
 CORE_MARGIN_X = 10.12
@@ -38,8 +39,8 @@ export EVB_PAIR_GAP = 40
 # narrow outline keeps a tapped channel east of the memories for their read address pins.
 export EVB_EAST_KEEPOUT := $(shell awk 'BEGIN {keepout = $(NARROW_STRIP) + 35; printf "%.2f", (keepout > 150 ? keepout : 150)}')
 export EVB_CENTER_COLUMN_MIN = 280
-export EVB_BAND_NORTH = 110
-export EVB_BAND_MIDDLE = 80
+export EVB_BAND_NORTH = 200
+export EVB_BAND_MIDDLE = 170
 export EVB_MACRO_HALO = 4
 
 # The memories are placed by hook. Without a zero halo the macro placer that
@@ -47,6 +48,13 @@ export EVB_MACRO_HALO = 4
 export MACRO_PLACE_HALO = 0 0
 export EVB_MACRO_TOP_PITCH = 6.9
 export EVB_MACRO_TOP_OFFSET = 0.8
+
+# Timing corners: setup is repaired at the slow corner and hold at the fast one.
+# The page memories have a typical view only, which both corners read.
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB_COPY)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB_COPY)
 
 # Regions
 export EVB_REGION_DENSITY = 0.50
@@ -61,7 +69,7 @@ export IO_PLACER_H = $(EVB_PIN_LAYER_EW)
 export IO_PLACER_V = $(EVB_PIN_LAYER_NS)
 export EVB_NORTH_PIN_SPAN = 200
 export EVB_SOUTH_PIN_PITCH = 10
-export EVB_EAST_PIN_PITCH = 4.08
+export EVB_EAST_PIN_PITCH = 8.16
 
 # Power grid
 export EVB_MET4_WIDTH = 1.6
@@ -72,7 +80,7 @@ export EVB_MET5_PITCH = 27.2
 export EVB_MET5_OFFSET = 13.6
 
 # Utilization of standard cells over the core less the memories, at placement
-export EVB_UTILIZATION_LOW = $(if $(filter narrow,$(OUTLINE)),33,30)
+export EVB_UTILIZATION_LOW = $(if $(filter narrow,$(OUTLINE)),28,25)
 export EVB_UTILIZATION_HIGH = $(if $(filter narrow,$(OUTLINE)),52,47)
 export EVB_DENSITY_MAX = 0.60
 export EVB_CONGESTION_ITERATIONS = 5
@@ -95,6 +103,28 @@ export PDN_TCL = $(abspath $(FLOW_DIR)/pdn.tcl)
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath $(FLOW_DIR)/scan_stitch.tcl)
 export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/place_repair.tcl)
+export PRE_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/padding.tcl)
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export SKIP_REPORT_METRICS = 1
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
+
+# Clock tree. Timing is repaired after the port budgets are read again
+# against the built tree.
+export PRE_CTS_TCL = $(abspath $(FLOW_DIR)/padding.tcl)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(abspath $(FLOW_DIR)/cts_repair.tcl)
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+
+# Routing. Global routing of this floorplan ends with overflow in the bands
+# (runs/route_base_1.rst), so it hands its result to detailed routing anyway.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/route_layers.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/antenna.tcl)
+export EVB_ANTENNA_MARGIN = 30
+export EVB_ANTENNA_ITERATIONS = 5
+
+# Fill and GDS
+export USE_FILL = 1

@@ -15,8 +15,16 @@ sdc = ["constraints/evb_func.sdc"]
 name = "shift"
 sdc = ["constraints/evb_shift.sdc"]
 
+# The layout reads a copy of the memory abstract with antenna gate areas
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The memories' 0.04 ns transition limit on address and mask pins is met by no
+# cell. The constraints hold these pins, with every other net, to 0.5 ns.
+[[timing.macro_pin]]
+name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "the page memory view limits its address and mask pins to 0.04 ns, which no sky130_fd_sc_hd driver meets; the SDC bounds them at 0.5 ns"
 
 # Scan ports keep their shift budget in func mode, where scan_in is not read
 # and scan_out is held at 0, so that every input and output stays constrained
