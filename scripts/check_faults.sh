@@ -32,6 +32,7 @@ expect_fail() {
     total=$((total + 1))
     echo "check-faults: $name ($script)"
     if LAYOUT_DEF=$layout LAYOUT_SETTINGS=$setting LAYOUT_SDC_CHECK=$constraints LAYOUT_STAGE=global \
+        PDN_SOURCES_OUT=$faults/$name.toml \
         "$check_exe" -exit -no_init -threads 4 "scripts/$script.tcl" > "$faults/$name.log" 2>&1; then
         echo "FAIL: $script passed on $name"
     else

@@ -34,9 +34,15 @@ foreach name {VDD VSS} {
     lappend lines "sources.$name = \[" "    [join $points ",\n    "]," "\]"
 }
 
-# Print them for the power table of the sign-off configuration
-puts "# Power grid feed points: $layer strap ends on the west and east edges of [file tail $::env(LAYOUT_DEF)]"
-puts [join $lines \n]
+# Write them for the power table of the sign-off configuration. A file, since
+# the tool's log splits very long lines.
+set out [open $::env(PDN_SOURCES_OUT) w]
+puts $out "# Power grid feed points: $layer strap ends on the west and east edges of [file tail $::env(LAYOUT_DEF)]"
+puts $out "# Written by scripts/pdn_sources.tcl (make pdn-sources)"
+puts $out "\[power\]"
+puts $out [join $lines \n]
+close $out
+puts "pdn_sources: wrote $::env(PDN_SOURCES_OUT)"
 foreach name {VDD VSS} {
     check [expr {$found($name) >= 4}] "$name fed at $found($name) strap ends on the west and east edges"
 }
