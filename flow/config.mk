@@ -61,6 +61,8 @@ export EVB_REGION_DENSITY = 0.50
 export EVB_FIFO_HEIGHT = 60
 export EVB_FIFO_BAND_RESERVE = 30
 export EVB_UNIT_NET_FANOUT = 16
+export EVB_UNIT_GROW_PASSES = 6
+export EVB_APB_MARGIN = 50
 
 # Pins
 export EVB_PIN_LAYER_EW = met3
@@ -102,7 +104,7 @@ export PDN_TCL = $(abspath $(FLOW_DIR)/pdn.tcl)
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath $(FLOW_DIR)/scan_stitch.tcl)
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 export POST_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/place_repair.tcl)
 export PRE_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/padding.tcl)
 export MIN_ROUTING_LAYER = met1
@@ -121,6 +123,7 @@ export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130
 # Routing. Global routing of this floorplan ends with overflow in the bands
 # (runs/route_base_1.rst), so it hands its result to detailed routing anyway.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 16
 export PRE_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/route_layers.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/antenna.tcl)
 export EVB_ANTENNA_MARGIN = 30

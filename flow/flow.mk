@@ -136,7 +136,7 @@ LAYOUT_SETTINGS = PLATFORM TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_
 	EVB_OUTLINE EVB_NARROW_STRIP EVB_PAIR_GAP EVB_EAST_KEEPOUT EVB_CENTER_COLUMN_MIN \
 	EVB_BAND_NORTH EVB_BAND_MIDDLE EVB_MACRO_HALO EVB_MACRO_TOP_PITCH EVB_MACRO_TOP_OFFSET \
 	EVB_REGION_DENSITY EVB_SCAN_CHAINS EVB_SCAN_NO_END EVB_UTILIZATION_LOW EVB_UTILIZATION_HIGH \
-	EVB_DENSITY_MAX EVB_SCAN_EN_FANOUT EVB_CONGESTION_ITERATIONS EVB_CONGESTION_OVERFLOW_MAX
+	EVB_DENSITY_MAX EVB_UNIT_NET_FANOUT EVB_UNIT_GROW_PASSES EVB_APB_MARGIN EVB_SCAN_EN_FANOUT EVB_CONGESTION_ITERATIONS EVB_CONGESTION_OVERFLOW_MAX
 
 # Checks on a placed layout
 LAYOUT_CHECK = LAYOUT_SETTINGS=$(LAYOUT_DIR)/settings.tcl $(LAYOUT_CHECK_EXE) -exit -no_init -threads $(LAYOUT_CORES)
@@ -174,9 +174,9 @@ check-floorplan: $(LAYOUT_DIR)/settings.tcl
 
 # Feed points of the power grid, as TOML for the sign-off configuration
 pdn-sources: $(LAYOUT_DIR)/settings.tcl
-	@LAYOUT_DEF=$(LAYOUT_PLACED) $(LAYOUT_CHECK) scripts/pdn_sources.tcl > $(LAYOUT_DIR)/pdn_sources.log 2>&1 || \
-	  { tail -n 5 $(LAYOUT_DIR)/pdn_sources.log; exit 1; }
-	@sed -n '/^# Power grid feed points/,/^pdn_sources:/p' $(LAYOUT_DIR)/pdn_sources.log
+	@LAYOUT_DEF=$(LAYOUT_PLACED) PDN_SOURCES_OUT=$(LAYOUT_DIR)/power_sources.toml $(LAYOUT_CHECK) scripts/pdn_sources.tcl \
+	  > $(LAYOUT_DIR)/pdn_sources.log 2>&1 || { tail -n 5 $(LAYOUT_DIR)/pdn_sources.log; exit 1; }
+	@grep -E '^(PASS|FAIL|pdn_sources)' $(LAYOUT_DIR)/pdn_sources.log
 
 # Picture of the placed layout
 picture: $(LAYOUT_DIR)/settings.tcl
@@ -189,3 +189,27 @@ picture: $(LAYOUT_DIR)/settings.tcl
 check-faults: $(LAYOUT_DIR)/settings.tcl
 	@test -f $(LAYOUT_PLACED) || { echo "check-faults: no placed DEF in $(LAYOUT_RESULTS)" >&2; exit 1; }
 	scripts/check_faults.sh $(LAYOUT_DIR) $(LAYOUT_PLACED) $(LAYOUT_SDC) $(LAYOUT_DIR)/settings.tcl $(LAYOUT_CHECK_EXE)
+
+# Clock tree insertion delay and skew at each sign-off corner, on sign-off's
+# own parasitics, one corner a session
+CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_SIGNOFF_DIR ?= $(BUILD)/signoff/full
+CLOCK_INSERTION_MAX = 3.2
+CLOCK_SKEW_MAX = 0.6
+CLOCK_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+.PHONY: clock-tree
+clock-tree:
+	@test -f $(LAYOUT_RESULTS)/6_final.def || { echo "clock-tree: no routed DEF in $(LAYOUT_RESULTS)" >&2; exit 1; }
+	@failed=""; for corner in $(CLOCK_CORNERS); do \
+	  spef=$$(ls $(CLOCK_SIGNOFF_DIR)/parasitics/*$$corner*.spef 2>/dev/null | head -n 1); \
+	  LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+	    CLOCK_LIBS="$(CLOCK_CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" CLOCK_SDC=constraints/evb_func.sdc \
+	    CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(LAYOUT_SRAM_LEF) \
+	    $(LAYOUT_CHECK_EXE) -exit -no_init -threads $(LAYOUT_CORES) scripts/clock_tree.tcl \
+	    > $(LAYOUT_DIR)/clock_tree_$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  grep -E '^(clock|  farthest|  nearest|PASS|FAIL)' $(LAYOUT_DIR)/clock_tree_$$corner.log \
+	    || tail -n 5 $(LAYOUT_DIR)/clock_tree_$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-tree: FAILED at$$failed" >&2; exit 1; fi

@@ -195,9 +195,8 @@ proc plan_subtract {box others} {
     return $parts
 }
 
-# Cells of each unit: named cells by prefix, then unnamed logic whose named
-# neighbours belong to that unit alone and outnumber its unnamed ones
-proc plan_units {units} {
+# Cells of each unit: named cells by prefix, then the unnamed logic around them
+proc plan_units {units {passes 3}} {
     set block [ord::get_db_block]
     set fanout_limit [plan_setting EVB_UNIT_NET_FANOUT]
     array set owner {}
@@ -229,12 +228,12 @@ proc plan_units {units} {
         }
     }
 
-    # Grow each unit over its unnamed logic
-    for {set pass 0} {$pass < 3} {incr pass} {
+    # Grow each unit over its unnamed logic. A gate joins a unit when every
+    # named or joined cell beside it belongs to that unit.
+    for {set pass 0} {$pass < $passes} {incr pass} {
         set left {}
         foreach inst $free {
             set seen {}
-            set unnamed 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -251,14 +250,11 @@ proc plan_units {units} {
                     }
                     if {[info exists owner($neighbour)]} {
                         lappend seen $owner($neighbour)
-                    } else {
-                        incr unnamed
                     }
                 }
             }
-            set owned [llength $seen]
             set seen [lsort -unique $seen]
-            if {[llength $seen] == 1 && [lindex $seen 0] ne "" && $owned >= $unnamed} {
+            if {[llength $seen] == 1 && [lindex $seen 0] ne ""} {
                 set owner($inst) [lindex $seen 0]
             } else {
                 lappend left $inst

@@ -61,8 +61,7 @@ set units [dict create apb {u_apb_regs. u_apb_reset_sync.}]
 for {set g 0} {$g < 8} {incr g} {
     dict set units fifo$g [list "g_group\[$g\].u_ingress."]
 }
-dict set units heads {u_arbiter.g_head}
-set members [plan_units $units]
+set members [plan_units $units $::env(EVB_UNIT_GROW_PASSES)]
 
 # Fence each input FIFO in the north band under its pins. A FIFO wider than
 # its group's share of the band grows downwards instead.
@@ -89,7 +88,9 @@ for {set g 0} {$g < 8} {incr g} {
 # Fence the arbiter head buffers at the top of the center column, between the FIFOs
 # of groups 3 and 4. Left free, they follow their FIFOs along the north band, and the
 # grant loop then crosses the die twice in a cycle.
-set heads [dict get $members heads]
+# Only their registers: with the logic around them the fence grows into a block
+# on which all FIFO wiring converges.
+set heads [dict get [plan_units [dict create heads {u_arbiter.g_head}] 0] heads]
 lassign [dict get $plan column] column_lx column_ly column_ux column_uy
 set left [expr {$column_lx + $halo}]
 set right [expr {$column_ux - $halo}]
@@ -105,7 +106,18 @@ set bottom [expr {$core_ly + $row_height * ceil((($band_ly + $band_uy - $height)
 set width [expr {max(10.0, [plan_area $output] / ($density * $height))}]
 make_fence output [list [list $core_lx $bottom [expr {$core_lx + $width}] [expr {$bottom + $height}]]] $output
 
-# Fence the APB block in the east keep-out, around the memories and FIFOs
-set strip [list [expr {$core_ux - $::env(EVB_EAST_KEEPOUT)}] $core_ly $core_ux $core_uy]
+set middle [expr {($core_ly + $core_uy) / 2}]
+
+# Fence the APB block in the east keep-out, over the span of its pins. Spread
+# over the whole strip, its wires grow long; packed at the strip's edge, its
+# logic crowds the corner of the middle band.
+set apb_ports 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(paddr|pwdata|prdata|psel|penable|pwrite|pready|pslverr|pclk|presetn)} [$bterm getName]]} {
+        incr apb_ports
+    }
+}
+set half [expr {$apb_ports * $::env(EVB_EAST_PIN_PITCH) / 2 + $::env(EVB_APB_MARGIN)}]
+set strip [list [expr {$core_ux - $::env(EVB_EAST_KEEPOUT)}] [expr {$middle - $half}] $core_ux [expr {$middle + $half}]]
 set apb_boxes [plan_subtract $strip [concat $macro_boxes $fifo_boxes]]
 make_fence apb $apb_boxes [dict get $members apb]
