@@ -22,6 +22,7 @@ help:
 	@echo "make checks       own floorplan, utilization, density and congestion checks"
 	@echo "make equivalence  equivalence of the synthesized netlist with the RTL"
 	@echo "make early        sign-off's early checks on the placed layout"
+	@echo "make signoff      layout to GDS, full sign-off and own checks on it"
 	@echo "make ci           everything that CI runs"
 
 # Locked limits against the project's copies
@@ -40,6 +41,23 @@ early: place
 .PHONY: equivalence-placed
 equivalence-placed: place
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LAYOUT_RESULTS)/3_3_place_gp.v
+
+# Full sign-off of the base layout: rebuild to GDS, every check of sign-off in
+# both modes at every corner, then the project's own checks on the same layout
+.PHONY: own-checks
+signoff: layout
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
+	  status=$$?; tail -n 40 $(BUILD)/signoff/full.log; \
+	  $(MAKE) --no-print-directory own-checks; own=$$?; \
+	  test $$status -eq 0 && test $$own -eq 0
+
+own-checks:
+	@failed=""; for target in scan-sim reset-sim clock-tree; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAILED:$$failed" >&2; exit 1; fi; \
+	echo "own checks: all PASS"
 
 # What CI runs on every landing
 ci: tools-check ci-signoff place check-floorplan equivalence-placed early

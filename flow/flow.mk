@@ -117,11 +117,17 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
 	$(ORFS) finish
 	@test -s $(LAYOUT_RESULTS)/6_final.def && test -s $(LAYOUT_RESULTS)/6_final.v
 
+# GDS for sign-off, with the pin shapes also on their metals' drawing layers,
+# since the flow writes them on the pin datatype only
+$(LAYOUT_RESULTS)/evb.gds: $(LAYOUT_RESULTS)/6_final.gds scripts/gds_pins.py
+	python3 scripts/gds_pins.py $< $@.new evb
+	@mv $@.new $@
+
 .PHONY: cts global-route route layout
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 global-route: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
-layout: $(LAYOUT_RESULTS)/6_final.gds
+layout: $(LAYOUT_RESULTS)/evb.gds
 
 # Settings of the flow, for the checks
 $(LAYOUT_DIR)/settings.tcl: flow/config.mk
@@ -178,10 +184,11 @@ pdn-sources: $(LAYOUT_DIR)/settings.tcl
 	  > $(LAYOUT_DIR)/pdn_sources.log 2>&1 || { tail -n 5 $(LAYOUT_DIR)/pdn_sources.log; exit 1; }
 	@grep -E '^(PASS|FAIL|pdn_sources)' $(LAYOUT_DIR)/pdn_sources.log
 
-# Picture of the placed layout
+# Picture of the latest layout, routed or placed, with the clock tree drawn
+LAYOUT_PICTURE_DEF = $(if $(wildcard $(LAYOUT_RESULTS)/6_final.def),$(LAYOUT_RESULTS)/6_final.def,$(LAYOUT_PLACED))
 picture: $(LAYOUT_DIR)/settings.tcl
-	@test -f $(LAYOUT_PLACED) || { echo "picture: no placed DEF in $(LAYOUT_RESULTS)" >&2; exit 1; }
-	LAYOUT_DEF=$(LAYOUT_PLACED) LAYOUT_SETTINGS=$(LAYOUT_DIR)/settings.tcl LAYOUT_PICTURE=$(LAYOUT_DIR)/layout.png \
+	@test -f $(LAYOUT_PICTURE_DEF) || { echo "picture: no placed DEF in $(LAYOUT_RESULTS)" >&2; exit 1; }
+	LAYOUT_DEF=$(LAYOUT_PICTURE_DEF) LAYOUT_SETTINGS=$(LAYOUT_DIR)/settings.tcl LAYOUT_PICTURE=$(LAYOUT_DIR)/layout.png \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_PICTURE_EXE) -gui -no_init scripts/picture.tcl
 	@test -s $(LAYOUT_DIR)/layout.png
 

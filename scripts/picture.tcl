@@ -1,14 +1,14 @@
-# Picture of the placed layout
+# Picture of a layout
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
-# Show cells, memories, pins and the grid; hide signal wires
+# Show cells, memories, pins and the grid; hide signal wires, and the clock unless asked
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Nets/Clock" visible [expr {[info exists ::env(LAYOUT_PICTURE_CLOCK)] && $::env(LAYOUT_PICTURE_CLOCK)}]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/evb.v"
 def = "build/layout/base/results/sky130hd/evb/base/6_final.def"
-gds = "build/layout/base/results/sky130hd/evb/base/6_final.gds"
+gds = "build/layout/base/results/sky130hd/evb/base/evb.gds"
 
 # Functional mode, and scan shift at 25 MHz with every clock gate open
 [[mode]]
