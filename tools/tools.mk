@@ -16,6 +16,16 @@ SIMULATOR ?= poppy
 EQCHECK ?= eqcheck
 export OPENROAD_EXE
 
+# Router settings for the layout flow: the timing aim of every stage, and a
+# repair on the extracted routes after detailed routing
+export EVB_STAGE_SETUP = $(abspath tools/layout_stage.tcl)
+export EVB_EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export POST_DETAIL_ROUTE_TCL = $(abspath tools/route_eco.tcl)
+export EVB_ECO_SETUP_MARGIN = 1.0
+export EVB_ECO_HOLD_MARGIN = 0.05
+export EVB_ECO_CLOCK_SLEW = 0.2
+LAYOUT_TOOL_SOURCES = tools/layout_stage.tcl tools/route_eco.tcl
+
 # Views from the PDK
 CELL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIB_SOURCE ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
