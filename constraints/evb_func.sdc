@@ -33,6 +33,11 @@ set_timing_derate -late -cell_delay 1.10 $page_memory
 # Hold every net, those pins included, to the memory view's default of 0.5 ns.
 set_max_transition 0.5 [current_design]
 
+# Scan ports are not read in functional mode, where the scan outputs are held
+# at 0. They keep a budget so that every port stays constrained, sized for a
+# chain's first register anywhere in the core.
+set scan_budget 5.0
+
 source $constraints/evb_ports.sdc
 
 # Crossings between clk and pclk go through synchronizers or carry data held while

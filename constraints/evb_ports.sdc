@@ -39,7 +39,7 @@ proc chain_clock {port} {
     set toward [expr {$inward ? "direction == input" : "direction == output"}]
     set onward [expr {$inward ? "direction == output" : "direction == input"}]
     set nets [get_nets -quiet [get_full_name $port]]
-    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
         set next {}
         foreach pin [get_pins -quiet -of_objects $nets -filter $toward] {
             set cell [get_cells -of_objects $pin]
@@ -57,18 +57,18 @@ proc chain_clock {port} {
     return clk
 }
 
-# Scan chains, south, with the shift budget in both modes. Each chain lies in
-# one clock domain and is timed against that clock. A chain that is not
-# stitched yet is timed against clk.
+# Scan chains, south, with the mode's scan budget. Each chain lies in one
+# clock domain and is timed against that clock. A chain that is not stitched
+# yet is timed against clk.
 set edges [dict create clk $core_edge pclk $apb_edge]
 foreach port [get_ports {scan_in[*]}] {
     set edge [dict get $edges [chain_clock $port]]
-    set_input_delay {*}$edge -max 10.0 $port
+    set_input_delay {*}$edge -max $scan_budget $port
     set_input_delay {*}$edge -min 0.0 $port
 }
 foreach port [get_ports {scan_out[*]}] {
     set edge [dict get $edges [chain_clock $port]]
-    set_output_delay {*}$edge -max 10.0 $port
+    set_output_delay {*}$edge -max $scan_budget $port
     set_output_delay {*}$edge -min 0.0 $port
 }
 

@@ -18,6 +18,11 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets released while it shifts. Through the bypass
+# they would otherwise reach every register within one 12.5 ns crossing bound.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
+
 # Derate cells and wires
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -32,6 +37,9 @@ set_timing_derate -late -cell_delay 1.10 $page_memory
 # The page memories' own 0.04 ns limit on address and mask pins is met by no cell.
 # Hold every net, those pins included, to the memory view's default of 0.5 ns.
 set_max_transition 0.5 [current_design]
+
+# Scan ports, from the tester
+set scan_budget 10.0
 
 source $constraints/evb_ports.sdc
 

@@ -104,14 +104,17 @@ export PDN_TCL = $(abspath $(FLOW_DIR)/pdn.tcl)
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath $(FLOW_DIR)/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/port_buffers.tcl)
 export PLACE_DENSITY = 0.45
 export POST_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/place_repair.tcl)
 export PRE_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/padding.tcl)
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export SKIP_REPORT_METRICS = 1
-export SETUP_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree. Timing is repaired after the port budgets are read again
 # against the built tree.

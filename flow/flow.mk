@@ -17,9 +17,9 @@ LAYOUT_CHECK_EXE ?= openroad
 LAYOUT_PICTURE_EXE ?= openroad
 
 LAYOUT_SOURCES = flow/config.mk flow/plan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
-	flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl
-LAYOUT_CTS_SOURCES = flow/cts_repair.tcl
-LAYOUT_ROUTE_SOURCES = flow/route_layers.tcl flow/antenna.tcl
+	flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl flow/port_buffers.tcl $(LAYOUT_TOOL_SOURCES)
+LAYOUT_CTS_SOURCES = flow/cts_repair.tcl $(LAYOUT_TOOL_SOURCES)
+LAYOUT_ROUTE_SOURCES = flow/route_layers.tcl flow/antenna.tcl $(LAYOUT_TOOL_SOURCES)
 
 # The stock flow, with the netlist and constraints handed in as its synthesis results
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -117,10 +117,10 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
 	$(ORFS) finish
 	@test -s $(LAYOUT_RESULTS)/6_final.def && test -s $(LAYOUT_RESULTS)/6_final.v
 
-# GDS for sign-off, with the pin shapes also on their metals' drawing layers,
-# since the flow writes them on the pin datatype only
-$(LAYOUT_RESULTS)/evb.gds: $(LAYOUT_RESULTS)/6_final.gds scripts/gds_pins.py
-	python3 scripts/gds_pins.py $< $@.new evb
+# GDS for sign-off, with the pin shapes also on their metals' drawing layers
+# and with the metal fill, both of which the flow's GDS writer leaves out
+$(LAYOUT_RESULTS)/evb.gds: $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.def scripts/gds_finish.py
+	python3 scripts/gds_finish.py $< $(LAYOUT_RESULTS)/6_final.def $@.new evb
 	@mv $@.new $@
 
 .PHONY: cts global-route route layout

@@ -127,6 +127,7 @@ proc output_net {iterm name} {
 # Stitch each chain and gate its output with scan_en
 set scan_en [[$block findBTerm scan_en] getNet]
 set and_master [$db findMaster ${library}__and2_1]
+set buffer_master [$db findMaster ${library}__buf_4]
 set tie_net [$block findNet scan_tie_lo]
 foreach chain $chains k $ports {
     lassign $chain center domain ordered
@@ -181,12 +182,20 @@ foreach chain $chains k $ports {
             }
         }
     }
-    set gate [odb::dbInst_create $block $and_master "scan_out_gate\[$k\]"]
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$k"]
+    set gated [odb::dbNet_create $block "scan_out_and_$k"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_en
-    [$gate findITerm X] connect $scan_out
+    [$gate findITerm X] connect $gated
     $gate setLocation [[$port getBBox] xMin] [[$block getCoreArea] yMin]
     $gate setPlacementStatus PLACED
+
+    # Drive the port through a buffer of its own, as every port has one
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $scan_out
+    $buffer setLocation [[$port getBBox] xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
 
     puts [format "scan chain %d: %-6s %5d flops, scan_in\[%d\] to scan_out\[%d\]" $k $domain [llength $ordered] $k $k]
 }

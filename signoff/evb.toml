@@ -26,13 +26,13 @@ lef = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the page memory view limits its address and mask pins to 0.04 ns, which no sky130_fd_sc_hd driver meets; the SDC bounds them at 0.5 ns"
 
-# Scan ports keep their shift budget in func mode, where scan_in is not read
-# and scan_out is held at 0, so that every input and output stays constrained
+# Scan ports get a budget in func mode too, where scan_in is not read and
+# scan_out is held at 0, so that every input and output stays constrained
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # Scan is swapped in after the floorplan and stitched after global placement
 [[inserted]]
