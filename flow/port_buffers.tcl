@@ -1,7 +1,9 @@
 # Port buffers
 
-# Keep the buffer that placement put on each port. Timing repair rebuilds
-# logic around them and can otherwise take a few out.
+# Buffer the ports here and keep the buffers from later repair, which
+# otherwise rebuilds logic around a few of them and takes them out. Every
+# port needs a buffer of its own.
+buffer_ports
 set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -11,7 +13,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
-            set_dont_touch $inst
+            $inst setDoNotTouch 1
             incr kept
         }
     }

@@ -121,3 +121,10 @@ set half [expr {$apb_ports * $::env(EVB_EAST_PIN_PITCH) / 2 + $::env(EVB_APB_MAR
 set strip [list [expr {$core_ux - $::env(EVB_EAST_KEEPOUT)}] [expr {$middle - $half}] $core_ux [expr {$middle + $half}]]
 set apb_boxes [plan_subtract $strip [concat $macro_boxes $fifo_boxes]]
 make_fence apb $apb_boxes [dict get $members apb]
+
+# Keep all other logic out of the rest of the east keep-out
+set keepout [list [expr {$core_ux - $::env(EVB_EAST_KEEPOUT)}] $core_ly $core_ux $core_uy]
+foreach box [plan_subtract $keepout [concat $macro_boxes $fifo_boxes $apb_boxes]] {
+    create_blockage -region $box
+    puts [format "placement blockage in the east keep-out at %.2f %.2f %.2f %.2f" {*}$box]
+}

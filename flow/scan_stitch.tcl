@@ -196,6 +196,7 @@ foreach chain $chains k $ports {
     [$buffer findITerm X] connect $scan_out
     $buffer setLocation [[$port getBBox] xMin] [[$block getCoreArea] yMin]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 
     puts [format "scan chain %d: %-6s %5d flops, scan_in\[%d\] to scan_out\[%d\]" $k $domain [llength $ordered] $k $k]
 }

@@ -227,6 +227,16 @@ set tie [$block findNet scan_tie_lo]
 if {$tie ne "NULL"} {
     check [expr {[llength [$tie getITerms]] - 1 == [llength $scan_flops]}] "scan not stitched yet: every shift input tied"
 } else {
+    # Buffers and inverters that repair may add, by their kind of cell
+    proc repeater_kind {master} {
+        if {[regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} $master]} {
+            return buffer
+        }
+        if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master]} {
+            return inverter
+        }
+        return ""
+    }
     proc follow {net} {
         # Loads of a net, through buffers and inverters the repair may have added
         set loads {}
@@ -236,7 +246,7 @@ if {$tie ne "NULL"} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {__(buf|clkbuf|inv|clkinv)_} $master]} {
+            if {[repeater_kind $master] ne ""} {
                 set out [[$inst getFirstOutput] getNet]
                 if {$out ne "NULL"} {
                     lappend loads {*}[follow $out]
@@ -247,16 +257,22 @@ if {$tie ne "NULL"} {
         }
         return $loads
     }
-    # Whether a net reaches a port through buffers
+    # Whether a net reaches a port through buffers and pairs of inverters
     proc reaches_port {net port} {
+        set inversions 0
         for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
             if {$port in [lmap bterm [$net getBTerms] {$bterm getName}]} {
-                return 1
+                return [expr {$inversions % 2 == 0}]
             }
             set next "NULL"
             foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal] && [regexp {__(buf|clkbuf)_} [[[$iterm getInst] getMaster] getName]]} {
+                set master [[[$iterm getInst] getMaster] getName]
+                set kind [repeater_kind $master]
+                if {![$iterm isOutputSignal] && $kind ne ""} {
                     set next [[[$iterm getInst] getFirstOutput] getNet]
+                    if {$kind eq "inverter"} {
+                        incr inversions
+                    }
                 }
             }
             set net $next
@@ -272,12 +288,13 @@ if {$tie ne "NULL"} {
         set scan_en_net([$net getId]) $parity
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isOutputSignal] || ![regexp {__(buf|clkbuf|inv|clkinv)_} $master -> kind]} {
+            set kind [repeater_kind $master]
+            if {[$iterm isOutputSignal] || $kind eq ""} {
                 continue
             }
             set out [[[$iterm getInst] getFirstOutput] getNet]
             if {$out ne "NULL" && ![info exists scan_en_net([$out getId])]} {
-                lappend queue [list $out [expr {$kind in {inv clkinv} ? 1 - $parity : $parity}]]
+                lappend queue [list $out [expr {$kind eq "inverter" ? 1 - $parity : $parity}]]
             }
         }
     }
