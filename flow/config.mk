@@ -104,8 +104,7 @@ export PDN_TCL = $(abspath $(FLOW_DIR)/pdn.tcl)
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath $(FLOW_DIR)/scan_stitch.tcl)
-export PRE_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/port_buffers.tcl)
-export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/port_buffers.tcl)
 export PLACE_DENSITY = 0.45
 export POST_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/place_repair.tcl)
 export PRE_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/padding.tcl)

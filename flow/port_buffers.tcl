@@ -1,9 +1,7 @@
 # Port buffers
 
-# Buffer the ports here and keep the buffers from later repair, which
-# otherwise rebuilds logic around a few of them and takes them out. Every
-# port needs a buffer of its own.
-buffer_ports
+# Keep the buffer that placement put on each port. Timing repair rebuilds
+# logic around them and can otherwise take a few out.
 set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]

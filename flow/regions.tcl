@@ -122,9 +122,10 @@ set strip [list [expr {$core_ux - $::env(EVB_EAST_KEEPOUT)}] [expr {$middle - $h
 set apb_boxes [plan_subtract $strip [concat $macro_boxes $fifo_boxes]]
 make_fence apb $apb_boxes [dict get $members apb]
 
-# Keep all other logic out of the rest of the east keep-out
+# Keep all other logic out of the rest of the east keep-out. The blockages are
+# soft, because the tap cells in them are fixed.
 set keepout [list [expr {$core_ux - $::env(EVB_EAST_KEEPOUT)}] $core_ly $core_ux $core_uy]
 foreach box [plan_subtract $keepout [concat $macro_boxes $fifo_boxes $apb_boxes]] {
-    create_blockage -region $box
-    puts [format "placement blockage in the east keep-out at %.2f %.2f %.2f %.2f" {*}$box]
+    create_blockage -region $box -soft
+    puts [format "soft blockage in the east keep-out at %.2f %.2f %.2f %.2f" {*}$box]
 }
