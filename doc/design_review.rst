@@ -82,24 +82,31 @@ or run that covers it. Bench runs are named as in the verification document (doc
        start at 75 to 86% density.
      - critical
      - The cluster takes the bands beside the column, at most about 60% density in any region.
-     - placement density per region (own density script), congestion map
+     - placement density per region (own density script), congestion map; at routing the
+       cluster measured about 0.7 mm2 and spilled into the bands until the column was widened
+       to 846 um and the placement density lowered to 0.45 (runs/route_base_1.rst)
    * - DR-11
      - A 75 um north band carries about 171 nets across the column's west edge against about 186
        horizontal tracks.
      - major
      - A north band of about 110 um.
-     - congestion per band at global routing (own congestion script)
+     - congestion per band at global routing (own congestion script); the routed base outline
+       needed bands of 200 um north and 170 um middle (runs/route_base_1.rst)
    * - DR-12
      - The core was sized from synthesized area, which omits taps, tree and repair (7 to 10
        points), and signoff's utilisation_pct counts the macros.
      - major
      - Utilization is all standard cells over the core less the macros, measured on the routed
        design by an own script, and the outline is set at RTL freeze.
-     - own utilization script on the placed design in CI and on the routed design at sign-off
+     - own utilization script on the placed design in CI and on the routed design at sign-off;
+       1.047 mm2 of routed cells, 36.9% of the base outline, and a 4.88 mm2 die declared at RTL
+       freeze (runs/signoff_base_2.rst)
    * - DR-13
      - The north-west FIFO entries sit 2.84 to 3.34 ns from the clock pin with the 5% late
        derate, against 3.2 ns.
      - major
      - FIFO entries are gated in two halves of 16 flops, trunk and spine use clkbuf_16 every 0.8
        to 1 mm on a double rule, and the tree is held to a per-segment budget of about 2.75 ns.
-     - own insertion and skew script on each clock tree, per corner (from the first routed pass)
+     - own insertion and skew script on each clock tree, per corner (from the first routed pass);
+       open, since the planned trunk and spine are not built and the tree builder's tree reads
+       over 3.2 ns (runs/route_base_1.rst, runs/signoff_base_2.rst)

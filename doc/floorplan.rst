@@ -16,39 +16,40 @@ query, so the hooks and the check scripts in ``scripts/`` agree on the plan.
 Outline
 -------
 
-The core height follows from the two memory rows and three bands of about
-110 um (north), 80 um (middle) and 60 um (south)::
-
-    2 x 416.54 + 110 + 80 + 60 = 1083 um, rounded to 398 rows = 1082.56 um
-
-The core width follows from the rule that all standard cells (taps, tree and
+The plan sized the core from the rule that all standard cells (taps, tree and
 repair buffers included, fill and decap left out) take 42% of the core less
-the memories, whose area is 8 x 683.1 x 416.54 um = 2.276 mm2::
+the memories, whose area is 8 x 683.1 x 416.54 um = 2.276 mm2, at about 3:1::
 
-    width = (2.276 mm2 + cell area / 0.42) / 1082.56 um
+    core = 2.276 mm2 + routed cell area / 0.42
 
-The placement also needs a minimum width for the memories alone: four of them,
-two pair gaps of 40 um, a center column of about 290 um and the east keep-out::
+and from bands of about 110 um (north), 80 um (middle) and 60 um (south)
+between the two memory rows. At that size (3,500 x 1,083 um) the placement did
+not route. The allocator cluster is about 0.7 mm2 of cells, so it spilled out
+of the center column into the bands, where every wire between it and the rest
+of the block runs horizontally between the memories, and global routing left
+81,000 tracks of overflow. runs/route_base_1.rst records the experiments. The
+base outline that routes has taller bands and a wider center column::
 
-    4 x 683.1 + 2 x 40 + 290 + 150 = 3252.4 um
+    2 x 416.54 + 200 + 170 + 108 = 1,311.68 um (482 rows)
+    2 x (2 x 683.1 + 40) + 846 + 251 = 3,900.08 um
 
-A routed cell area of 0.52 mm2 gives 3.25 mm, the same as this minimum, at
-about 3:1. The first placement of the synthesized netlist needs more
-(see Results), so ``CORE_WIDTH`` in ``flow/config.mk`` is 3500.14 um until the
-routed area of the frozen netlist sets it.
+The layout of the second full sign-off run measured 1.047 mm2 of routed cells,
+which is 36.9% of the core less the memories at this outline. The 42% rule then asks for a core of
+4.77 mm2, 3.78 x 1.26 mm at 3:1 (a die of 4.88 mm2). That outline is declared
+at RTL freeze as the target; this base outline is 7% larger in die area and
+is kept until a floorplan at the target routes.
 
 The narrow outline cuts a strip from the east edge that equals a tenth of the
 core less the memories::
 
-    strip = 0.1 x (width x 1082.56 um - 2.276 mm2) / 1082.56 um
+    strip = 0.1 x (width x height - 2.276 mm2) / height
 
-This gives 115 um at a width of 3.25 mm and 139.84 um at 3500.14 um, so
-``NARROW_STRIP`` is computed in ``flow/config.mk`` and the utilization rises by
-the factor 1/0.9 (42% to 46.7%). The die has a margin of 10.12 um west and
-east and 10.88 um north and south around the core. Choose the outline with
-``OUTLINE=base`` or ``OUTLINE=narrow``.
+``NARROW_STRIP`` is computed in ``flow/config.mk`` (216.66 um for the base
+outline) and the utilization rises by the factor 1/0.9. The die has a margin
+of 10.12 um west and east and 10.88 um north and south around the core. Choose
+the outline with ``OUTLINE=base`` or ``OUTLINE=narrow``.
 
-.. list-table:: Outlines with CORE_WIDTH = 3500.14 um
+.. list-table:: Outlines with CORE_WIDTH = 3900.08 um
    :header-rows: 1
 
    * - outline
@@ -56,13 +57,13 @@ east and 10.88 um north and south around the core. Choose the outline with
      - strip (um)
      - east keep-out (um)
    * - base
-     - 3500.14 x 1082.56
+     - 3900.08 x 1311.68
      - none
-     - 174.84
+     - 251.66
    * - narrow
-     - 3360.30 x 1082.56
-     - 139.84
-     - 174.84 from the base edge
+     - 3683.42 x 1311.68
+     - 216.66
+     - 251.66 from the base edge
 
 Page memories
 -------------
@@ -128,13 +129,12 @@ reached through the die margin. The east pair ends at the keep-out, which is
 150 um or the strip plus 35 um, whichever is wider, counted from the base east
 edge. Memories therefore keep their place in both outlines, and the narrow one
 still has a tapped channel east of them. The center column is what is left
-between the pairs (512 um at the present width).
+between the pairs (846 um at the present width).
 
 The top edge of each row lies 0.8 um above a multiple of 6.9 um, the global
 routing grid, which routed well on this kit. The north row is placed first so
-that the north band keeps at least 110 um, then the south row so that the
-middle band keeps at least 80 um. The bands are then 112.84 um (north),
-80.26 um (middle) and 56.38 um (south).
+that the north band keeps at least 200 um, then the south row so that the
+middle band keeps at least 170 um, and the south band takes the rest.
 
 Rows are cut 4 um around each memory (``EVB_MACRO_HALO``), and soft placement
 blockages fill the pair gaps beside the memories, so that the placer does not
@@ -144,9 +144,9 @@ Regions
 -------
 
 Regions are fences (exclusive regions). Their cells are found by instance
-name, and a fence also takes the unnamed logic whose named neighbours all
-belong to its unit and outnumber the unnamed ones. Each fence is sized for 50%
-of its cells' area (``EVB_REGION_DENSITY``).
+name, and the FIFO and APB fences also take the unnamed logic whose named
+neighbours all belong to their unit (``EVB_UNIT_GROW_PASSES`` gate levels).
+Each fence is sized for 50% of its cells' area (``EVB_REGION_DENSITY``).
 
 .. list-table:: Fences
    :header-rows: 1
@@ -161,13 +161,19 @@ of its cells' area (``EVB_REGION_DENSITY``).
    * - ``output``
      - registers that drive ``frame_*``
      - west edge of the middle band
+   * - ``heads``
+     - the arbiter's FIFO head-buffer registers alone
+     - top of the center column, between the FIFOs of groups 3 and 4
    * - ``apb``
      - ``u_apb_regs``, ``u_apb_reset_sync``
-     - the east keep-out less the memories and FIFO fences
+     - the east keep-out over the span of the APB pins and 50 um beyond
+       (``EVB_APB_MARGIN``)
 
-The allocator, join, sequencer, arbiter and compressor have no fence. The
-placer's target density of 0.60 keeps the column and the band ends beside it
-below 60%, and the APB fence keeps all other logic out of the east keep-out.
+The allocator, join, sequencer, arbiter and compressor have no fence. A fence
+around the allocator at 55% pushed the rest of the cluster into the bands, and
+a fence over the head buffers' logic made a block on which all FIFO wiring
+converged (runs/route_base_1.rst). The placer's target density is 0.45, which
+spreads the cluster over the column and the band ends beside it.
 
 Pins
 ----
@@ -193,7 +199,7 @@ Pins
        eighth of the memory span
    * - east
      - ``pclk``, ``presetn`` and the APB ports
-     - around the middle of the edge, 4.08 um apart, ``prdata`` south
+     - around the middle of the edge, 8.16 um apart, ``prdata`` south
 
 North, west and south pins are placed from the west core edge and the base
 east edge, so they stay put in the narrow outline, and no north pin lies within
@@ -247,7 +253,15 @@ detailed placement (``3_3_place_gp.v``, ``3_place.v``).
        endpoint or unclocked register, an illegal memory (outside the die, off
        the manufacturing grid, overlapping) and an open supply pin or grid
    * - ``place-detail``
-     - repair and detailed placement
+     - detailed placement and setup repair at the slow corner
+   * - ``cts``, ``global-route``, ``route``, ``layout``
+     - clock tree with timing repaired against it, global routing with
+       antenna repair, detailed routing with repair on the extracted wires,
+       and fill, DEF, netlist and ``evb.gds`` (pins on their drawing layers,
+       metal fill included)
+   * - ``clock-tree``
+     - insertion delay and skew of each clock at every corner on sign-off's
+       parasitics (``scripts/clock_tree.tcl``)
    * - ``checks``
      - utilization, density per region, congestion per band and the
        floorplan and scan targets, on the latest placed DEF
@@ -256,7 +270,8 @@ detailed placement (``3_3_place_gp.v``, ``3_place.v``).
    * - ``pdn-sources``
      - the grid's feed points as TOML
    * - ``picture``
-     - ``build/layout/<outline>/layout.png`` of the placed layout
+     - ``build/layout/<outline>/layout.png`` of the routed layout, or the
+       placed one before routing
    * - ``check-faults``
      - feeds every check a bad layout, setting or constraint and expects it
        to fail
@@ -267,7 +282,7 @@ detailed placement (``3_3_place_gp.v``, ``3_place.v``).
    * - script
      - limit
    * - ``utilization.tcl``
-     - 30% to 47% in the base outline, 33% to 52% in the narrow one, at
+     - 25% to 47% in the base outline, 28% to 52% in the narrow one, at
        placement
    * - ``density.tcl``
      - at most 0.60 in each band, the center column, the cluster (the column
@@ -285,7 +300,11 @@ detailed placement (``3_3_place_gp.v``, ``3_place.v``).
 Results
 -------
 
-These figures come from the first placement runs (runs/place_base_1.rst), on
+The first routed pass and its floorplan experiments are in
+runs/route_base_1.rst, and the sign-off runs in runs/signoff_base_1.rst and
+runs/signoff_base_2.rst.
+
+The figures below come from the first placement runs (runs/place_base_1.rst), on
 the netlist of commit 4213e24 (8,383 flops, all swapped to scan) with the
 functional constraints, four threads each. Later runs are in runs/. They are
 figures at placement: the clock tree, routing and their repair are still to

@@ -87,3 +87,43 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - -
      - -
      - place_base_2.rst
+   * - base floorplan experiments, 3,500 to 4,100 um wide, 1,101 to 1,312 um tall
+     - 1b3d6f3 to 0445e94
+     - global route
+     - -
+     - -
+     - -
+     - 6,780 to 81,260
+     - -
+     - -
+     - route_base_1.rst
+   * - base layout 1, 3,900 x 1,312 um, density 0.45
+     - 0445e94
+     - GDS, full sign-off
+     - -0.79 (sign-off)
+     - -
+     - -0.32 (sign-off)
+     - 8,123, routed clean
+     - 0
+     - 884,260
+     - route_base_1.rst, signoff_base_1.rst
+   * - base layout 2, repairs aimed at sign-off, routed repair
+     - efaa85c
+     - GDS, full sign-off
+     - +1.88 (sign-off)
+     - -
+     - +0.064 (sign-off)
+     - 15,523, routed clean
+     - 0
+     - 1,000,530
+     - signoff_base_2.rst
+   * - base layout 3, ports buffered before placement, 300 um tree segments
+     - e52fea7
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 25,171
+     - 109,151 at the third iteration
+     - -
+     - signoff_base_2.rst

@@ -280,3 +280,10 @@ sources.VSS = [
     ["met5", 0.800, 24.480],
     ["met5", 3919.520, 24.480],
 ]
+
+# Outline declared at RTL freeze: 42% of the core less the memories at about
+# 3:1 for the 1.047 mm2 of routed cells of the first full pass, a core of
+# 3.78 x 1.26 mm with the present margins (runs/signoff_base_2.rst)
+[[goal]]
+figure = "die_area_um2"
+max = 4877000
