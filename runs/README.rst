@@ -127,3 +127,13 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 109,151 at the third iteration
      - -
      - signoff_base_2.rst
+   * - base layout 4, keep-out blockages, scan output buffers kept
+     - e550953
+     - detailed route, not finished
+     - -
+     - -
+     - -
+     - 16,248
+     - 40 to several hundred
+     - -
+     - signoff_base_2.rst

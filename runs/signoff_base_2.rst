@@ -110,3 +110,13 @@ repair, and bounded the tree's wires at 300 um. Global routing then left 25,171 
 overflow with 5,508 gcell edges short of tracks at the column's east edge (548% of capacity at
 2249, 1090 um), and detailed routing stood at 109,151 violations after three iterations. It was
 stopped and both changes were taken back (commit e550953).
+
+Layout 4
+--------
+
+The flow at commit e550953 (layout 2's flow with soft blockages over the east keep-out and the
+scan output buffers kept from repair, which CI's floorplan check needs) was run to detailed
+routing. Global routing left 16,248 tracks of overflow with 177 gcell edges short of tracks,
+and detailed routing fell from 37,519 violations to 40 within its first start but rose again to
+several hundred in the routed repair's rounds. It had not finished when this record was written,
+so the head's flow has no routed and signed-off layout yet.

@@ -86,8 +86,8 @@ Open, each listed in `signoff/pending` with its figure:
 `make ci` is the test command. It runs `signoff run signoff/evb.toml --only
 lock,design,bench,mutants,coverage`, synthesis, the flow through global placement with its gate
 check, the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early
-checks on the placed layout. `.ci/run` calls it, and from a clean clone it took 9.5 minutes on
-the development machine at commit e550953.
+checks on the placed layout. `.ci/run` calls it, and from a clean clone it took 10.4 minutes on
+the development machine at commit e28762f.
 
 `make signoff` builds the base layout to GDS (about 30 minutes on 8 threads), runs every check of
 `signoff run signoff/evb.toml` in both modes at every corner (about 70 minutes), and then the own
