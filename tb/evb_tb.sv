@@ -779,6 +779,8 @@ module evb_tb;
   bit          rst_previous = 1;
   longint      release_edge = -100;
   longint      bcr_edge = -1;
+  bit          rst_pulse = 0;
+  bit          rst_level = 1;
   bit          config_settled = 0;
   longint      last_frame_edge = 0;
   int          bcr_every = 0;
@@ -799,25 +801,29 @@ module evb_tb;
       fail($sformatf("scan_out is %b in functional mode", scan_out));
 
     // core reset and its release
-    if (!rst_n && rst_previous) begin
+    // A pulse on rst_n between two falling edges still resets the core, so it
+    // counts as a reset seen at this edge.
+    rst_level = rst_n && !rst_pulse;
+    rst_pulse = 0;
+    if (!rst_level && rst_previous) begin
       model_core_reset();
       decoder.clear();
       header_noted = 0;
       config_settled = 0;
       gap_window = 0;
     end
-    if (rst_n && !rst_previous) begin
+    if (rst_level && !rst_previous) begin
       release_edge = upcoming;
       bcr_edge = upcoming + 5;
       model_follow_shadow();
     end
-    rst_previous = rst_n;
-    in_reset = !rst_n || upcoming < release_edge + 2;
+    rst_previous = rst_level;
+    in_reset = !rst_level || upcoming < release_edge + 2;
 
-    if (!rst_n || cycle < release_edge + 4) begin
+    if (!rst_level || cycle < release_edge + 4) begin
       if (cg_ready !== 8'd0)
         fail($sformatf("cg_ready is %b during the core reset", cg_ready));
-      if (rst_n == 0 && frame_valid !== 1'b0)
+      if (!rst_level && frame_valid !== 1'b0)
         fail("frame_valid is not 0 during the core reset");
     end else begin
       if ($isunknown(cg_ready) || $isunknown(frame_valid))
@@ -831,7 +837,7 @@ module evb_tb;
           fail($sformatf("cg_ready of disabled group %0d is 0", g));
 
     // held frame word
-    if (rst_n && previous_valid && !previous_taken) begin
+    if (rst_level && previous_valid && !previous_taken) begin
       if (frame_valid !== 1'b1)
         fail("frame_valid fell before its word was taken");
       if (frame_data !== previous_data)
@@ -891,6 +897,9 @@ module evb_tb;
     previous_taken = valid_seen && frame_ready;
     previous_data = frame_data;
   end
+
+  always @(negedge rst_n)
+    rst_pulse = 1;
 
   // APB-side monitor
   longint apb_release_cycle = -100;
@@ -1929,7 +1938,150 @@ module evb_tb;
     repeat (12) @(posedge pclk);
     repeat (6) @(posedge clk);
     limit_window_end(4096);
+
+    wait_groups(8'hFF);
+    wait_frames(40);
+    short_core_resets(rng);
     finish_test();
+  endtask
+
+  // Short core resets
+  // The pulses sweep one pclk period. A third of them come while a counter
+  // read waits, a third right after a limit write, and a third are followed by
+  // an access in the first pclk cycle after rst_n rises. Each is followed by one
+  // bunch that shows the mask of group 7 and the limit, and by the counters.
+  localparam int SHORT_RESETS = 24;
+  localparam int RECOVERY_PCLK = 8;
+  localparam int RECOVERY_CLK = 8;
+
+  realtime pulse_end;
+
+  task automatic core_pulse(input real offset, input real width);
+    @(posedge pclk);
+    #(offset);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+    pulse_end = $realtime;
+  endtask
+
+  // A counter read across a reset returns pslverr, or a value the counter had.
+  // Misses are noted and the sweep goes on, so that the log lists every phase that fails.
+  function automatic void check_read_across(string what, bit [11:0] address, bit [31:0] value, bit error,
+                                            int cycles, bit [31:0] earlier, bit earlier_allowed);
+    if (cycles > 12)
+      fail_later($sformatf("%s: counter read of %03h takes %0d pclk cycles", what, address, cycles));
+    if (error && value != 0)
+      fail_later($sformatf("%s: counter read of %03h ends with pslverr and data %08h", what, address, value));
+    if (!error && value != 0 && !(earlier_allowed && value == earlier))
+      fail_later($sformatf("%s: counter read of %03h returns %0d, but the counter held %0s0 during the access",
+                           what, address, value, earlier_allowed ? $sformatf("%0d or ", earlier) : ""));
+  endfunction
+
+  task automatic short_core_resets(Random rng);
+    bit [31:0] value;
+    bit [31:0] earlier;
+    bit        error;
+    int        cycles;
+    int        kind;
+    int        limit;
+    real       offset;
+    real       width;
+    realtime   waited;
+    realtime   worst;
+    realtime   bound;
+    string     what;
+
+    bound = RECOVERY_PCLK * pclk_period_ns + RECOVERY_CLK * period_ns;
+    limit = 11;
+    configure(8'h7F, limit);
+    short_reset_bunch(rng);
+    check_counters();
+    worst = 0;
+
+    for (int k = 0; k < SHORT_RESETS; k++) begin
+      offset = (real'(k) + 0.5) * pclk_period_ns / SHORT_RESETS;
+      width = (k % 4 == 1) ? 5.0 : ((k % 4 == 3) ? 9.0 : period_ns);
+      kind = k % 3;
+      what = $sformatf("short reset %0d (%0.1f ns, %0.2f ns after pclk)", k, width, offset);
+      note(what);
+
+      if (kind == 0) begin
+        // counter read in flight, after one or two reads of another counter
+        repeat (1 + k % 2)
+          apb_read(REG_WORDS_DISCARDED, value);
+        earlier = 32'(ep_hits);
+        side_done = 1'b0;
+        fork
+          begin
+            wait (psel === 1'b1);
+            core_pulse(offset, width);
+            side_done = 1'b1;
+          end
+        join_none
+        apb_access(0, REG_HITS_STORED, 32'd0, value, error, cycles);
+        wait (side_done);
+        note($sformatf("read across it: %0d, pslverr %0d, %0d cycles", value, error, cycles));
+        check_read_across(what, REG_HITS_STORED, value, error, cycles, earlier, 1);
+      end else if (kind == 1) begin
+        // configuration update in flight
+        limit = (limit == 11) ? 14 : 11;
+        apb_write(REG_TRUNC_LIMIT, limit);
+        core_pulse(offset, width);
+      end else begin
+        // an access in the first pclk cycle after the reset
+        core_pulse(offset, width);
+        if (k % 2 == 0) begin
+          apb_access(0, REG_HITS_STORED, 32'd0, value, error, cycles, 1);
+          note($sformatf("read right after it: %0d, pslverr %0d, %0d cycles", value, error, cycles));
+          check_read_across(what, REG_HITS_STORED, value, error, cycles, 0, 0);
+        end else begin
+          // The access may start in either half of the pclk cycle, so its first
+          // access cycle may be the second cycle of psel.
+          limit = (limit == 11) ? 14 : 11;
+          apb_access(1, REG_TRUNC_LIMIT, limit, value, error, cycles, 1);
+          if (error || cycles > 2)
+            fail($sformatf("%s: limit write right after it ends with pslverr %0d after %0d cycles", what, error,
+                           cycles));
+          shadow_limit = limit;
+          apb_expect(REG_TRUNC_LIMIT, limit);
+        end
+      end
+
+      // configuration back within the bound
+      while (cg_ready !== 8'hFF) begin
+        @(negedge clk);
+        if ($realtime - pulse_end > 4 * bound)
+          fail($sformatf("%s: cg_ready is %b %0.1f ns after rst_n rose", what, cg_ready, $realtime - pulse_end));
+      end
+      waited = $realtime - pulse_end;
+      if (waited > bound + period_ns)
+        fail_later($sformatf("%s: cg_ready back %0.1f ns after rst_n rose, the bound is %0d pclk and %0d clk cycles",
+                             what, waited, RECOVERY_PCLK, RECOVERY_CLK));
+      if (waited > worst)
+        worst = waited;
+      note($sformatf("cg_ready back %0.1f ns after rst_n rose", waited));
+      config_settled = 1;
+      wait_status_idle();
+      model_follow_shadow();
+      short_reset_bunch(rng);
+      check_counters();
+    end
+    note($sformatf("%0d short core resets, cg_ready back at most %0.1f ns after rst_n rose (bound %0.1f ns)",
+                   SHORT_RESETS, worst, bound));
+  endtask
+
+  // Seven groups send more hits than the limit, and masked group 7 sends hits but no EOB marker
+  task automatic short_reset_bunch(Random rng);
+    int bunch;
+    bunch = take_bunch(rng.range(1, 5));
+    for (int g = 0; g < 7; g++) begin
+      mixed_hits(rng, g, bunch, 3, 0);
+      send(g, 0, eob_word(bunch));
+    end
+    mixed_hits(rng, 7, bunch, 3, 0);
+    wait_groups(8'hFF);
+    wait_frames(40);
   endtask
 
   task automatic run_enable();
