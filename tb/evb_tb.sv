@@ -1948,20 +1948,28 @@ module evb_tb;
   // Short core resets
   // The pulses sweep one pclk period. A third of them come while a counter
   // read waits, a third right after a limit write, and a third are followed by
-  // an access in the first pclk cycle after rst_n rises. Each is followed by one
-  // bunch that shows the mask of group 7 and the limit, and by the counters.
+  // an access in the first pclk cycle after rst_n rises. Every fourth pulse is
+  // repeated after a gap that moves across the reset's acknowledge. Each is
+  // followed by one bunch that shows the mask of group 7 and the limit, and by
+  // the counters.
   localparam int SHORT_RESETS = 24;
   localparam int RECOVERY_PCLK = 8;
   localparam int RECOVERY_CLK = 8;
 
   realtime pulse_end;
 
-  task automatic core_pulse(input real offset, input real width);
+  task automatic core_pulse(input real offset, input real width, input real gap);
     @(posedge pclk);
     #(offset);
     rst_n = 1'b0;
     #(width);
     rst_n = 1'b1;
+    if (gap > 0.0) begin
+      #(gap);
+      rst_n = 1'b0;
+      #(width);
+      rst_n = 1'b1;
+    end
     pulse_end = $realtime;
   endtask
 
@@ -1987,6 +1995,7 @@ module evb_tb;
     int        limit;
     real       offset;
     real       width;
+    real       gap;
     realtime   waited;
     realtime   worst;
     realtime   bound;
@@ -2002,8 +2011,10 @@ module evb_tb;
     for (int k = 0; k < SHORT_RESETS; k++) begin
       offset = (real'(k) + 0.5) * pclk_period_ns / SHORT_RESETS;
       width = (k % 4 == 1) ? 5.0 : ((k % 4 == 3) ? 9.0 : period_ns);
+      gap = (k % 4 == 0) ? 60.0 + 12.5 * k : 0.0;
       kind = k % 3;
-      what = $sformatf("short reset %0d (%0.1f ns, %0.2f ns after pclk)", k, width, offset);
+      what = $sformatf("short reset %0d (%0.1f ns, %0.2f ns after pclk%s)", k, width, offset,
+                       gap > 0.0 ? $sformatf(", again after %0.1f ns", gap) : "");
       note(what);
 
       if (kind == 0) begin
@@ -2015,7 +2026,7 @@ module evb_tb;
         fork
           begin
             wait (psel === 1'b1);
-            core_pulse(offset, width);
+            core_pulse(offset, width, gap);
             side_done = 1'b1;
           end
         join_none
@@ -2027,10 +2038,10 @@ module evb_tb;
         // configuration update in flight
         limit = (limit == 11) ? 14 : 11;
         apb_write(REG_TRUNC_LIMIT, limit);
-        core_pulse(offset, width);
+        core_pulse(offset, width, gap);
       end else begin
         // an access in the first pclk cycle after the reset
-        core_pulse(offset, width);
+        core_pulse(offset, width, gap);
         if (k % 2 == 0) begin
           apb_access(0, REG_HITS_STORED, 32'd0, value, error, cycles, 1);
           note($sformatf("read right after it: %0d, pslverr %0d, %0d cycles", value, error, cycles));
