@@ -49,7 +49,11 @@ module evb_apb_regs (
     reg         read_wait;
     reg  [2:0]  read_select;
 
+    reg         lost_ack;
+
     // Core side state
+    reg         cfg_lost;
+
     reg         cfg_seen;
     reg         cfg_ack_delay;
     reg         cfg_ack;
@@ -63,17 +67,17 @@ module evb_apb_regs (
     reg  [31:0] snapshot;
 
     // Crossings into the APB side
-    wire        core_running;
+    wire        cfg_lost_apb;
     wire        cfg_ack_apb;
     wire        cfg_loaded_apb;
     wire        read_ack_apb;
     wire [31:0] snapshot_apb;
 
-    evb_sync u_sync_core_state (
+    evb_sync u_sync_cfg_lost (
         .clk   (pclk),
         .rst_n (prst_n),
-        .d     (rst_n),
-        .q     (core_running)
+        .d     (cfg_lost),
+        .q     (cfg_lost_apb)
     );
 
     evb_sync u_sync_cfg_ack (
@@ -107,10 +111,18 @@ module evb_apb_regs (
     );
 
     // Crossings into the core side
+    wire        lost_ack_core;
     wire        cfg_request_core;
     wire [20:0] hold_core;
     wire        read_request_core;
     wire [2:0]  read_select_core;
+
+    evb_sync u_sync_lost_ack (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (lost_ack),
+        .q     (lost_ack_core)
+    );
 
     evb_sync u_sync_cfg_request (
         .clk   (clk),
@@ -160,12 +172,13 @@ module evb_apb_regs (
     wire [7:0]  enable_next = write_enable ? pwdata[7:0] : group_enable;
     wire [12:0] limit_next = write_limit ? pwdata[12:0] : trunc_limit;
     wire        cfg_flight = (cfg_request != cfg_ack_apb);
+    wire        read_idle = (read_request == read_ack_apb);
 
     // Report a written value until the core has it
     // STATUS bit 1 follows writes only, not the updates that a reset starts,
     // so it reads 0 in reset as the register map gives.
     wire        cfg_busy = cfg_dirty || cfg_carry;
-    wire        cfg_start = core_running && !cfg_launch && !cfg_flight && (cfg_pending || cfg_write || !cfg_loaded_apb);
+    wire        cfg_start = !cfg_lost_apb && !cfg_launch && !cfg_flight && (cfg_pending || cfg_write);
 
     reg  [31:0] register_value;
 
@@ -181,7 +194,7 @@ module evb_apb_regs (
             register_value[12:0] = trunc_limit;
         end
         if (at_status) begin
-            register_value[1:0] = {cfg_busy, !core_running};
+            register_value[1:0] = {cfg_busy, cfg_lost_apb};
         end
     end
 
@@ -219,7 +232,7 @@ module evb_apb_regs (
                     ready <= 1'b1;
                     error <= !(at_enable || at_limit);
                     read_data <= 32'd0;
-                end else if (at_counter && core_running) begin
+                end else if (at_counter && !cfg_lost_apb) begin
                     read_wait <= 1'b1;
                     read_launch <= 1'b1;
                     read_select <= counter_index;
@@ -231,8 +244,10 @@ module evb_apb_regs (
             end
 
             // Toggle the request a cycle after the select
-            // The select must settle at the core side before the request arrives.
-            if (!core_running) begin
+            // The select must settle at the core side before the request
+            // arrives. A request cleared for a core reset may still have its
+            // acknowledge on the way, so a new one waits until the two agree.
+            if (cfg_lost_apb) begin
                 read_request <= 1'b0;
                 read_launch <= 1'b0;
                 if (read_wait) begin
@@ -241,10 +256,10 @@ module evb_apb_regs (
                     error <= 1'b1;
                     read_data <= 32'd0;
                 end
-            end else if (read_launch) begin
+            end else if (read_launch && read_idle) begin
                 read_request <= !read_request;
                 read_launch <= 1'b0;
-            end else if (read_wait && read_ack_apb == read_request) begin
+            end else if (read_wait && read_idle) begin
                 read_wait <= 1'b0;
                 ready <= 1'b1;
                 error <= 1'b0;
@@ -253,10 +268,21 @@ module evb_apb_regs (
         end
     end
 
+    // Acknowledge a core reset
+    // The acknowledge rises only once both requests read 0, so that the core
+    // leaves its lost state with no request left over from before the reset.
+    always @(posedge pclk or negedge prst_n) begin
+        if (!prst_n) begin
+            lost_ack <= 1'b0;
+        end else begin
+            lost_ack <= cfg_lost_apb && !cfg_request && !read_request;
+        end
+    end
+
     // Send the configuration
-    // An update goes out after each write and after either reset. The
-    // handshake is dropped while the core is in reset, and a copy that a short
-    // core reset has cleared unseen is sent again.
+    // An update goes out after each write, after the APB reset and once the
+    // core's lost level has fallen. While the level is seen, the handshake is
+    // dropped and the whole configuration is marked for sending.
     always @(posedge pclk or negedge prst_n) begin
         if (!prst_n) begin
             cfg_request <= 1'b0;
@@ -264,7 +290,7 @@ module evb_apb_regs (
             cfg_pending <= 1'b1;
             cfg_dirty <= 1'b0;
             cfg_carry <= 1'b0;
-        end else if (!core_running) begin
+        end else if (cfg_lost_apb) begin
             cfg_request <= 1'b0;
             cfg_launch <= 1'b0;
             cfg_pending <= 1'b1;
@@ -303,9 +329,22 @@ module evb_apb_regs (
         end
     end
 
+    // Mark the configuration lost
+    // The level is set by every core reset and held until the APB side has
+    // acknowledged it, so a reset shorter than a pclk cycle is still seen there.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_lost <= 1'b1;
+        end else if (lost_ack_core) begin
+            cfg_lost <= 1'b0;
+        end
+    end
+
     // Load the core copy
     // The acknowledge lags the loaded flag by two cycles to keep their order
-    // across the crossing.
+    // across the crossing. Requests are ignored while the configuration is
+    // marked lost, because a toggle left from before the reset would load
+    // stale held data.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_seen <= 1'b0;
@@ -315,7 +354,7 @@ module evb_apb_regs (
             core_limit <= LIMIT_RESET;
             core_loaded <= 1'b0;
         end else begin
-            if (cfg_request_core != cfg_seen) begin
+            if (!cfg_lost && cfg_request_core != cfg_seen) begin
                 cfg_seen <= cfg_request_core;
                 core_enable <= hold_core[20:13];
                 core_limit <= hold_core[12:0];
@@ -394,14 +433,17 @@ module evb_apb_regs (
 
     // Acknowledge a snapshot
     // The acknowledge lags the snapshot by two cycles, so that the data settles
-    // at the APB side first.
+    // at the APB side first. Requests wait while the configuration is marked
+    // lost, as above.
+    wire        read_take = !cfg_lost && (read_request_core != read_seen);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_seen <= 1'b0;
             read_ack_delay <= 1'b0;
             read_ack <= 1'b0;
         end else begin
-            if (read_request_core != read_seen) begin
+            if (read_take) begin
                 read_seen <= read_request_core;
             end
             read_ack_delay <= read_seen;
@@ -413,7 +455,7 @@ module evb_apb_regs (
     // It has no reset, because a core reset must not change it while the APB
     // side samples it.
     always @(posedge clk) begin
-        if (read_request_core != read_seen) begin
+        if (read_take) begin
             snapshot <= counter_value;
         end
     end
