@@ -2018,7 +2018,7 @@ module evb_tb;
       note(what);
 
       if (kind == 0) begin
-        // counter read in flight, after one or two reads of another counter
+        // read another counter once or twice, then this one across the pulse
         repeat (1 + k % 2)
           apb_read(REG_WORDS_DISCARDED, value);
         earlier = 32'(ep_hits);
@@ -2035,12 +2035,12 @@ module evb_tb;
         note($sformatf("read across it: %0d, pslverr %0d, %0d cycles", value, error, cycles));
         check_read_across(what, REG_HITS_STORED, value, error, cycles, earlier, 1);
       end else if (kind == 1) begin
-        // configuration update in flight
+        // write the limit just before the pulse
         limit = (limit == 11) ? 14 : 11;
         apb_write(REG_TRUNC_LIMIT, limit);
         core_pulse(offset, width, gap);
       end else begin
-        // an access in the first pclk cycle after the reset
+        // access the block in the first pclk cycle after the pulse
         core_pulse(offset, width, gap);
         if (k % 2 == 0) begin
           apb_access(0, REG_HITS_STORED, 32'd0, value, error, cycles, 1);
@@ -2059,7 +2059,7 @@ module evb_tb;
         end
       end
 
-      // configuration back within the bound
+      // wait for the configuration within the bound
       while (cg_ready !== 8'hFF) begin
         @(negedge clk);
         if ($realtime - pulse_end > 4 * bound)
