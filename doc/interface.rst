@@ -406,13 +406,20 @@ Each reset asserts asynchronously and is released through a two-flop synchronize
 clock domain, so the logic leaves reset two edges after the pin rises.
 
 Core reset alone (``rst_n``)
-  While ``rst_n`` is 0, ``cg_ready`` and ``frame_valid`` are 0. The FIFOs, slots and pages are
-  emptied, a frame in progress is cut without its remaining words, the core's copy of the
-  configuration returns to the reset values of ``GROUP_ENABLE`` and ``TRUNC_LIMIT``, and the
-  counters and the bunch counter clear. The APB registers keep their values, APB writes during
-  the reset land in them, and reads of counters complete with ``pslverr``. When the core leaves
-  reset, the APB side sends the whole configuration, and ``cg_ready`` stays 0 until it has
-  arrived.
+  A core reset of any length has the same effect, down to a pulse shorter than one ``clk``
+  period. While ``rst_n`` is 0, ``cg_ready`` and ``frame_valid`` are 0. The FIFOs, slots and
+  pages are emptied, a frame in progress is cut without its remaining words, the core's copy of
+  the configuration returns to the reset values of ``GROUP_ENABLE`` and ``TRUNC_LIMIT``, and the
+  counters and the bunch counter clear. The APB registers keep their values, and APB writes
+  during the reset land in them.
+
+  The core reports every reset to the APB side and keeps the report up until the APB side has
+  acknowledged it, so the APB side sees even a pulse that no ``pclk`` edge falls inside. ``STATUS`` bit 0 reads 1 from at most two
+  ``pclk`` cycles after ``rst_n`` falls until the APB side has seen the acknowledge complete, and
+  a counter read that starts or still waits in that time completes with ``pslverr``. The APB side
+  then sends the whole configuration, and ``cg_ready`` stays 0 until it has arrived. You get
+  ``cg_ready`` back at most 8 ``pclk`` cycles plus 8 ``clk`` cycles after ``rst_n`` rises, for a
+  reset of any length.
 APB reset alone (``presetn``)
   While ``presetn`` is 0 or its synchronizer has not yet released, ``pready`` and ``pslverr``
   are 0, so an access that starts then waits until the block leaves reset. The registers return
@@ -438,12 +445,17 @@ Where requests meet
      - the hits already taken are stored and sent; words still in its FIFO are discarded
    * - an APB write during a core reset
      - lands in the register and reaches the core after the reset
+   * - a configuration update in flight at a core reset
+     - is dropped; the whole configuration, the written value included, reaches the core after
+       the reset
    * - an APB write while an update is in flight
      - lands in the register; the core receives the last value
    * - reading and writing one page
      - never: a bunch is read only after all its hits are written
-   * - a counter read during a core reset
-     - ``pslverr``, data 0
+   * - a counter read that overlaps a core reset, however short
+     - ends within 12 ``pclk`` cycles, with ``pslverr`` and data 0 or with a value that the
+       counter held during the access (before the reset, or counted since). A read that starts
+       while ``STATUS`` bit 0 reads 1 always ends with ``pslverr``.
    * - ``bcr`` and a counter step in one cycle
      - ``bcr`` wins: the counter is 0
 

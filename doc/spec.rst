@@ -199,9 +199,42 @@ Clocks, resets and modes
      - 0.375 ns, 0.05 ns
 
 Configuration crosses from ``pclk`` to ``clk`` by a toggle handshake with held data. Counter reads
-cross back by request and acknowledge with a held snapshot, and the core reset state reaches
-``pclk`` through a synchronizer. Every crossing has a ``set_max_delay`` of at most 12.5 ns with its
-hold check cut.
+cross back by request and acknowledge with a held snapshot. Every crossing has a ``set_max_delay``
+of at most 12.5 ns with its hold check cut.
+
+The core reset reaches ``pclk`` as a level, ``cfg_lost``, that every core reset sets and that the
+core clears only after the APB side's acknowledge has crossed back. The APB side drops the
+acknowledge when it sees the level fall. A pulse on ``rst_n`` far shorter than a ``pclk`` period
+is therefore still seen on the APB side. While the level is set, the core ignores both toggle
+handshakes, because a toggle left from before the reset would load stale held data or answer a
+read with an old snapshot. The APB side clears both requests, answers a waiting counter read
+with ``pslverr``, and raises its acknowledge one cycle after the requests read 0, so that the core
+leaves the lost state with both toggles at rest. Once the level has fallen, the APB side sends
+the whole configuration. A new counter read waits until its acknowledge agrees with the cleared
+request. The level and its acknowledge each cross through an ``evb_sync``, six flops in all.
+
+.. list-table:: ``rst_n`` rising to ``cg_ready`` at 1, worst case
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - level synchronized to ``pclk`` and acknowledged, one cycle more to clear a request
+     - 4 ``pclk``
+   * - acknowledge synchronized to ``clk`` and level cleared
+     - 3 ``clk``
+   * - fall synchronized to ``pclk``, update started and its request toggled
+     - 4 ``pclk``
+   * - request synchronized, copy loaded and ``cg_ready`` registered
+     - 4 ``clk``
+   * - total
+     - 8 ``pclk`` and 7 ``clk``
+
+The first step runs from the start of the reset, so after a short pulse it may still be going on
+when ``rst_n`` rises. After a longer reset the acknowledge is already up, and the level falls
+5 ``clk`` cycles after ``rst_n`` rises (two edges of the reset synchronizer and three of the clear),
+inside the first two steps. The bound of 8 ``pclk`` and 8 ``clk`` cycles in the Interface document
+(section Resets) keeps one ``clk`` cycle in hand. Each synchronizer is counted at two edges, so a
+stage that resolves late from metastability adds a cycle.
 
 Timing is closed at ss_100C_1v60 with 5% on-chip variation, early and late, and hold also at
 ff_n40C_1v95. The SRAM macros have a typical view only, so they carry 10% derate and every figure

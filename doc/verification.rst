@@ -27,7 +27,9 @@ Every run starts with both resets. The configuration of the run is written over 
 core is still in reset, and ``bcr`` is pulsed six cycles after each core reset ends. The
 testbench checks that ``cg_ready`` and ``frame_valid`` are 0 while ``rst_n`` is 0, that
 ``cg_ready`` stays 0 for at least four edges after ``rst_n`` rises, and that ``pready`` and
-``pslverr`` are 0 during the APB reset and the two ``pclk`` edges after it.
+``pslverr`` are 0 during the APB reset and the two ``pclk`` edges after it. A pulse on ``rst_n``
+that falls between two falling edges of ``clk`` counts as a core reset seen at the second of
+them.
 
 How frames are checked
 ----------------------
@@ -168,7 +170,17 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
      - Limit 40 on bunches of 48 hits. An APB reset in mid-traffic with a read that starts
        during it and must wait, return the reset value and not disturb the frames; later a limit
        write during traffic, and a second APB reset with a read in the first ``pclk`` cycle after
-       it. Bunches after each reset must hold all 48 hits.
+       it. Bunches after each reset must hold all 48 hits. Then, with ``GROUP_ENABLE`` 0x7F and a
+       limit of 11 or 14, 24 core resets of one ``clk`` period, 9 ns or 5 ns, at offsets that
+       step through one ``pclk`` period. A third come while a counter read waits, a third right
+       after a limit write, and a third are followed by a counter read or a limit write in the
+       first ``pclk`` cycle after ``rst_n`` rises. Every fourth is repeated 60 to 310 ns later.
+       After each, ``cg_ready`` must be back within 8 ``pclk`` and 8 ``clk`` cycles, and one
+       bunch of 21 hits from groups 0 to 6, with three hits but no EOB marker from group 7, must
+       complete with exactly the limit's hits, ``truncated`` set and group 7's words counted in
+       ``WORDS_DISCARDED``. Every counter must match, and a read across a reset must end within
+       12 ``pclk`` cycles with ``pslverr`` and data 0 or with a value the counter held during
+       the access. Misses of this phase are listed in the log and the sweep goes on.
      -
      -
    * - enable
@@ -247,8 +259,8 @@ Results
 -------
 
 Against the RTL of ``rtl/files.f`` at the time of writing, in the open simulator and in the
-team's simulator alike, except that the ``capacity`` run counts 13,196 cycles and the
-``one_page`` run 31,018 in the latter:
+team's simulator alike, except that the ``capacity`` run counts 13,200 cycles and the
+``one_page`` run 31,022 in the latter:
 
 .. list-table::
    :header-rows: 1
@@ -261,51 +273,51 @@ team's simulator alike, except that the ``capacity`` run counts 13,196 cycles an
    * - workload
      - pass
      - ``hits_per_cycle`` 2.005, ``words_per_cycle`` 1.000
-     - 5,324
+     - 5,328
    * - latency
      - pass
      - ``latency_cycles`` 9
-     - 1,631
+     - 1,635
    * - random
      - pass
      -
-     - 7,829
+     - 7,837
    * - core_reset
      - pass
      -
-     - 9,340
+     - 9,348
    * - apb_reset
      - pass
      -
-     - 2,465
+     - 11,078
    * - enable
      - pass
      -
-     - 7,917
+     - 7,921
    * - lost_eob
      - pass
      -
-     - 2,207
+     - 2,211
    * - one_page
      - pass
      -
-     - 30,962
+     - 30,966
    * - capacity
      - pass
      - ``store_hits_at_overflow`` 4096, ``fill_hits_per_cycle`` 1.999
-     - 13,360
+     - 13,364
    * - backlog
      - pass
      -
-     - 2,255
+     - 2,259
    * - equal_address
      - pass
      -
-     - 1,345
+     - 1,349
    * - truncation
      - pass
      -
-     - 9,060
+     - 9,064
 
 The ``backlog`` run first failed against an earlier text of the Interface document, which
 bounded a group at 32 bunches ahead of the oldest bunch not yet sent. The block counts the window
@@ -313,6 +325,23 @@ from the oldest slot not yet freed, as the specification plans, and its readout 
 complete bunches out of the store ahead of their frames, so a group stood 37 bunches ahead with
 the output stopped. The document now states the read-ahead (at most 8 bunches), and the run checks
 32 to 40.
+
+The short core resets of the ``apb_reset`` run first failed against RTL that passed the core
+reset to ``pclk`` through a synchronizer of the reset alone. Two reads of ``HITS_STORED`` across
+a pulse that no ``pclk`` edge saw returned the snapshot of the ``WORDS_DISCARDED`` read before
+them, without ``pslverr``:
+
+.. code-block:: text
+
+   BENCH FAIL apb_reset: short reset 6 (12.5 ns, 13.56 ns after pclk): counter read of 010
+   returns 3, but the counter held 14 or 0 during the access
+
+Pulse 9 (5 ns) failed the same way. The configuration came back within 334 ns every time, so no
+``cg_ready`` hung and no wrong configuration was kept, and no ``pready`` hung. The reset had
+cleared the core's side of the read toggle, so a request of even parity was taken as already
+answered. With the lost level of the specification (section Clocks, resets and modes) every read
+across a pulse ends with ``pslverr``, and ``cg_ready`` is back within 439 ns against the bound of
+8 ``pclk`` and 8 ``clk`` cycles (500 ns).
 
 The twelve runs take about 6 s together in the open simulator (after a build of about 60 s)
 and about 15 s in the team's simulator. The latency of 9 cycles counts the edges from the
@@ -437,6 +466,10 @@ What is not checked
 - The store capacity while the halves of a bunch stand far apart. A half that runs ahead takes
   pages whose other half stays empty until the lagging half catches up, so fewer hits than the
   4,032 of the ``capacity`` run may fit before the first overflow.
+- A synchronizer stage that resolves a cycle late. The simulators settle every stage at its
+  edge, so the short core resets of the ``apb_reset`` run cover the phases of a pulse against
+  ``pclk`` but not metastability. The specification counts that cycle outside the bound on
+  ``cg_ready``.
 - Scan shift mode, which the testbench never enters.
 
 Testbench self-test
