@@ -494,7 +494,10 @@ module evb_tb;
   // ---------------------------------------------------------------------------
   // Frame scoreboard
 
-  FrameDecoder decoder;
+  FrameDecoder  decoder;
+  BlindReceiver blind;
+  longint       frames_cut = 0;
+  int           blind_headers = 0;
   longint      header_edge = 0;
   bit          header_noted = 0;
   bit          file_expected = 0;
@@ -604,6 +607,7 @@ module evb_tb;
     why = decoder.check_whole();
     if (why != "")
       fail($sformatf("frame %0d: %s", frames_seen, why));
+    check_blind();
     if (inject == "hit" && frames_seen == 3 && decoder.codes.size() != 0) begin
       note("changing the time over threshold of the first hit of frame 3");
       decoder.codes[0][0] ^= 1'b1;
@@ -761,6 +765,29 @@ module evb_tb;
     decoder.clear();
   endfunction
 
+  // Every port word also goes to the blind receiver
+  function automatic void receive_blind(bit [63:0] word);
+    if (word[63:62] == 2'b11) begin
+      blind_headers++;
+      if (inject == "type" && blind_headers == 3) begin
+        note("clearing the type bits of the third header for the blind receiver");
+        word[63:62] = 2'b00;
+      end
+    end
+    void'(blind.push(word));
+    if (blind.error != "")
+      fail($sformatf("blind receiver after %0d frames: %s", blind.frames, blind.error));
+  endfunction
+
+  // The blind receiver must have found the frame that the decoder just finished
+  function automatic void check_blind();
+    if (blind.frames != frames_seen || blind.last_header != decoder.words[0])
+      fail($sformatf("blind receiver has %0d frames, last header %016h; the decoder has %0d, header %016h",
+                     blind.frames, blind.last_header, frames_seen, decoder.words[0]));
+    if (blind.cut != frames_cut)
+      fail($sformatf("blind receiver found %0d cut frames, %0d were cut by a core reset", blind.cut, frames_cut));
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Clock-edge monitor
   // Inputs change and outputs are sampled at the falling edge, so every
@@ -773,6 +800,7 @@ module evb_tb;
   int          ready_percent = 100;
   Random       ready_random;
 
+  int          stop_after_words = 0;
   bit          previous_valid = 0;
   bit          previous_taken = 0;
   bit [63:0]   previous_data = 64'd0;
@@ -801,6 +829,8 @@ module evb_tb;
     // core reset and its release
     if (!rst_n && rst_previous) begin
       model_core_reset();
+      if (decoder.started())
+        frames_cut++;
       decoder.clear();
       header_noted = 0;
       config_settled = 0;
@@ -844,6 +874,8 @@ module evb_tb;
       frame_ready = ready_level;
     else
       frame_ready = ready_random.chance(ready_percent);
+    if (stop_after_words > 0 && decoder.words.size() >= stop_after_words)
+      frame_ready = 1'b0;
     bcr = (upcoming == bcr_edge) || (bcr_every > 0 && rst_n && bcr_random.below(bcr_every) == 0);
     step_counter(upcoming, in_reset);
 
@@ -870,6 +902,7 @@ module evb_tb;
       header_edge = cycle;
     end
     if (valid_seen && frame_ready) begin
+      receive_blind(frame_data);
       last_frame_edge = upcoming;
       if (gap_window) begin
         if (gap_window_first_edge < 0)
@@ -1319,6 +1352,10 @@ module evb_tb;
     for (int g = 0; g < 8; g++)
       if (!model_enable[g] && cg_ready[g] !== 1'b1)
         fail($sformatf("cg_ready of disabled group %0d is 0 when idle", g));
+    if (blind.open || blind.frames != frames_seen || blind.cut != frames_cut)
+      fail($sformatf("blind receiver ends with %0d frames and %0d cut, %s; the decoder has %0d and %0d",
+                     blind.frames, blind.cut, blind.open ? "one open" : "none open", frames_seen, frames_cut));
+    note($sformatf("blind receiver found all %0d frames and %0d cut by a core reset", blind.frames, blind.cut));
     $display("FIGURE cycles %0d", cycle);
     note($sformatf("%0d frames checked, %0d of them exactly and %0d against the bunch counter, %0d hits sent",
                    frames_seen, frames_exact, bx_checked, hits_in));
@@ -1856,8 +1893,55 @@ module evb_tb;
 
     // all pages free after the resets
     configure(8'h7F, 4096);
+    cut_frame_after_three_words(rng);
     check_store_empty(1, 8'h7F);
     finish_test();
+  endtask
+
+  // Queue bunches of several words each behind a held link
+  task automatic queue_bunches(Random rng, int bunches);
+    int first;
+    set_ready(0);
+    first = recs.size();
+    lagging_traffic(rng, bunches, 8'h7F, 6);
+    wait_groups(8'hFF, 10000);
+    while (recs.size() < first + bunches || !record_complete(recs[recs.size() - 1]))
+      @(negedge clk);
+    wait_cycles(20);
+  endtask
+
+  // A core reset cuts a frame after its third word while more frames wait behind
+  // it. Frames follow without a gap after the reset too, so a receiver that sees
+  // only the port words must find the next header from the type bits.
+  task automatic cut_frame_after_three_words(Random rng);
+    longint found;
+    longint cut;
+
+    queue_bunches(rng, 6);
+    stop_after_words = 3;
+    set_ready(1);
+    while (decoder.words.size() < 3 || frame_ready)
+      @(negedge clk);
+    found = blind.frames;
+    cut = blind.cut;
+    note($sformatf("core reset after word 3 of a frame of %0d hits with %0d bunches queued behind it, cycle %0d",
+                   decoder.hits, recs.size() - rec_head - 1, cycle));
+    core_reset_assert();
+    repeat (8) @(posedge clk);
+    core_reset_release();
+    stop_after_words = 0;
+    apb_access_after_core_reset();
+    wait_config_arrived();
+
+    queue_bunches(rng, 6);
+    set_ready(1);
+    wait_frames();
+    if (blind.cut != cut + 1 || blind.frames != found + 6)
+      fail($sformatf("after the cut frame the blind receiver found %0d cut and %0d whole frames, expected 1 and 6",
+                     blind.cut - cut, blind.frames - found));
+    note($sformatf("blind receiver found the header after the cut frame and the %0d frames behind it",
+                   blind.frames - found));
+    check_counters();
   endtask
 
   // An APB read in the first pclk cycle after the core reset ends
@@ -2462,6 +2546,7 @@ module evb_tb;
       pclk_period_ns = 50.05;
 
     decoder = new();
+    blind = new();
     counter_history = new[MAX_CYCLES];
     counter_history_known = new[MAX_CYCLES];
     for (int g = 0; g < 8; g++) begin

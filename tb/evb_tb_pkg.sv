@@ -304,4 +304,78 @@ package evb_tb_pkg;
     endfunction
   endclass
 
+  // Blind receiver
+  // It sees only the words at the link port and knows nothing of resets, so it
+  // finds every frame start from the type bits. A header that comes while a frame
+  // is open cuts that frame, and the receiver starts again from the header.
+  class BlindReceiver;
+    FrameDecoder frame;
+    bit          open;
+    int          words_in_frame;
+    longint      frames;
+    longint      cut;
+    bit [63:0]   last_header;
+    string       error;
+
+    function new();
+      frame = new();
+      open = 0;
+      words_in_frame = 0;
+      frames = 0;
+      cut = 0;
+      last_header = 64'd0;
+      error = "";
+    endfunction
+
+    // Returns 1 when the word ends a frame
+    function bit push(bit [63:0] word);
+      bit done;
+
+      // find the frame start
+      case (word[63:62])
+        2'b00: begin
+          error = $sformatf("word %016h has type 00", word);
+          return 0;
+        end
+        2'b11: begin
+          if (open)
+            cut++;
+          frame.clear();
+          open = 1;
+          words_in_frame = 0;
+        end
+        default: begin
+          if (!open) begin
+            error = $sformatf("word %016h of type %b outside a frame", word, word[63:62]);
+            return 0;
+          end
+        end
+      endcase
+
+      // decode it and compare the end with the type
+      words_in_frame++;
+      done = frame.push(word);
+      if (done && word[63:62] != 2'b01) begin
+        error = $sformatf("frame ends by its codes after %0d words, but word %016h has type %b",
+                          words_in_frame, word, word[63:62]);
+        return 0;
+      end
+      if (!done && word[63:62] == 2'b01) begin
+        error = $sformatf("word %0d of a frame has type 01, but its codes need more words", words_in_frame);
+        return 0;
+      end
+      if (!done)
+        return 0;
+
+      // check the whole frame
+      error = frame.check_whole();
+      if (error != "")
+        return 0;
+      frames++;
+      last_header = frame.words[0];
+      open = 0;
+      return 1;
+    endfunction
+  endclass
+
 endpackage
