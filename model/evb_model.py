@@ -18,6 +18,14 @@ NEAR_BITS = 16
 FAR_BITS = 23
 CRC_BITS = 16
 
+# Frame words: two type bits above 62 data bits
+WORD_BITS = 64
+DATA_BITS = 62
+DATA_MASK = (1 << DATA_BITS) - 1
+TYPE_HEADER = 0b11
+TYPE_PAYLOAD = 0b10
+TYPE_LAST = 0b01
+
 
 # Words at the column-group ports
 
@@ -119,26 +127,33 @@ def hit_codes(hits):
 
 
 def frame_words_for(code_bits):
-    return 1 + -(-(code_bits + CRC_BITS) // 64)
+    return 1 + -(-(code_bits + CRC_BITS) // DATA_BITS)
 
 
-def header_word(bunch, bx, hits, missing, truncated, overflow):
-    return ((bunch & 0xFFF) << 52) | ((bx & 0xFFF) << 40) | ((hits & 0x1FFF) << 27) \
-        | ((missing & 0xFF) << 19) | ((truncated & 1) << 18) | ((overflow & 1) << 17)
+def header_data(bunch, bx, hits, missing, truncated, overflow, partial=0):
+    """Bits 61:0 of a header word."""
+    return ((bunch & 0xFFF) << 50) | ((bx & 0xFFF) << 38) | ((hits & 0x1FFF) << 25) \
+        | ((missing & 0xFF) << 17) | ((truncated & 1) << 16) | ((overflow & 1) << 15) \
+        | ((partial & 1) << 14)
 
 
-def encode_frame(bunch, bx, hits, missing=0, truncated=False, overflow=False):
+def typed(kind, data):
+    return (kind << DATA_BITS) | (data & DATA_MASK)
+
+
+def encode_frame(bunch, bx, hits, missing=0, truncated=False, overflow=False, partial=False):
     """Return the 64-bit words of a frame whose hits are sent in the given order."""
     code_bits, _ = hit_codes(hits)
     length = frame_words_for(len(code_bits))
-    body = code_bits + [0] * (64 * (length - 1) - CRC_BITS - len(code_bits))
-    header = header_word(bunch, bx, len(hits), missing, int(truncated), int(overflow))
-    crc = crc16_bits(word_bits(header) + body)
+    body = code_bits + [0] * (DATA_BITS * (length - 1) - CRC_BITS - len(code_bits))
+    header = header_data(bunch, bx, len(hits), missing, int(truncated), int(overflow), int(partial))
+    crc = crc16_bits(word_bits(header, DATA_BITS) + body)
     body += word_bits(crc, 16)
-    words = [header]
+    words = [typed(TYPE_HEADER, header)]
     for index in range(length - 1):
-        chunk = body[64 * index:64 * (index + 1)]
-        words.append(int("".join(str(b) for b in chunk), 2))
+        chunk = body[DATA_BITS * index:DATA_BITS * (index + 1)]
+        kind = TYPE_LAST if index == length - 2 else TYPE_PAYLOAD
+        words.append(typed(kind, int("".join(str(b) for b in chunk), 2)))
     return words
 
 
@@ -150,22 +165,28 @@ def decode_frame(words):
     """Decode one whole frame and check its CRC, length, padding and codes."""
     if not words:
         raise FrameError("empty frame")
-    header = words[0]
-    if header & 0x1FFFF:
-        raise FrameError("header bits 16:0 are not 0")
+    for index, word in enumerate(words):
+        kind = word >> DATA_BITS
+        expected = TYPE_HEADER if index == 0 else TYPE_LAST if index == len(words) - 1 else TYPE_PAYLOAD
+        if kind != expected:
+            raise FrameError("word %d has type %s, expected %s" % (index, format(kind, "02b"), format(expected, "02b")))
+    header = words[0] & DATA_MASK
+    if header & 0x3FFF:
+        raise FrameError("header bits 13:0 are not 0")
     frame = {
-        "bunch": (header >> 52) & 0xFFF,
-        "bx": (header >> 40) & 0xFFF,
-        "hits": (header >> 27) & 0x1FFF,
-        "missing": (header >> 19) & 0xFF,
-        "truncated": (header >> 18) & 1,
-        "overflow": (header >> 17) & 1,
+        "bunch": (header >> 50) & 0xFFF,
+        "bx": (header >> 38) & 0xFFF,
+        "hits": (header >> 25) & 0x1FFF,
+        "missing": (header >> 17) & 0xFF,
+        "truncated": (header >> 16) & 1,
+        "overflow": (header >> 15) & 1,
+        "partial": (header >> 14) & 1,
     }
     if frame["hits"] > 4096:
         raise FrameError("hit count %d above 4096" % frame["hits"])
     body = []
     for word in words[1:]:
-        body.extend(word_bits(word))
+        body.extend(word_bits(word & DATA_MASK, DATA_BITS))
     position = 0
     previous = {}
     hits = []
@@ -209,7 +230,7 @@ def decode_frame(words):
     crc_start = len(body) - CRC_BITS
     if any(body[position:crc_start]):
         raise FrameError("bits after the last code are not 0")
-    expected_crc = crc16_bits(word_bits(header) + body[:crc_start])
+    expected_crc = crc16_bits(word_bits(header, DATA_BITS) + body[:crc_start])
     received_crc = words[-1] & 0xFFFF
     if expected_crc != received_crc:
         raise FrameError("CRC %04x, expected %04x" % (received_crc, expected_crc))
@@ -229,6 +250,7 @@ class Slot:
         self.stored = []
         self.truncated = False
         self.overflow = False
+        self.partial = False
 
 
 class EventBuilder:
@@ -236,7 +258,12 @@ class EventBuilder:
 
     Words are taken in the order given. The page store is taken as ideally
     packed, so the model flags overflow only where even an ideal store is full,
-    and only when frames are held back (hold_output)."""
+    and only when frames are held back (hold_output).
+
+    Every group starts out joining, as after a core reset. The first word of a
+    joining group that lands in a bunch (a hit or EOB marker of the slot's bunch,
+    the slot's first word included) sets the bunch's partial flag and ends the
+    joining, because hits that the group sent before may be lost."""
 
     def __init__(self, enable=DEFAULT_ENABLE, limit=DEFAULT_LIMIT, hold_output=False):
         self.enable = enable
@@ -246,6 +273,11 @@ class EventBuilder:
         self.pointer = [0] * GROUPS
         self.counters = Counter()
         self.stored_in_flight = 0
+        self.joining = (1 << GROUPS) - 1
+
+    def core_reset(self):
+        """Let every group join again; slots in flight are left to the caller."""
+        self.joining = (1 << GROUPS) - 1
 
     def complete(self, slot):
         return (slot.closed | (~self.enable & 0xFF)) == 0xFF
@@ -262,6 +294,9 @@ class EventBuilder:
             slot = self.slots[index]
             age = bunch_age(fields["bunch"], slot.bunch)
             if age == "equal":
+                if (self.joining >> group) & 1:
+                    slot.partial = True
+                    self.joining &= ~(1 << group)
                 if fields["eob"]:
                     slot.closed |= 1 << group
                     self.pointer[group] += 1
@@ -303,6 +338,7 @@ class EventBuilder:
                 "missing": slot.missing,
                 "truncated": slot.truncated,
                 "overflow": slot.overflow,
+                "partial": slot.partial,
             })
         return result
 
@@ -412,11 +448,13 @@ def write_case(path, title, streams, enable, limit):
     for stream in streams:
         lines.append("%016x" % len(stream))
         lines.extend("%016x" % ((gap << 32) | word) for gap, word in stream)
-    lines.append("// frames: count, then bunch << 48 | hits << 32 | missing << 8 | truncated << 1 | overflow, then hit keys")
+    lines.append("// frames: count, then bunch << 48 | hits << 32 | missing << 8 | partial << 2 | truncated << 1"
+                 " | overflow, then hit keys")
     lines.append("%016x" % len(frames))
     for frame in frames:
         lines.append("%016x" % ((frame["bunch"] << 48) | (frame["count"] << 32) | (frame["missing"] << 8)
-                                | (int(frame["truncated"]) << 1) | int(frame["overflow"])))
+                                | (int(frame["partial"]) << 2) | (int(frame["truncated"]) << 1)
+                                | int(frame["overflow"])))
         lines.extend("%016x" % key_code(key) for key in sorted(frame["hits"].elements()))
     lines.append("// counters: " + ", ".join(COUNTER_NAMES))
     lines.extend("%016x" % counters[name] for name in COUNTER_NAMES)
@@ -433,7 +471,7 @@ def write_frames(path, rng, count):
     for index in range(count):
         hits = random_hits(rng, index)
         words = encode_frame(rng.randrange(4096), rng.randrange(4096), hits,
-                             rng.randrange(256), rng.random() < 0.2, rng.random() < 0.2)
+                             rng.randrange(256), rng.random() < 0.2, rng.random() < 0.2, rng.random() < 0.2)
         lines.append("%016x" % len(words))
         lines.append("%016x" % len(hits))
         lines.extend("%016x" % key_code(key) for key in hits)
@@ -485,10 +523,11 @@ def selftest(rounds=300, seed=1):
     for index in range(rounds):
         hits = random_hits(rng, index)
         bunch, bx, missing = rng.randrange(4096), rng.randrange(4096), rng.randrange(256)
-        words = encode_frame(bunch, bx, hits, missing, index % 3 == 1, index % 5 == 2)
+        words = encode_frame(bunch, bx, hits, missing, index % 3 == 1, index % 5 == 2, index % 7 == 3)
         frame = decode_frame(words)
         assert frame["codes"] == hits and frame["bunch"] == bunch and frame["bx"] == bx
         assert frame["missing"] == missing and frame["hits"] == len(hits)
+        assert frame["partial"] == (index % 7 == 3)
         checks += 1
 
         # corrupt one bit anywhere and expect a complaint
@@ -505,7 +544,7 @@ def selftest(rounds=300, seed=1):
     print("selftest: %d random frames encoded, decoded and caught with one bit flipped" % rounds)
 
     # check the gapless packing rule: CRC in the last payload word when 16 bits are left
-    for code_bits, expected in [(0, 2), (48, 2), (49, 3), (112, 3), (113, 4)]:
+    for code_bits, expected in [(0, 2), (46, 2), (47, 3), (108, 3), (109, 4), (184, 5)]:
         assert frame_words_for(code_bits) == expected
         checks += 1
 
@@ -519,6 +558,7 @@ def selftest(rounds=300, seed=1):
     assert [f["bunch"] for f in frames] == [base, (base + 1) % 4096]
     assert frames[0]["missing"] == 0b10 and frames[0]["count"] == 2
     assert frames[1]["missing"] == 0 and frames[1]["count"] == 1
+    assert frames[0]["partial"] and not frames[1]["partial"]
     assert counters["MISSING_EOB"] == 1 and counters["WORDS_DISCARDED"] == 0
     checks += 1
 
@@ -538,10 +578,30 @@ def selftest(rounds=300, seed=1):
     assert sorted(frames[0]["hits"]) == [hit_key(0, r, 0, 0) for r in range(4)]
     checks += 1
 
+    # check the partial flag: a group's first word that lands, and again after a core reset
+    streams = [[(0, eob_word(10)), (0, eob_word(11)), (0, eob_word(12))],
+               [(5, hit_word(9, 1, 1, 1)), (0, hit_word(11, 2, 2, 2)), (0, eob_word(11)), (0, eob_word(12))]]
+    streams += [[(0, eob_word(10)), (0, eob_word(11)), (0, eob_word(12))] for _ in range(GROUPS - 2)]
+    frames, counters = run_streams(streams)
+    assert [f["partial"] for f in frames] == [True, True, False], frames
+    assert frames[0]["missing"] == 0b10 and counters["WORDS_DISCARDED"] == 1
+    model = EventBuilder()
+    for group in range(GROUPS):
+        model.take(group, eob_word(20))
+    model.core_reset()
+    model.take(3, hit_word(21, 5, 5, 5))
+    for group in range(GROUPS):
+        model.take(group, eob_word(21))
+    for group in range(GROUPS):
+        model.take(group, eob_word(22))
+    assert [f["partial"] for f in model.frames()] == [True, True, False]
+    checks += 1
+
     # check the lost EOB case of the testbench
     frames, counters = run_streams(lost_eob_streams(random.Random(7)))
     assert counters["MISSING_EOB"] == 2 and counters["WORDS_DISCARDED"] == 2, counters
     assert sum(1 for f in frames if f["missing"]) == 2
+    assert [f["partial"] for f in frames] == [True] + [False] * (len(frames) - 1)
     checks += 1
 
     print("selftest: %d checks passed" % checks)
