@@ -508,6 +508,7 @@ module evb_tb;
     bit [7:0] missing;
     bit       truncated;
     bit       overflow;
+    bit       partial;
     int       first_key;
   } file_frame_t;
 
@@ -556,13 +557,15 @@ module evb_tb;
     return count;
   endfunction
 
-  function automatic void check_against_file(int bunch, int count, bit [7:0] missing, bit truncated, bit overflow);
+  function automatic void check_against_file(int bunch, int count, bit [7:0] missing, bit truncated, bit overflow,
+                                             output bit partial);
     file_frame_t         expected;
     int unsigned         want[hit_key_t];
     int unsigned         got[hit_key_t];
     if (file_frames.size() == 0)
       fail($sformatf("frame of bunch %0d beyond the reference model's frames", bunch));
     expected = file_frames.pop_front();
+    partial = expected.partial;
     if (expected.bunch != bunch || expected.count != count || expected.missing != missing
         || expected.truncated != truncated || expected.overflow != overflow)
       fail($sformatf("frame of bunch %0d with %0d hits, missing %02h, flags %0d%0d; reference model has bunch %0d, %0d hits, missing %02h, flags %0d%0d",
@@ -579,6 +582,11 @@ module evb_tb;
         fail($sformatf("frame of bunch %0d lacks %s of the reference model", bunch, key_text(key)));
   endfunction
 
+  // Partial flag that a bunch's header must carry
+  function automatic bit expect_partial(BunchRecord record);
+    return record.partial;
+  endfunction
+
   // A whole frame has arrived
   function automatic void finish_frame(longint end_edge);
     string        why;
@@ -589,6 +597,8 @@ module evb_tb;
     bit [7:0]     missing;
     bit           truncated;
     bit           overflow;
+    bit           partial;
+    bit           file_partial;
     BunchRecord   record;
     int unsigned  seen[hit_key_t];
     int unsigned  per_group[8][hit_key_t];
@@ -614,15 +624,16 @@ module evb_tb;
     end
 
     header = decoder.words[0];
-    bunch = int'(header[63:52]);
-    bx = int'(header[51:40]);
-    count = int'(header[39:27]);
-    missing = header[26:19];
-    truncated = header[18];
-    overflow = header[17];
+    bunch = int'(header[61:50]);
+    bx = int'(header[49:38]);
+    count = int'(header[37:25]);
+    missing = header[24:17];
+    truncated = header[16];
+    overflow = header[15];
+    partial = header[14];
 
     if (file_expected)
-      check_against_file(bunch, count, missing, truncated, overflow);
+      check_against_file(bunch, count, missing, truncated, overflow, file_partial);
 
     // find the bunch in arrival order
     while (rec_head < recs.size() && recs[rec_head].id != bunch && recs[rec_head].may_be_absent)
@@ -639,6 +650,8 @@ module evb_tb;
     rec_head++;
     record.received = 1;
     record.count_seen = count;
+    if (file_expected)
+      record.partial = file_partial;
 
     // every hit was sent for this bunch, and no more often
     foreach (decoder.codes[i]) begin
@@ -732,6 +745,10 @@ module evb_tb;
     if (!record.missing_any && ((missing ^ record.missing) & ~record.missing_ok) != 0)
       fail($sformatf("bunch %0d: missing field %02h, expected %02h", bunch, missing, record.missing));
 
+    // the other checks still run on a wrong partial flag
+    if (partial != expect_partial(record))
+      fail_later($sformatf("bunch %0d: partial flag %0d, expected %0d", bunch, partial, expect_partial(record)));
+
     check_bx(record, bx);
 
     // tallies for the counters
@@ -767,7 +784,7 @@ module evb_tb;
 
   // Every port word also goes to the blind receiver
   function automatic void receive_blind(bit [63:0] word);
-    if (word[63:62] == 2'b11) begin
+    if (word[63:62] == TYPE_HEADER) begin
       blind_headers++;
       if (inject == "type" && blind_headers == 3) begin
         note("clearing the type bits of the third header for the blind receiver");
@@ -912,7 +929,7 @@ module evb_tb;
       if (!decoder.started()) begin
         header_noted = 0;
         while (rec_head < recs.size() && recs[rec_head].may_be_absent
-               && recs[rec_head].id != int'(frame_data[63:52]))
+               && recs[rec_head].id != int'(frame_data[61:50]))
           rec_head++;
         if (rec_head < recs.size())
           recs[rec_head].header_edge = header_edge;
@@ -1922,6 +1939,8 @@ module evb_tb;
     set_ready(1);
     while (decoder.words.size() < 3 || frame_ready)
       @(negedge clk);
+    if (decoder.words.size() != 3)
+      fail($sformatf("link held after word %0d of a frame, not after word 3", decoder.words.size()));
     found = blind.frames;
     cut = blind.cut;
     note($sformatf("core reset after word 3 of a frame of %0d hits with %0d bunches queued behind it, cycle %0d",
@@ -2134,6 +2153,7 @@ module evb_tb;
       frame.bunch = int'(case_memory[at][59:48]);
       frame.count = int'(case_memory[at][44:32]);
       frame.missing = case_memory[at][15:8];
+      frame.partial = case_memory[at][2];
       frame.truncated = case_memory[at][1];
       frame.overflow = case_memory[at][0];
       frame.first_key = file_keys.size();

@@ -74,10 +74,17 @@ package evb_tb_pkg;
     return 2;
   endfunction
 
-  function automatic bit [15:0] crc_word(bit [15:0] crc, bit [63:0] data, int bits);
+  // Frame words carry their type in bits 63:62 and data in 61:0
+  localparam int DATA_BITS = 62;
+  localparam bit [1:0] TYPE_HEADER = 2'b11;
+  localparam bit [1:0] TYPE_PAYLOAD = 2'b10;
+  localparam bit [1:0] TYPE_LAST = 2'b01;
+
+  // Run the CRC over the top bits of a word's data field
+  function automatic bit [15:0] crc_word(bit [15:0] crc, bit [63:0] word, int bits);
     bit feedback;
-    for (int i = 63; i > 63 - bits; i--) begin
-      feedback = crc[15] ^ data[i];
+    for (int i = DATA_BITS - 1; i > DATA_BITS - 1 - bits; i--) begin
+      feedback = crc[15] ^ word[i];
       crc = {crc[14:0], 1'b0};
       if (feedback)
         crc ^= 16'h1021;
@@ -86,7 +93,7 @@ package evb_tb_pkg;
   endfunction
 
   function automatic int frame_length(int code_bits);
-    return 1 + (code_bits + 16 + 63) / 64;
+    return 1 + (code_bits + 16 + DATA_BITS - 1) / DATA_BITS;
   endfunction
 
   // Expected bunch
@@ -112,6 +119,9 @@ package evb_tb_pkg;
     bit          limit_moved;
     bit          overflow_ok;
     bit          bx_unknown;
+
+    // expected header flag
+    bit          partial;
 
     // hits kept under the limits in force at each transfer
     int          kept;
@@ -143,6 +153,7 @@ package evb_tb_pkg;
       limit_moved = 0;
       overflow_ok = 0;
       bx_unknown = 0;
+      partial = 0;
       kept = 0;
       kept_known = 1;
       close_edge = 0;
@@ -202,7 +213,7 @@ package evb_tb_pkg;
     endfunction
 
     function bit get_bit(int at);
-      return words[1 + at / 64][63 - at % 64];
+      return words[1 + at / DATA_BITS][DATA_BITS - 1 - at % DATA_BITS];
     endfunction
 
     function int take(int count);
@@ -227,18 +238,21 @@ package evb_tb_pkg;
       int row_step;
       int column_step;
       bit is_near;
+      bit done;
 
       words.push_back(word);
       if (words.size() == 1) begin
-        hits = int'(word[39:27]);
+        hits = int'(word[37:25]);
+        if (word[63:62] != TYPE_HEADER && error == "")
+          error = $sformatf("first word has type %b, not a header's", word[63:62]);
         if (hits > 4096 && error == "")
           error = $sformatf("header counts %0d hits, above 4096", hits);
-        if (word[16:0] != 0 && error == "")
-          error = "header bits 16:0 are not 0";
+        if (word[13:0] != 0 && error == "")
+          error = "header bits 13:0 are not 0";
       end
 
       // decode what has arrived
-      available = 64 * (words.size() - 1);
+      available = DATA_BITS * (words.size() - 1);
       while (codes.size() < hits && position < available) begin
         is_near = get_bit(position);
         if (position + (is_near ? NEAR_BITS : FAR_BITS) > available)
@@ -274,9 +288,12 @@ package evb_tb_pkg;
         near.push_back(is_near);
       end
 
-      if (codes.size() < hits)
-        return 0;
-      return words.size() >= frame_length(position);
+      // only the word that ends the frame has the last word's type
+      done = codes.size() >= hits && words.size() >= frame_length(position);
+      if (words.size() > 1 && word[63:62] != (done ? TYPE_LAST : TYPE_PAYLOAD) && error == "")
+        error = $sformatf("word %0d has type %b, expected %b", words.size() - 1, word[63:62],
+                          done ? TYPE_LAST : TYPE_PAYLOAD);
+      return done;
     endfunction
 
     // Length, padding and CRC of a complete frame
@@ -290,14 +307,14 @@ package evb_tb_pkg;
       if (words.size() != frame_length(position))
         return $sformatf("frame of %0d words, %0d code bits need %0d", words.size(), position,
                          frame_length(position));
-      crc_start = 64 * last - 16;
+      crc_start = DATA_BITS * last - 16;
       for (int at = position; at < crc_start; at++)
         if (get_bit(at))
           return $sformatf("bit %0d after the last code is 1", at);
       crc = 16'hFFFF;
       for (int i = 0; i < last; i++)
-        crc = crc_word(crc, words[i], 64);
-      crc = crc_word(crc, words[last], 48);
+        crc = crc_word(crc, words[i], DATA_BITS);
+      crc = crc_word(crc, words[last], DATA_BITS - 16);
       if (crc != words[last][15:0])
         return $sformatf("CRC %04h, expected %04h", words[last][15:0], crc);
       return "";
@@ -337,7 +354,7 @@ package evb_tb_pkg;
           error = $sformatf("word %016h has type 00", word);
           return 0;
         end
-        2'b11: begin
+        TYPE_HEADER: begin
           if (open)
             cut++;
           frame.clear();
@@ -355,12 +372,12 @@ package evb_tb_pkg;
       // decode it and compare the end with the type
       words_in_frame++;
       done = frame.push(word);
-      if (done && word[63:62] != 2'b01) begin
+      if (done && word[63:62] != TYPE_LAST) begin
         error = $sformatf("frame ends by its codes after %0d words, but word %016h has type %b",
                           words_in_frame, word, word[63:62]);
         return 0;
       end
-      if (!done && word[63:62] == 2'b01) begin
+      if (!done && word[63:62] == TYPE_LAST) begin
         error = $sformatf("word %0d of a frame has type 01, but its codes need more words", words_in_frame);
         return 0;
       end
