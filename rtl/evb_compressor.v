@@ -143,10 +143,10 @@ module evb_compressor (
         end
     endfunction
 
-    localparam [1023:0] WORD_DATA_MASKS = data_masks(64);
-    localparam [255:0]  WORD_STATE_MASKS = state_masks(64);
-    localparam [1023:0] TAIL_DATA_MASKS = data_masks(48);
-    localparam [255:0]  TAIL_STATE_MASKS = state_masks(48);
+    localparam [1023:0] WORD_DATA_MASKS = data_masks(62);
+    localparam [255:0]  WORD_STATE_MASKS = state_masks(62);
+    localparam [1023:0] TAIL_DATA_MASKS = data_masks(46);
+    localparam [255:0]  TAIL_STATE_MASKS = state_masks(46);
 
     integer h;
     integer j;
@@ -272,8 +272,8 @@ module evb_compressor (
         end
     endgenerate
 
-    // Pass a header as a 64-bit code
-    wire [91:0] input_vec = seq_header ? {seq_header_word, 28'd0} : codes;
+    // Pass a header as a 62-bit code
+    wire [91:0] input_vec = seq_header ? {seq_header_word[63:2], 30'd0} : codes;
 
     // Pack the coded transfer
     wire [22:0] code0 = code_vec[91:69];
@@ -314,7 +314,7 @@ module evb_compressor (
     end
 
     wire [91:0] packed_vec = code_header ? code_vec : ({code0, 69'd0} | place1 | place2 | place3);
-    wire [6:0]  packed_bits = code_header ? 7'd64 : hit_bits;
+    wire [6:0]  packed_bits = code_header ? 7'd62 : hit_bits;
 
     // Find each group's latest hit
     reg  [71:0] next_rows;
@@ -354,8 +354,10 @@ module evb_compressor (
     end
 
     // Merge the pending bits with the coded transfer
-    // A transfer waits while 64 bits are pending, which bounds the merge at
-    // 155 bits.
+    // rest_bits counts the two type bits of the word being filled with the pending
+    // data bits, so it never falls below 2 and a word is full at 64, which keeps the
+    // emit decision on bit 6 of the count. A transfer waits while a word is full,
+    // which bounds the merge at 153 data bits.
     // Park an emitted word while the link stalls, so that frame_ready steers only the
     // output register and the merge runs on a registered condition
     reg  [63:0] hold_data;
@@ -364,24 +366,26 @@ module evb_compressor (
     wire        out_free = !out_valid || frame_ready;
     wire        advance = !hold_valid;
     wire        take = coded_valid && !ending && !rest_bits[6];
-    wire [155:0] incoming = {coded_vec, 64'd0} >> rest_bits[5:0];
-    wire [155:0] merged = {rest, 64'd0} | (take ? incoming : 156'd0);
+    wire [155:0] shifted = {coded_vec, 64'd0} >> rest_bits[5:0];
+    wire [153:0] incoming = shifted[153:0];
+    wire [153:0] merged = {rest, 62'd0} | (take ? incoming : 154'd0);
     wire [7:0]  merged_bits = count_sum(rest_bits, take ? coded_bits : 7'd0);
     wire        closing = ending || (take && coded_last);
     wire        final_word = closing && (merged_bits <= 8'd48);
     wire        emit = closing || merged_bits[7:6] != 2'b00;
-    wire [63:0] word = merged[155:92];
-    wire [6:0]  rest_left = merged_bits[6:0] - 7'd64;
+    wire [61:0] word = merged[153:92];
+    wire [6:0]  rest_left = merged_bits[6:0] - 7'd62;
 
-    // Restart the CRC at a header
-    wire [15:0] crc_base = (take && coded_header) ? 16'hFFFF : crc;
+    // Restart the CRC at a header, which is emitted in the cycle it is taken
+    wire        header_word = take && coded_header;
+    wire [15:0] crc_base = header_word ? 16'hFFFF : crc;
     wire [15:0] crc_word;
     wire [15:0] crc_tail;
 
     generate
         for (n = 0; n < 16; n = n + 1) begin : g_crc
-            assign crc_word[n] = (^(word & WORD_DATA_MASKS[64 * n +: 64])) ^ (^(crc_base & WORD_STATE_MASKS[16 * n +: 16]));
-            assign crc_tail[n] = (^(word[63:16] & TAIL_DATA_MASKS[64 * n +: 48])) ^ (^(crc_base & TAIL_STATE_MASKS[16 * n +: 16]));
+            assign crc_word[n] = (^(word & WORD_DATA_MASKS[64 * n +: 62])) ^ (^(crc_base & WORD_STATE_MASKS[16 * n +: 16]));
+            assign crc_tail[n] = (^(word[61:16] & TAIL_DATA_MASKS[64 * n +: 46])) ^ (^(crc_base & TAIL_STATE_MASKS[16 * n +: 16]));
         end
     endgenerate
 
@@ -491,23 +495,24 @@ module evb_compressor (
         end
     end
 
-    // Emit words and place the CRC
-    wire [63:0] emit_data = final_word ? {word[63:16], crc_tail} : word;
+    // Emit words with their type and place the CRC
+    wire [1:0]  word_type = {!final_word, header_word || final_word};
+    wire [63:0] emit_data = {word_type, final_word ? {word[61:16], crc_tail} : word};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rest <= 92'd0;
-            rest_bits <= 7'd0;
+            rest_bits <= 7'd2;
             ending <= 1'b0;
             crc <= 16'hFFFF;
         end else if (advance) begin
             ending <= closing && !final_word;
             if (emit) begin
                 rest <= merged[91:0];
-                rest_bits <= (merged_bits[7:6] != 2'b00) ? rest_left : 7'd0;
+                rest_bits <= (merged_bits[7:6] != 2'b00) ? rest_left : 7'd2;
                 crc <= crc_word;
             end else begin
-                rest <= merged[155:64];
+                rest <= merged[153:62];
                 rest_bits <= merged_bits[6:0];
             end
         end
