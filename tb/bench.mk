@@ -57,7 +57,8 @@ bench: $(BENCH_BINARY) $(BENCH_DATA)
 BENCH_SELFTEST = "test=decoder:PASS:" "test=decoder,inject=crc:FAIL:CRC" \
 	"test=latency,inject=crc:FAIL:CRC" "test=latency,inject=hit:FAIL:not sent" \
 	"test=workload,inject=gap:FAIL:gap word" "test=latency,inject=bx:FAIL:has bx" \
-	"test=one_page,inject=kept:FAIL:expected" "test=latency,inject=type:FAIL:blind receiver"
+	"test=one_page,inject=kept:FAIL:expected" "test=decoder,inject=type:FAIL:type" \
+	"test=latency,inject=type:FAIL:blind receiver"
 
 .PHONY: bench-selftest
 bench-selftest: $(BENCH_BINARY) $(BENCH_DATA)

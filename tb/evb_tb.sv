@@ -2512,6 +2512,8 @@ module evb_tb;
       hits = int'(case_memory[at + 1]);
       first_key = at + 2;
       at += 2 + hits;
+      if (inject == "type" && f == 2)
+        case_memory[at + words - 1][63:62] = TYPE_PAYLOAD;
       for (int w = 0; w < words; w++) begin
         bit done = decoder.push(case_memory[at]);
         at++;
