@@ -239,7 +239,26 @@ depend on ``frame_ready`` in the same cycle. Frames follow one another without a
 the order in which their bunches arrived.
 
 A frame is a header word, then payload words, then the CRC-16 in the low 16 bits of its last
-word.
+word. Bits 63:62 of every word give its type, and bits 61:0 carry its data.
+
+.. list-table:: Word types
+   :header-rows: 1
+
+   * - bits 63:62
+     - word
+   * - ``11``
+     - header
+   * - ``10``
+     - payload word
+   * - ``01``
+     - last word of the frame, the one that holds the CRC (a payload word or a trailer word)
+   * - ``00``
+     - never sent by this block, left for the idle words of the link block
+
+Because the codes are packed across word boundaries, a payload word can look like a header in
+its data bits, but never in its type. You can therefore find every frame start from the type
+bits alone. A frame cut by a core reset ends without its last word, and the next word is the
+header of a new frame.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -247,25 +266,32 @@ word.
    * - bits
      - field
      - meaning
-   * - 63:52
+   * - 63:62
+     - ``11``
+     - header type
+   * - 61:50
      - ``bunch_id``
      - bunch ID of the slot
-   * - 51:40
+   * - 49:38
      - ``bx``
      - bunch counter in the cycle in which the bunch completed
-   * - 39:27
+   * - 37:25
      - ``hits``
      - number of hit codes in the payload, 0 to 4096
-   * - 26:19
+   * - 24:17
      - ``missing``
      - bit g: group g closed this bunch as missing
-   * - 18
+   * - 16
      - ``truncated``
      - at least one hit of the bunch was dropped at the truncation limit
-   * - 17
+   * - 15
      - ``overflow``
      - at least one hit of the bunch was dropped for want of a page
-   * - 16:0
+   * - 14
+     - ``partial``
+     - possibly incomplete bunch: it received the first word of a column group after a core
+       reset or after the group was enabled, so it may lack that group's earlier hits
+   * - 13:0
      - 0
      -
 
@@ -295,18 +321,18 @@ The order of the hits within a frame is not defined. A receiver decodes exactly 
 Payload and CRC
 ~~~~~~~~~~~~~~~
 
-The codes are packed without gaps into the payload words, the first code from bit 63 of the first
-payload word, and a code may cross from one word into the next. The bits after the last code are
-0. When the last payload word has at least 16 bits left after the last code, the CRC occupies
-its bits 15:0. Otherwise, and when the frame has no hits, a trailer word follows whose bits
-63:16 are 0 and whose bits 15:0 hold the CRC.
+The codes are packed without gaps into bits 61:0 of the payload words, the first code from bit 61
+of the first payload word, and a code may cross from bit 0 of one word into bit 61 of the next.
+The bits after the last code are 0. When the last payload word has at least 16 bits left after
+the last code, the CRC occupies its bits 15:0. Otherwise, and when the frame has no hits, a
+trailer word follows whose bits 61:16 are 0 and whose bits 15:0 hold the CRC.
 
 The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1 (0x1021), initial value 0xFFFF, no bit
 reflection and no final XOR (its value for the ASCII string ``123456789`` is 0x29B1). It covers
-every bit of the frame before the CRC field, most significant bit of each word first: the header,
-each payload word, and bits 63:16 of the last word.
+bits 61:0 of every word before the CRC field, most significant bit first: the header, each
+payload word, and bits 61:16 of the last word. The type bits are not covered.
 
-A frame with n code bits therefore has ``1 + ceil((n + 16) / 64)`` words.
+A frame with n code bits therefore has ``1 + ceil((n + 16) / 62)`` words.
 
 Registers
 ---------
@@ -410,7 +436,8 @@ Core reset alone (``rst_n``)
   emptied, a frame in progress is cut without its remaining words, the core's copy of the
   configuration returns to the reset values of ``GROUP_ENABLE`` and ``TRUNC_LIMIT``, and the
   counters and the bunch counter clear. The APB registers keep their values, APB writes during
-  the reset land in them, and reads of counters complete with ``pslverr``. When the core leaves
+  the reset land in them, and reads of counters complete with ``pslverr``. The first word after
+  the reset is a header. When the core leaves
   reset, the APB side sends the whole configuration, and ``cg_ready`` stays 0 until it has
   arrived.
 APB reset alone (``presetn``)
@@ -463,11 +490,11 @@ Input rate
 Output rate
   One frame word per cycle while complete bunches are waiting and ``frame_ready`` is 1.
 
-The output carries 64 bits a cycle, so two hits a cycle in and one word a cycle out hold
-together when a hit costs at most 32 bits of frame, overhead included. The reference workload
+The output carries 62 data bits a cycle, so two hits a cycle in and one word a cycle out hold
+together when a hit costs at most 31 bits of frame, overhead included. The reference workload
 is bunches of 64 hits, eight from each group, with each group's hits of a bunch inside a box of
-8 rows by 8 columns. Its hits code as 8 far and 56 near codes, 1,080 bits, so a frame is 19 words
-for 64 hits, 19 bits a hit. Sparser traffic stores one page per 32 hits, so at two hits a cycle
+8 rows by 8 columns. Its hits code as 8 far and 56 near codes, 1,080 bits, so a frame is
+1 + ceil(1,096 / 62) = 19 words for 64 hits, 18.4 data bits a hit. Sparser traffic stores one page per 32 hits, so at two hits a cycle
 with the output stopped the 128 pages fill in 2,048 cycles.
 
 The testbench measures, on that workload:

@@ -42,7 +42,8 @@ Data flow
      - walks the oldest complete bunch, reads eight words a beat, frees pages and slots
      - hit queue
    * - ``evb_compressor``
-     - near/far coding, packing of up to four hits a cycle, header, CRC-16
+     - near/far coding, packing of up to four hits a cycle into 62-bit words, header, CRC-16,
+       word type
      - packing register, output register
    * - ``evb_apb_regs``
      - APB slave on ``pclk``, configuration copy, counters and their snapshots
@@ -133,15 +134,22 @@ Throughput
      - up to 8 hits a beat read, 4 hits a cycle coded
      - eight macros, four coders
    * - out
-     - 1 word (64 bits) a cycle
+     - 1 word (62 data bits and 2 type bits) a cycle
      - link block, four serializers of 1.28 Gb/s with 16 bits each
 
-The output budget is in bits. At 64 bits a cycle, two hits a cycle are drained only while a hit
-costs at most 32 bits of frame, header and CRC included. A near code is 16 bits, so four coders
-fill a word every cycle. The reference workload (64 hits a bunch, eight from each group, each
-group's hits inside an 8 by 8 pixel box) codes to 1,080 bits, 19 words a frame, 19 bits a hit.
-A bunch of eight hits, one from each group, codes to 184 bits in 5 words, 40 bits a hit, which the
-output sustains at 1.6 hits a cycle.
+The output budget is in bits. The 64 bits of a word fill the four serializers, so the link block
+has no room for framing of its own, and the block spends two bits of every word on its type. At
+62 data bits a cycle, two hits a cycle are drained only while a hit costs at most 31 bits of
+frame, header and CRC included. A near code is 16 bits, so four coders fill a word every cycle.
+The reference workload (64 hits a bunch, eight from each group, each group's hits inside an 8 by
+8 pixel box) codes to 1,080 bits, 1 + ceil(1,096 / 62) = 19 words a frame, 18.4 data
+bits a hit. A bunch of eight hits, one from each group, codes to 184 bits in 5 words, 38.75 data
+bits a hit, which the output sustains at 1.6 hits a cycle.
+
+The packer counts the two type bits of the word it fills together with the pending code bits.
+The count then starts at 2, a word is full at 64, and the emit decision stays a test of bit 6 of
+the count. Only the count after a word, which is the count less 62, and the stall flag of the
+coding stage that is taken from it need a subtraction, and both end in registers.
 
 Latency
 -------

@@ -35,13 +35,23 @@ How frames are checked
 Frame words are taken whenever ``frame_valid`` and ``frame_ready`` are both 1. While a word
 waits, ``frame_valid`` must stay 1 and ``frame_data`` must not change. The decoder reads the
 header, then decodes near and far codes as their bits arrive, and a frame ends after exactly
-``1 + ceil((n + 16) / 64)`` words for ``n`` code bits. A whole frame must have:
+``1 + ceil((n + 16) / 62)`` words for ``n`` code bits. A whole frame must have:
 
-- header bits 16:0 at 0 and a hit count of at most 4096,
+- type ``11`` on its first word, ``01`` on its last and ``10`` on every word between,
+- header bits 13:0 at 0 and a hit count of at most 4096,
 - the first hit of each group coded far, and every other hit coded near exactly when both
   differences fit in four bits,
 - zero bits between the last code and the CRC field,
-- the CRC-16 (0x1021, start 0xFFFF) of every bit before the CRC field in its last 16 bits.
+- the CRC-16 (0x1021, start 0xFFFF) of bits 61:0 of every word before the CRC field in its
+  last 16 bits.
+
+A second decoder, the blind receiver, sees the same port words but knows nothing of resets. It
+starts a frame at every word of type ``11``, takes a header that comes while a frame is open as
+the cut of that frame, and fails on a word of type ``00`` or on a payload or last word outside a
+frame. Each frame that it closes must end on its codes exactly at the word of type ``01`` and
+pass the length, padding and CRC checks above. At every frame of the decoder, the blind receiver
+must have closed the same frame, with the same header, and have counted as many cut frames as
+core resets have cut. It runs in every run.
 
 A model in the testbench follows the bunch slots from the words that the column-group ports
 actually take, in the order of their transfers: the first word of a slot opens it, an equal
@@ -63,6 +73,8 @@ Each frame must be the next expected bunch, with these checks:
 - where a page shortage is possible, every lost hit is flagged, ``overflow`` is set only there,
   and ``truncated`` only where a limit was reached,
 - the ``missing`` field equals the model's mask,
+- the ``partial`` flag equals the value that the testbench's ``expect_partial`` gives for the
+  bunch: the reference model's flag for the frames of ``tests/cases``, and 0 for all others,
 - ``bx`` is one of the values of the bunch counter between the bunch's last close and the
   edge that put the header on ``frame_data``. The counter is modelled from ``bcr`` and the
   cycles: cleared by ``bcr`` and by the core reset, one step every second cycle, ``bcr``
@@ -159,8 +171,11 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
        waits; during it ``STATUS`` reads 1, a counter read ends with ``pslverr`` and the limit is
        written again. A counter read starts in the first ``pclk`` cycle after the reset and the
        groups offer words in the first ``clk`` cycle. The first bunches after the reset must use
-       the new limit and the mask. A second reset cuts a frame. Then one bunch of 4,080 hits must
-       be stored whole.
+       the new limit and the mask. A second reset cuts a frame. A third reset cuts a frame of
+       42 hits right after its third word, with ``frame_ready`` held at 0 from there and five
+       complete bunches queued behind it. Six more bunches are queued after the reset and then
+       sent back to back, and the blind receiver must count exactly one more cut frame and find
+       all six. Then one bunch of 4,080 hits must be stored whole.
      - DR-3, DR-4
      -
    * - apb_reset
@@ -247,8 +262,8 @@ Results
 -------
 
 Against the RTL of ``rtl/files.f`` at the time of writing, in the open simulator and in the
-team's simulator alike, except that the ``capacity`` run counts 13,196 cycles and the
-``one_page`` run 31,018 in the latter:
+team's simulator alike, except that the ``random`` run counts 7,873 cycles, the ``capacity`` run
+13,236 and the ``one_page`` run 31,150 in the latter:
 
 .. list-table::
    :header-rows: 1
@@ -269,11 +284,11 @@ team's simulator alike, except that the ``capacity`` run counts 13,196 cycles an
    * - random
      - pass
      -
-     - 7,829
+     - 7,877
    * - core_reset
      - pass
      -
-     - 9,340
+     - 10,516
    * - apb_reset
      - pass
      -
@@ -281,31 +296,31 @@ team's simulator alike, except that the ``capacity`` run counts 13,196 cycles an
    * - enable
      - pass
      -
-     - 7,917
+     - 7,949
    * - lost_eob
-     - pass
+     - fail
      -
      - 2,207
    * - one_page
      - pass
      -
-     - 30,962
+     - 31,098
    * - capacity
      - pass
      - ``store_hits_at_overflow`` 4096, ``fill_hits_per_cycle`` 1.999
-     - 13,360
+     - 13,400
    * - backlog
      - pass
      -
-     - 2,255
+     - 2,275
    * - equal_address
      - pass
      -
-     - 1,345
+     - 1,349
    * - truncation
      - pass
      -
-     - 9,060
+     - 9,092
 
 The ``backlog`` run first failed against an earlier text of the Interface document, which
 bounded a group at 32 bunches ahead of the oldest bunch not yet sent. The block counts the window
@@ -313,6 +328,23 @@ from the oldest slot not yet freed, as the specification plans, and its readout 
 complete bunches out of the store ahead of their frames, so a group stood 37 bunches ahead with
 the output stopped. The document now states the read-ahead (at most 8 bunches), and the run checks
 32 to 40.
+
+The blind receiver failed every run at the first header before the frame words had a type
+field, for example
+``BENCH FAIL core_reset: blind receiver after 0 frames: word 1f3afa700ea967fd has type 00``,
+because bits 63:62 of a header were bunch ID bits. With its failures set aside, the ``core_reset``
+run counted 24 cut frames and no whole one after the cut at the third word. With the type field
+in place it finds every frame in every run, and in ``core_reset`` the one cut frame and the six
+frames behind it.
+
+The ``lost_eob`` run is a listed miss:
+``BENCH FAIL lost_eob: bunch 2652: partial flag 0, expected 1``. The reference model flags the
+first bunch of its case as partial, since every group's first word after the core reset lands in
+it, but the sequencer does not yet set header bit 14. Every other check of the run passes, the
+counters included, because a wrong partial flag fails the run only at its end. While it fails,
+sign-off's coverage check does not measure, since it needs every run to pass. With the expected
+flag held at 0 for that frame alone, the runs reach 1,053 of 1,054 lines (99.9%) and 488 of 490
+branches (99.6%), the same two branches as below left open.
 
 The twelve runs take about 6 s together in the open simulator (after a build of about 60 s)
 and about 15 s in the team's simulator. The latency of 9 cycles counts the edges from the
@@ -406,12 +438,15 @@ Reference model
 
 ``model/evb_model.py`` takes the word streams of the eight groups (each word with the idle
 cycles before it) and the register settings, and returns the expected frames in arrival order
-(bunch ID, multiset of hits, hit count, missing mask, truncated and overflow flags) and the
-counters. It applies the slot rules of the Interface document literally, in the order that the
+(bunch ID, multiset of hits, hit count, missing mask, truncated, overflow and partial flags) and
+the counters. It applies the slot rules of the Interface document literally, in the order that the
 gaps give, so directed streams must leave enough idle cycles that the block sees the same order.
+Every group starts out joining, as after a core reset, and the first word of a joining group that
+lands in a bunch (a hit or EOB marker of the slot's bunch, or the word that opens the slot) sets
+the bunch's partial flag and ends the joining. A group's words of passed bunches do not end it.
 It takes the page store as ideally packed and flags overflow only where even such a store is
-full. Its encoder codes hits in a given order, and its decoder checks the header, the codes,
-the length, the padding and the CRC. The testbench uses it for the ``lost_eob`` case and for
+full. Its encoder codes hits in a given order, and its decoder checks the word types, the header,
+the codes, the length, the padding and the CRC. The testbench uses it for the ``lost_eob`` case and for
 the decoder self-test below.
 
 What is not checked
@@ -468,14 +503,16 @@ The checks of the testbench are shown to fail on bad input by the modes below, w
    * - ``+test=one_page +inject=kept``
      - fail on the hit count: one hit fewer is counted as kept in the third frame checked
        against limits written during its bunch
-
-The ``bench-selftest`` list does not hold the last mode yet. Start it by hand as shown under
-Running it.
+   * - ``+test=decoder +inject=type``
+     - fail on the word type: the last word of model frame 2 is marked as a payload word
+   * - ``+test=latency +inject=type``
+     - fail in the blind receiver: the type bits of the third header are cleared on their way to
+       it
 
 The reference model checks itself with ``python3 model/evb_model.py selftest``: the CRC of
 ``123456789`` is 0x29B1, a reference bunch codes to 1,080 bits in 19 words, 300 random frames
-encode and decode, every single flipped bit is caught, and its bunch alignment gives the hand
-results of a few small cases.
+encode and decode, every single flipped bit is caught, type bits included, and its bunch
+alignment and partial flags give the hand results of a few small cases.
 
 Running it
 ----------
