@@ -494,7 +494,10 @@ module evb_tb;
   // ---------------------------------------------------------------------------
   // Frame scoreboard
 
-  FrameDecoder decoder;
+  FrameDecoder  decoder;
+  BlindReceiver blind;
+  longint       frames_cut = 0;
+  int           blind_headers = 0;
   longint      header_edge = 0;
   bit          header_noted = 0;
   bit          file_expected = 0;
@@ -505,6 +508,7 @@ module evb_tb;
     bit [7:0] missing;
     bit       truncated;
     bit       overflow;
+    bit       partial;
     int       first_key;
   } file_frame_t;
 
@@ -553,13 +557,15 @@ module evb_tb;
     return count;
   endfunction
 
-  function automatic void check_against_file(int bunch, int count, bit [7:0] missing, bit truncated, bit overflow);
+  function automatic void check_against_file(int bunch, int count, bit [7:0] missing, bit truncated, bit overflow,
+                                             output bit partial);
     file_frame_t         expected;
     int unsigned         want[hit_key_t];
     int unsigned         got[hit_key_t];
     if (file_frames.size() == 0)
       fail($sformatf("frame of bunch %0d beyond the reference model's frames", bunch));
     expected = file_frames.pop_front();
+    partial = expected.partial;
     if (expected.bunch != bunch || expected.count != count || expected.missing != missing
         || expected.truncated != truncated || expected.overflow != overflow)
       fail($sformatf("frame of bunch %0d with %0d hits, missing %02h, flags %0d%0d; reference model has bunch %0d, %0d hits, missing %02h, flags %0d%0d",
@@ -576,6 +582,11 @@ module evb_tb;
         fail($sformatf("frame of bunch %0d lacks %s of the reference model", bunch, key_text(key)));
   endfunction
 
+  // Partial flag that a bunch's header must carry
+  function automatic bit expect_partial(BunchRecord record);
+    return record.partial;
+  endfunction
+
   // A whole frame has arrived
   function automatic void finish_frame(longint end_edge);
     string        why;
@@ -586,6 +597,8 @@ module evb_tb;
     bit [7:0]     missing;
     bit           truncated;
     bit           overflow;
+    bit           partial;
+    bit           file_partial;
     BunchRecord   record;
     int unsigned  seen[hit_key_t];
     int unsigned  per_group[8][hit_key_t];
@@ -604,21 +617,23 @@ module evb_tb;
     why = decoder.check_whole();
     if (why != "")
       fail($sformatf("frame %0d: %s", frames_seen, why));
+    check_blind();
     if (inject == "hit" && frames_seen == 3 && decoder.codes.size() != 0) begin
       note("changing the time over threshold of the first hit of frame 3");
       decoder.codes[0][0] ^= 1'b1;
     end
 
     header = decoder.words[0];
-    bunch = int'(header[63:52]);
-    bx = int'(header[51:40]);
-    count = int'(header[39:27]);
-    missing = header[26:19];
-    truncated = header[18];
-    overflow = header[17];
+    bunch = int'(header[61:50]);
+    bx = int'(header[49:38]);
+    count = int'(header[37:25]);
+    missing = header[24:17];
+    truncated = header[16];
+    overflow = header[15];
+    partial = header[14];
 
     if (file_expected)
-      check_against_file(bunch, count, missing, truncated, overflow);
+      check_against_file(bunch, count, missing, truncated, overflow, file_partial);
 
     // find the bunch in arrival order
     while (rec_head < recs.size() && recs[rec_head].id != bunch && recs[rec_head].may_be_absent)
@@ -635,6 +650,8 @@ module evb_tb;
     rec_head++;
     record.received = 1;
     record.count_seen = count;
+    if (file_expected)
+      record.partial = file_partial;
 
     // every hit was sent for this bunch, and no more often
     foreach (decoder.codes[i]) begin
@@ -728,6 +745,10 @@ module evb_tb;
     if (!record.missing_any && ((missing ^ record.missing) & ~record.missing_ok) != 0)
       fail($sformatf("bunch %0d: missing field %02h, expected %02h", bunch, missing, record.missing));
 
+    // the other checks still run on a wrong partial flag
+    if (partial != expect_partial(record))
+      fail_later($sformatf("bunch %0d: partial flag %0d, expected %0d", bunch, partial, expect_partial(record)));
+
     check_bx(record, bx);
 
     // tallies for the counters
@@ -761,6 +782,29 @@ module evb_tb;
     decoder.clear();
   endfunction
 
+  // Every port word also goes to the blind receiver
+  function automatic void receive_blind(bit [63:0] word);
+    if (word[63:62] == TYPE_HEADER) begin
+      blind_headers++;
+      if (inject == "type" && blind_headers == 3) begin
+        note("clearing the type bits of the third header for the blind receiver");
+        word[63:62] = 2'b00;
+      end
+    end
+    void'(blind.push(word));
+    if (blind.error != "")
+      fail($sformatf("blind receiver after %0d frames: %s", blind.frames, blind.error));
+  endfunction
+
+  // The blind receiver must have found the frame that the decoder just finished
+  function automatic void check_blind();
+    if (blind.frames != frames_seen || blind.last_header != decoder.words[0])
+      fail($sformatf("blind receiver has %0d frames, last header %016h; the decoder has %0d, header %016h",
+                     blind.frames, blind.last_header, frames_seen, decoder.words[0]));
+    if (blind.cut != frames_cut)
+      fail($sformatf("blind receiver found %0d cut frames, %0d were cut by a core reset", blind.cut, frames_cut));
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Clock-edge monitor
   // Inputs change and outputs are sampled at the falling edge, so every
@@ -773,6 +817,7 @@ module evb_tb;
   int          ready_percent = 100;
   Random       ready_random;
 
+  int          stop_after_words = 0;
   bit          previous_valid = 0;
   bit          previous_taken = 0;
   bit [63:0]   previous_data = 64'd0;
@@ -807,6 +852,8 @@ module evb_tb;
     rst_pulse = 0;
     if (!rst_level && rst_previous) begin
       model_core_reset();
+      if (decoder.started())
+        frames_cut++;
       decoder.clear();
       header_noted = 0;
       config_settled = 0;
@@ -850,6 +897,8 @@ module evb_tb;
       frame_ready = ready_level;
     else
       frame_ready = ready_random.chance(ready_percent);
+    if (stop_after_words > 0 && decoder.words.size() >= stop_after_words)
+      frame_ready = 1'b0;
     bcr = (upcoming == bcr_edge) || (bcr_every > 0 && rst_n && bcr_random.below(bcr_every) == 0);
     step_counter(upcoming, in_reset);
 
@@ -876,6 +925,7 @@ module evb_tb;
       header_edge = cycle;
     end
     if (valid_seen && frame_ready) begin
+      receive_blind(frame_data);
       last_frame_edge = upcoming;
       if (gap_window) begin
         if (gap_window_first_edge < 0)
@@ -885,7 +935,7 @@ module evb_tb;
       if (!decoder.started()) begin
         header_noted = 0;
         while (rec_head < recs.size() && recs[rec_head].may_be_absent
-               && recs[rec_head].id != int'(frame_data[63:52]))
+               && recs[rec_head].id != int'(frame_data[61:50]))
           rec_head++;
         if (rec_head < recs.size())
           recs[rec_head].header_edge = header_edge;
@@ -1328,6 +1378,10 @@ module evb_tb;
     for (int g = 0; g < 8; g++)
       if (!model_enable[g] && cg_ready[g] !== 1'b1)
         fail($sformatf("cg_ready of disabled group %0d is 0 when idle", g));
+    if (blind.open || blind.frames != frames_seen || blind.cut != frames_cut)
+      fail($sformatf("blind receiver ends with %0d frames and %0d cut, %s; the decoder has %0d and %0d",
+                     blind.frames, blind.cut, blind.open ? "one open" : "none open", frames_seen, frames_cut));
+    note($sformatf("blind receiver found all %0d frames and %0d cut by a core reset", blind.frames, blind.cut));
     $display("FIGURE cycles %0d", cycle);
     note($sformatf("%0d frames checked, %0d of them exactly and %0d against the bunch counter, %0d hits sent",
                    frames_seen, frames_exact, bx_checked, hits_in));
@@ -1865,8 +1919,57 @@ module evb_tb;
 
     // all pages free after the resets
     configure(8'h7F, 4096);
+    cut_frame_after_three_words(rng);
     check_store_empty(1, 8'h7F);
     finish_test();
+  endtask
+
+  // Queue bunches of several words each behind a held link
+  task automatic queue_bunches(Random rng, int bunches);
+    int first;
+    set_ready(0);
+    first = recs.size();
+    lagging_traffic(rng, bunches, 8'h7F, 6);
+    wait_groups(8'hFF, 10000);
+    while (recs.size() < first + bunches || !record_complete(recs[recs.size() - 1]))
+      @(negedge clk);
+    wait_cycles(20);
+  endtask
+
+  // A core reset cuts a frame after its third word while more frames wait behind
+  // it. Frames follow without a gap after the reset too, so a receiver that sees
+  // only the port words must find the next header from the type bits.
+  task automatic cut_frame_after_three_words(Random rng);
+    longint found;
+    longint cut;
+
+    queue_bunches(rng, 6);
+    stop_after_words = 3;
+    set_ready(1);
+    while (decoder.words.size() < 3 || frame_ready)
+      @(negedge clk);
+    if (decoder.words.size() != 3)
+      fail($sformatf("link held after word %0d of a frame, not after word 3", decoder.words.size()));
+    found = blind.frames;
+    cut = blind.cut;
+    note($sformatf("core reset after word 3 of a frame of %0d hits with %0d bunches queued behind it, cycle %0d",
+                   decoder.hits, recs.size() - rec_head - 1, cycle));
+    core_reset_assert();
+    repeat (8) @(posedge clk);
+    core_reset_release();
+    stop_after_words = 0;
+    apb_access_after_core_reset();
+    wait_config_arrived();
+
+    queue_bunches(rng, 6);
+    set_ready(1);
+    wait_frames();
+    if (blind.cut != cut + 1 || blind.frames != found + 6)
+      fail($sformatf("after the cut frame the blind receiver found %0d cut and %0d whole frames, expected 1 and 6",
+                     blind.cut - cut, blind.frames - found));
+    note($sformatf("blind receiver found the header after the cut frame and the %0d frames behind it",
+                   blind.frames - found));
+    check_counters();
   endtask
 
   // An APB read in the first pclk cycle after the core reset ends
@@ -2213,6 +2316,7 @@ module evb_tb;
       frame.bunch = int'(case_memory[at][59:48]);
       frame.count = int'(case_memory[at][44:32]);
       frame.missing = case_memory[at][15:8];
+      frame.partial = case_memory[at][2];
       frame.truncated = case_memory[at][1];
       frame.overflow = case_memory[at][0];
       frame.first_key = file_keys.size();
@@ -2571,6 +2675,8 @@ module evb_tb;
       hits = int'(case_memory[at + 1]);
       first_key = at + 2;
       at += 2 + hits;
+      if (inject == "type" && f == 2)
+        case_memory[at + words - 1][63:62] = TYPE_PAYLOAD;
       for (int w = 0; w < words; w++) begin
         bit done = decoder.push(case_memory[at]);
         at++;
@@ -2625,6 +2731,7 @@ module evb_tb;
       pclk_period_ns = 50.05;
 
     decoder = new();
+    blind = new();
     counter_history = new[MAX_CYCLES];
     counter_history_known = new[MAX_CYCLES];
     for (int g = 0; g < 8; g++) begin
