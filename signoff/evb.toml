@@ -55,8 +55,8 @@ reason = "the APB register map is word-aligned and its widest writable field (TR
 # two-flop synchronizer and is read only once the handshake has settled.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cfg_ack", "u_apb_regs.cfg_request", "u_apb_regs.core_loaded", "u_apb_regs.hold_enable", "u_apb_regs.hold_limit", "u_apb_regs.read_ack", "u_apb_regs.read_request", "u_apb_regs.read_select", "u_apb_regs.snapshot"]
-reason = "toggle handshakes and the buses they hold stable, each through a two-flop synchronizer"
+from = ["u_apb_regs.cfg_ack", "u_apb_regs.cfg_lost", "u_apb_regs.cfg_request", "u_apb_regs.core_loaded", "u_apb_regs.lost_ack", "u_apb_regs.hold_enable", "u_apb_regs.hold_limit", "u_apb_regs.read_ack", "u_apb_regs.read_request", "u_apb_regs.read_select", "u_apb_regs.snapshot"]
+reason = "toggle handshakes, the lost-configuration level and its acknowledge, and the buses the handshakes hold stable, each through a two-flop synchronizer"
 
 # Reset inputs assert asynchronously and release through their synchronizers
 [[crossing]]
