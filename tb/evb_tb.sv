@@ -1585,6 +1585,98 @@ module evb_tb;
     wait_frames();
   endtask
 
+  // Hold the link while bunches of 256 hits arrive at two hits a cycle, half of each
+  // bunch from groups 0 to 3 or 4 to 7 in turn. Sixteen complete bunches fill the store
+  // after about 2,048 cycles, so the hits behind them must wait in the FIFOs.
+  task automatic link_stall(Random rng, int stall);
+    bit [31:0] stored_before;
+    bit [31:0] stored;
+    bit [31:0] overflow;
+    bit [7:0]  senders;
+    int        bunch;
+    int        still;
+    int        longest;
+
+    set_ready(1);
+    wait_frames();
+    apb_read(REG_HITS_STORED, stored_before);
+    set_ready(0);
+    for (int b = 0; b < 20; b++) begin
+      bunch = take_bunch(1);
+      senders = b % 2 ? 8'h0F : 8'hF0;
+      for (int g = 0; g < 8; g++)
+        if (senders[g])
+          for (int i = 0; i < 64; i++)
+            send(g, 0, hit_word(bunch, rng.below(512), rng.below(64), rng.below(16)));
+      eob_all(8'hFF, bunch);
+    end
+    note($sformatf("frame_ready held at 0 for %0d cycles from cycle %0d, 20 bunches of 256 hits queued", stall,
+                   cycle));
+
+    // watch for the groups to stop while the store is full
+    still = 0;
+    longest = 0;
+    for (int c = 0; c < stall; c++) begin
+      @(negedge clk);
+      still = cg_ready == 8'h00 ? still + 1 : 0;
+      if (still > longest)
+        longest = still;
+    end
+    apb_read(REG_HITS_STORED, stored);
+    apb_read(REG_HITS_OVERFLOW, overflow);
+    note($sformatf("after the stall: %0d hits stored, HITS_OVERFLOW %0d, cg_ready 0 for up to %0d cycles",
+                   stored - stored_before, overflow, longest));
+    $display("FIGURE store_hits_at_wait %0d", stored - stored_before);
+    if (overflow != 0)
+      fail($sformatf("HITS_OVERFLOW is %0d after the link stall, but the oldest bunch was complete", overflow));
+    if (longest < 100)
+      fail($sformatf("cg_ready was 0 for at most %0d cycles in a row while the store was full", longest));
+    set_ready(1);
+    wait_groups(8'hFF, 20000);
+    wait_frames();
+  endtask
+
+  // Traffic that outruns the output without a stall. Bunches of eight hits, one from each
+  // group, code to 5 words, so the output drains 1.6 hits a cycle. Bunches of 192 hits
+  // with frame_ready at 25% drain about 0.7 hits a cycle and fill the store.
+  task automatic slow_output(Random rng);
+    bit [31:0] overflow;
+    int        bunch;
+
+    set_ready(1);
+    wait_frames();
+    note($sformatf("600 bunches of eight hits at two hits a cycle from cycle %0d", cycle));
+    for (int b = 0; b < 600; b++) begin
+      bunch = take_bunch(1);
+      for (int g = 0; g < 8; g++) begin
+        send(g, 0, hit_word(bunch, rng.below(512), rng.below(64), rng.below(16)));
+        send(g, 0, eob_word(bunch));
+      end
+    end
+    wait_groups(8'hFF, 20000);
+    wait_frames();
+    apb_read(REG_HITS_OVERFLOW, overflow);
+    if (overflow != 0)
+      fail($sformatf("HITS_OVERFLOW is %0d after bunches of eight hits", overflow));
+
+    note($sformatf("40 bunches of 192 hits with frame_ready at 25%% from cycle %0d", cycle));
+    set_ready_random(25, 64'd810);
+    for (int b = 0; b < 40; b++) begin
+      bunch = take_bunch(1);
+      for (int g = 0; g < 8; g++) begin
+        for (int i = 0; i < 24; i++)
+          send(g, 0, hit_word(bunch, rng.below(512), rng.below(64), rng.below(16)));
+        send(g, 0, eob_word(bunch));
+      end
+    end
+    wait_groups(8'hFF, 40000);
+    apb_read(REG_HITS_OVERFLOW, overflow);
+    if (overflow != 0)
+      fail($sformatf("HITS_OVERFLOW is %0d with the output at 25%%, but the oldest bunch was complete", overflow));
+    set_ready(1);
+    wait_frames();
+  endtask
+
   // Sequences in one process
   typedef enum int {SEQUENCE_START_UP, SEQUENCE_CONFIGURE, SEQUENCE_COUNTERS, SEQUENCE_FINISH} sequence_t;
 
@@ -2221,7 +2313,7 @@ module evb_tb;
     int    bunch;
     int    idle;
 
-    cycle_limit = 60000;
+    cycle_limit = 100000;
     start_up(8'hFF, 4096);
     set_ready(0);
     next_bunch_id = rng.below(4096);
@@ -2256,6 +2348,10 @@ module evb_tb;
     end
     set_ready_random(40, 64'd809);
     wait_groups(8'hFF, 40000);
+
+    // hits wait instead of being dropped while complete bunches fill the store
+    link_stall(rng, 2200);
+    slow_output(rng);
     finish_test();
   endtask
 
