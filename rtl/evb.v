@@ -132,6 +132,7 @@ module evb #(
     wire [4:0]   header_slot;
     wire [11:0]  slot_bunch_id;
     wire [7:0]   slot_missing;
+    wire         hold_hits;
 
     evb_arbiter u_arbiter (
         .clk             (clk),
@@ -139,6 +140,7 @@ module evb #(
         .fifo_send       (fifo_send),
         .fifo_word       (fifo_word),
         .cfg_enable      (cfg_enable),
+        .hold_hits       (hold_hits),
         .credit          (fifo_credit),
         .lane_valid      (lane_valid),
         .lane_slot       (lane_slot),
@@ -173,6 +175,7 @@ module evb #(
     wire [7:0]   write_enable;
     wire [17:0]  write_address;
     wire [63:0]  write_data;
+    wire         store_low;
 
     evb_alloc u_alloc (
         .clk             (clk),
@@ -201,6 +204,7 @@ module evb #(
         .write_enable    (write_enable),
         .write_address   (write_address),
         .write_data      (write_data),
+        .store_low       (store_low),
         .count_stored    (count_stored),
         .count_truncated (count_truncated),
         .count_overflow  (count_overflow)
@@ -221,6 +225,22 @@ module evb #(
         .read_bx      (slot_bx),
         .done_slot    (done_slot)
     );
+
+    // Hold hits while the store runs low and the oldest slot not yet freed is complete.
+    // The sequencer then frees pages without further words, so waiting cannot deadlock.
+    // With the oldest slot incomplete its words may wait behind held hits, so hits go on
+    // and may be dropped.
+    reg          hold_register;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            hold_register <= 1'b0;
+        end else begin
+            hold_register <= store_low & (done_slot != free_pointer);
+        end
+    end
+
+    assign hold_hits = hold_register;
 
     // Page memories, even ones on lane 0 and odd ones on lane 1
     wire [7:0]   read_enable;

@@ -31,6 +31,8 @@ module evb_alloc (
     output wire [7:0]   write_enable,
     output wire [17:0]  write_address,
     output wire [63:0]  write_data,
+    // fewer free pages than the reserve in the next cycle
+    output wire         store_low,
     // counter increments
     output wire [1:0]   count_stored,
     output wire [1:0]   count_truncated,
@@ -761,6 +763,14 @@ module evb_alloc (
     wire [6:0]   high_both = return_high_both ? free_page : high_next;
     wire [6:0]   low_chosen = take_low ? (take_high ? low_both : low_only_low) : (take_high ? low_only_high : low_none);
     wire [6:0]   high_chosen = take_low ? (take_high ? high_both : high_only_low) : (take_high ? high_only_high : high_none);
+
+    // Flag a store left with fewer free pages than the reserve. The compares are formed
+    // from the count alone, and the late decision only selects one.
+    localparam [7:0] RESERVE = 8'd4;
+
+    wire [2:0]   short_after = {kept_count < RESERVE + 8'd2, kept_count < RESERVE + 8'd1, kept_count < RESERVE};
+
+    assign store_low = (take_low & take_high) ? short_after[2] : ((take_low | take_high) ? short_after[1] : short_after[0]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -7,6 +7,7 @@ module evb_arbiter (
     input  wire [7:0]   fifo_send,
     input  wire [255:0] fifo_word,
     input  wire [7:0]   cfg_enable,
+    input  wire         hold_hits,
     output wire [7:0]   credit,
     // lane buses to the allocator
     output wire [1:0]   lane_valid,
@@ -190,7 +191,7 @@ module evb_arbiter (
             wire        stale = in_use & ~newer;
 
             assign want_open[g] = live & at_open[g] & ~stale & window_open & ~(joining[g] & any_settled);
-            assign request[g] = live & ~at_open[g] & equal & ~eob;
+            assign request[g] = live & ~at_open[g] & equal & ~eob & ~hold_hits;
             assign close[g] = live & ~at_open[g] & equal & eob;
             assign discard[g] = live & ((at_open[g] & stale) | (~at_open[g] & older));
             assign skip[g] = live & ~at_open[g] & newer;
