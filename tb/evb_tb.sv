@@ -230,7 +230,6 @@ module evb_tb;
     record.limit_low = model_limit_low;
     record.limit_high = model_limit_high;
     record.limit_moved = model_limit_moving;
-    record.overflow_ok = overflow_possible;
     record.loose_hits = enable_uncertain;
     record.missing_ok = enable_uncertain & ~disabling;
     record.prefix_only = enable_uncertain & disabling;
@@ -256,14 +255,36 @@ module evb_tb;
       record.limit_high = model_limit_high;
     if (model_limit_moving)
       record.limit_moved = 1;
-    if (overflow_possible)
-      record.overflow_ok = 1;
   endfunction
 
   function automatic void record_close(BunchRecord record, int group, longint at_edge);
     record.closed[group] = 1;
     if (!record.loose_hits[group] && at_edge > record.close_edge)
       record.close_edge = at_edge;
+  endfunction
+
+  // In a phase that may fill the store, the block drops a hit for want of a page only
+  // while the oldest slot not yet freed is incomplete and the bunches not yet sent need
+  // more than the whole store. The block may have freed up to READ_AHEAD bunches ahead
+  // of their frames, and it sees a bunch complete some cycles after its last EOB marker
+  // at the ports. A bunch of n stored hits takes at most ceil((n + 2) / 32) pages.
+  localparam int STORE_PAGES = 128;
+  localparam int COMPLETE_LAG = 40;
+
+  function automatic bit shortage_possible();
+    int pages = 0;
+    int stored;
+    bit incomplete = 0;
+    if (!overflow_possible)
+      return 0;
+    for (int i = rec_head; i < recs.size(); i++) begin
+      stored = recs[i].sent.size() < recs[i].limit_high ? recs[i].sent.size() : recs[i].limit_high;
+      pages += (stored + 2 + 31) / 32;
+      if (i <= rec_head + READ_AHEAD + 1
+          && (!record_complete(recs[i]) || cycle - recs[i].close_edge < COMPLETE_LAG))
+        incomplete = 1;
+    end
+    return incomplete && pages > STORE_PAGES;
   endfunction
 
   // Latest record of this bunch in the epoch, or the end of the list
@@ -853,6 +874,11 @@ module evb_tb;
       if (transferred[g])
         model_word(g, cg_data[32 * g +: 32], upcoming);
     end
+
+    // bunches not yet sent may lose hits to a page shortage
+    if (shortage_possible())
+      for (int i = rec_head; i < recs.size(); i++)
+        recs[i].overflow_ok = 1;
 
     // frame words
     valid_seen = frame_valid === 1'b1;
@@ -1601,6 +1627,7 @@ module evb_tb;
     wait_frames();
     apb_read(REG_HITS_STORED, stored_before);
     set_ready(0);
+    overflow_possible = 1;
     for (int b = 0; b < 20; b++) begin
       bunch = take_bunch(1);
       senders = b % 2 ? 8'h0F : 8'hF0;
@@ -1634,6 +1661,7 @@ module evb_tb;
     set_ready(1);
     wait_groups(8'hFF, 20000);
     wait_frames();
+    overflow_possible = 0;
   endtask
 
   // Traffic that outruns the output without a stall. Bunches of eight hits, one from each
@@ -1645,6 +1673,7 @@ module evb_tb;
 
     set_ready(1);
     wait_frames();
+    overflow_possible = 1;
     note($sformatf("600 bunches of eight hits at two hits a cycle from cycle %0d", cycle));
     for (int b = 0; b < 600; b++) begin
       bunch = take_bunch(1);
@@ -1675,6 +1704,7 @@ module evb_tb;
       fail($sformatf("HITS_OVERFLOW is %0d with the output at 25%%, but the oldest bunch was complete", overflow));
     set_ready(1);
     wait_frames();
+    overflow_possible = 0;
   endtask
 
   // Sequences in one process
