@@ -215,19 +215,31 @@ Storage and drops
 ~~~~~~~~~~~~~~~~~
 
 Hits are stored in 128 pages of 32 hits, at most 4096 hits in flight. Each bunch counts the
-hits it stores against ``TRUNC_LIMIT``. A hit is dropped:
+hits it stores against ``TRUNC_LIMIT``.
+
+When the store runs low on pages while the oldest bunch not yet freed is complete, hits wait in
+the input FIFOs instead of being dropped. No hit leaves a FIFO then, so each ``cg_ready[g]``
+falls once its FIFO is full of words that are waiting. EOB markers, words that are discarded and
+words of disabled groups still go on as long as they reach the head of their FIFO. The complete
+bunch frees its pages as it is read out, and the hits go on once the link takes its frame. The
+store waits with up to four pages free (see Page store in the specification).
+
+A hit is dropped:
 
 - when its bunch has already stored ``TRUNC_LIMIT`` hits. A new limit applies from the next hit
   of every bunch. It is counted in ``HITS_TRUNCATED``
   and the frame's ``truncated`` flag is set. Of two hits of one bunch taken in one cycle, the one
   on write lane 0 counts first, so which of them is dropped at the limit is not defined at the
   ports.
-- when no page is free for it. It is counted in ``HITS_OVERFLOW`` and the frame's ``overflow``
-  flag is set. When exactly one page is free and hits of two different bunches need a new page
-  in the same cycle, one of them takes it and the other is dropped.
+- when no page is free for it, which happens only while the oldest bunch not yet freed is
+  incomplete. It is counted in ``HITS_OVERFLOW`` and the frame's ``overflow`` flag is set. When
+  exactly one page is free and hits of two different bunches need a new page in the same cycle,
+  one of them takes it and the other is dropped.
 
-An EOB marker never needs a page, so every bunch completes and its pages drain. Every hit that
-is not dropped appears exactly once in its bunch's frame.
+Hits cannot wait while the oldest bunch is incomplete. A group that has not closed that bunch
+may hold hits of it ahead of its EOB marker, and once the bunch fills the store, only dropping
+them lets it complete and free its pages. An EOB marker never needs a page, so every bunch completes and its pages drain. Every hit
+that is not dropped appears exactly once in its bunch's frame.
 
 Link port
 ---------
@@ -430,8 +442,10 @@ Where requests meet
      - outcome
    * - two hits of one bunch in one cycle
      - both are stored; lane 0 counts first against ``TRUNC_LIMIT``
-   * - one free page, two bunches need a page
+   * - one free page, two bunches need a page, the oldest bunch not yet freed incomplete
      - one hit takes the page, the other is dropped as overflow
+   * - the store runs low, the oldest bunch not yet freed complete
+     - hits wait in the FIFOs and ``cg_ready`` falls as they fill; EOB markers and discards go on
    * - a hit and then an EOB marker of one group
      - the hit is counted in its bunch before the EOB marker closes the slot
    * - a group disabled after it has taken hits

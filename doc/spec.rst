@@ -81,6 +81,31 @@ by at most two words, so a bunch of n hits occupies ceil((n + 2) / 32) pages at 
 store holds at least 128 x 32 - 2 x 32 = 4,032 hits for the 32 bunches in flight in the worst case
 of each bunch's last page half used.
 
+The allocator keeps the count of free pages beside the map, up by the page that the sequencer
+returns and down by the pages taken in each cycle. Hits wait while fewer than four pages are free
+and the oldest slot not yet freed is complete, which shows as the join's completion pointer
+(``done_slot``) differing from the sequencer's free pointer (``free_pointer``). The top registers
+this condition as ``hold_hits``, and the arbiter masks its hit requests with it, so the grant path
+gains one AND gate behind a flop. The reserve follows from the pipeline. The flag that masks the
+grants of cycle n is formed from the count left after the allocator's decision in cycle n-1, and
+those grants take their pages in the decision of cycle n+1. The decision of cycle n lies between
+and may take two pages, one for each lane when the lanes carry different bunches, and the
+decision of cycle n+1 needs two, so four pages are kept back and no granted hit finds none. The
+compares with 4, 5 and 6 are formed from the count ahead of the decision, which only selects one
+of them, so the flag lies one multiplexer behind the pages taken.
+
+While hits wait, up to four pages stay free and the last pages of the bunches in flight are partly
+used, so the store holds fewer hits than at an overflow. The link stall of the backlog run waits
+with 3,978 hits stored. The capacity before the first overflow does not change, because an
+overflow needs an incomplete oldest bunch, and no hit waits then.
+
+Waiting cannot deadlock. The sequencer reads and frees a complete oldest slot without any further
+word from the groups, once the link takes its frame, and the slot after it is either complete as
+well or releases the hits. Hits must not wait behind an incomplete oldest slot, though. Words of
+the oldest bunch never stand behind hits of a newer bunch, because every group sends its bunches
+in order, but a group that has not closed the oldest bunch may hold hits of that bunch ahead of
+its EOB marker. Once that bunch fills the store, it can complete only if those hits are dropped.
+
 The stored word keeps the group, row, column and time over threshold (22 bits), the low 8 bits of
 the bunch ID and an even parity bit. The sequencer compares both on readout and counts mismatches
 in ``CHECK_ERRORS``; the hit is still sent.

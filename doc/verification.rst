@@ -69,6 +69,15 @@ Each frame must be the next expected bunch, with these checks:
   winning over a step. A frame whose window holds a counter value that the model cannot know
   (after a core reset and before the next ``bcr``) is not checked against the counter.
 
+A page shortage is possible only in the phases of a run that may fill the store, and there only
+in cycles in which the bunches not yet sent could need more than the 128 pages, at
+``ceil((n + 2) / 32)`` pages for ``n`` stored hits, and a bunch that the block may not yet have
+freed is incomplete. The block may have freed up to 8 bunches after the next frame expected, and
+a bunch counts as incomplete until 40 cycles after its last close at the ports, because the join
+sees its EOB markers only after the hits ahead of them in the FIFOs. Every bunch not yet sent in
+such a cycle is checked as one that may lose hits to overflow. Elsewhere hits wait for pages, so
+their bunches are checked exactly.
+
 Events relax these checks only where the Interface document allows it. After a core reset,
 bunches then in flight may be absent, may lack any hit and may flag any group as missing, but
 may only hold hits that were sent to them after the reset. While an enable or disable may or may
@@ -222,9 +231,15 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
        68 to 84 words (32 to 40 bunches of 2 words and 4 in its FIFO) before its ``cg_ready``
        stays 0.
        Then 80 more bunches with ``frame_ready`` at 40%, so the groups push at the edge of the
-       slot window while frames are read.
+       slot window while frames are read. Then a link stall of 2,200 cycles with 20 bunches of
+       256 hits queued, each from groups 0 to 3 or 4 to 7 in turn: ``HITS_OVERFLOW`` must stay
+       0 and ``cg_ready`` must be 0 for at least 100 cycles in a row while 16 complete bunches
+       fill the store, and every frame must hold all its hits. ``store_hits_at_wait`` is
+       ``HITS_STORED`` at the end of the stall. Last, 600 bunches of eight hits, one from each
+       group, at full link rate, and 40 bunches of 192 hits with ``frame_ready`` at 25%, both
+       without overflow.
      - DR-8
-     -
+     - ``store_hits_at_wait``
    * - equal_address
      - ``+test=equal_address``
      - The same row, column and time over threshold in every group, one of them twice in a
@@ -296,8 +311,8 @@ team's simulator alike, except that the ``capacity`` run counts 13,196 cycles an
      - 13,360
    * - backlog
      - pass
-     -
-     - 2,255
+     - ``store_hits_at_wait`` 3978
+     - 18,091
    * - equal_address
      - pass
      -
@@ -313,6 +328,13 @@ from the oldest slot not yet freed, as the specification plans, and its readout 
 complete bunches out of the store ahead of their frames, so a group stood 37 bunches ahead with
 the output stopped. The document now states the read-ahead (at most 8 bunches), and the run checks
 32 to 40.
+
+The link stall and the phase at 25% of the ``backlog`` run failed on the RTL before hits could
+wait for pages, with ``HITS_OVERFLOW`` at 336 after the stall and at 1,106 after the phase at
+25%. Without those two counter checks, the frame check failed on a bunch that kept 62 of its 256
+hits. The bunches of eight hits passed then as well, because the slot window stops the groups
+with at most 40 such bunches, one page each, in the store. The store now waits with 3,978 hits
+stored, where it held 4,128 before and dropped the rest.
 
 The twelve runs take about 6 s together in the open simulator (after a build of about 60 s)
 and about 15 s in the team's simulator. The latency of 9 cycles counts the edges from the
@@ -437,6 +459,9 @@ What is not checked
 - The store capacity while the halves of a bunch stand far apart. A half that runs ahead takes
   pages whose other half stays empty until the lagging half catches up, so fewer hits than the
   4,032 of the ``capacity`` run may fit before the first overflow.
+- The number of hits that the store holds when hits start to wait. The ``backlog`` run reports
+  it as ``store_hits_at_wait`` but checks no limit, since the specification gives none. At
+  3,978 it lies below the 4,032 that the ``capacity`` run requires before the first overflow.
 - Scan shift mode, which the testbench never enters.
 
 Testbench self-test
