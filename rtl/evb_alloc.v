@@ -764,8 +764,10 @@ module evb_alloc (
     wire [6:0]   low_chosen = take_low ? (take_high ? low_both : low_only_low) : (take_high ? low_only_high : low_none);
     wire [6:0]   high_chosen = take_low ? (take_high ? high_both : high_only_low) : (take_high ? high_only_high : high_none);
 
-    // Flag a store left with fewer free pages than the reserve. The compares are formed
-    // from the count alone, and the late decision only selects one.
+    // Flag a store left with fewer free pages than the reserve. Registered, the flag masks
+    // the grants of the next cycle, which take their pages in the cycle after it, so the
+    // reserve covers two decisions of two pages each. The compares use the count alone,
+    // and the late decision only selects one.
     localparam [7:0] RESERVE = 8'd4;
 
     wire [2:0]   short_after = {kept_count < RESERVE + 8'd2, kept_count < RESERVE + 8'd1, kept_count < RESERVE};
