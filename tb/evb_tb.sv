@@ -179,6 +179,23 @@ module evb_tb;
   bit         model_limit_moving = 0;
   bit         overflow_possible = 0;
 
+  // Timeout of a group that stands at an opened slot without a word. The edges count
+  // from the later of the group's last transfer and the transfer that opened the slot.
+  localparam int QUIET_OPEN = 2049;
+  localparam int QUIET_CLOSED = 3073;
+  localparam int QUIET_FIRST_CLOSE = 2051;
+  localparam int QUIET_SLACK = 64;
+  longint     quiet_low[8];
+  longint     quiet_high[8];
+
+  // Whether the next word that a group lands is its first since a core reset or since
+  // its enable: 0 no, 1 yes, 2 perhaps
+  int         join_state[8];
+  bit         reset_opening = 0;
+  bit [7:0]   enter_exact = 8'd0;
+  bit [7:0]   window_words = 8'd0;
+  int         window_size[8];
+
   // Configuration as written over APB
   bit [7:0]   shadow_enable = 8'hFF;
   bit [12:0]  shadow_limit = 13'h1000;
@@ -274,6 +291,74 @@ module evb_tb;
     return recs.size();
   endfunction
 
+  function automatic longint later(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // Expected partial flag: 1 or 0, or -1 where both are allowed
+  function automatic int expect_partial(BunchRecord record);
+    if (record.first_sure != 0)
+      return 1;
+    if (record.first_maybe != 0 || record.loose_all)
+      return -1;
+    return 0;
+  endfunction
+
+  // A word of the group is stored in the record or closes it
+  function automatic void land(BunchRecord record, int group);
+    if (reset_opening) begin
+      record.first_sure[group] = 1;
+      join_state[group] = 0;
+      reset_opening = 0;
+    end else if (join_state[group] == 1 && !record.loose_all) begin
+      record.first_sure[group] = 1;
+      join_state[group] = 0;
+    end else if (join_state[group] != 0) begin
+      record.first_maybe[group] = 1;
+      join_state[group] = record.loose_all ? 2 : 0;
+    end
+    enter_exact[group] = 0;
+  endfunction
+
+  // Another enabled group that may have landed a word since its enable
+  function automatic bit settled_other(int group);
+    for (int g = 0; g < 8; g++)
+      if (g != group && (model_enable[g] || enable_uncertain[g]) && join_state[g] != 1)
+        return 1;
+    return 0;
+  endfunction
+
+  // Whether the timeout of the group runs at the record at its pointer
+  function automatic bit quiet_at_slot(int group);
+    if (!model_enable[group] || enable_uncertain[group] || pointer[group] < 0 || pointer[group] >= recs.size())
+      return 0;
+    return !recs[pointer[group]].loose_all;
+  endfunction
+
+  function automatic void timeout_close(int group, longint at_edge);
+    BunchRecord record;
+    longint     start;
+    record = recs[pointer[group]];
+    start = later(quiet_low[group], record.first_edge);
+    note($sformatf("group %0d closes bunch %0d as missing after %0d cycles without a word", group, record.id,
+                   at_edge - start));
+    record.missing[group] = 1;
+    record_close(record, group, start + QUIET_FIRST_CLOSE);
+    pointer[group]++;
+    quiet_low[group] = start + QUIET_FIRST_CLOSE - 2;
+    quiet_high[group] = at_edge;
+  endfunction
+
+  // Close the slots whose groups have surely timed out by this edge
+  function automatic void model_timeouts(longint at_edge);
+    for (int g = 0; g < 8; g++) begin
+      if (!quiet_at_slot(g))
+        continue;
+      if (at_edge - later(quiet_high[g], recs[pointer[g]].first_edge) >= QUIET_CLOSED + QUIET_SLACK)
+        timeout_close(g, at_edge);
+    end
+  endfunction
+
   // One word taken at a column-group port
   // The slots are followed as the block keeps them, in the order of the port transfers.
   function automatic void model_word(int group, bit [31:0] word, longint at_edge);
@@ -296,6 +381,9 @@ module evb_tb;
 
     if (enable_uncertain[group]) begin
       ep_discard_max++;
+      if (!disabling[group] && !window_words[group])
+        loosen_open(group, 0);
+      window_words[group] = 1;
       pointer[group] = find_record(bunch);
       if (pointer[group] == recs.size())
         void'(open_record(bunch, at_edge));
@@ -303,6 +391,10 @@ module evb_tb;
       record.loose_hits[group] = 1;
       if (!disabling[group])
         record.missing_ok[group] = 1;
+      if (join_state[group] != 0) begin
+        record.first_maybe[group] = 1;
+        join_state[group] = 2;
+      end
       if (eob)
         record.closed[group] = 1;
       else
@@ -316,17 +408,40 @@ module evb_tb;
       return;
     end
 
+    // a word inside the window of the timeout may find the slot open or closed
+    if (quiet_at_slot(group))
+      if (at_edge - later(quiet_low[group], recs[pointer[group]].first_edge) > QUIET_OPEN)
+        fail($sformatf("traffic gives group %0d a word %0d cycles after it was left alone at bunch %0d, inside the window of its timeout",
+                       group, at_edge - later(quiet_low[group], recs[pointer[group]].first_edge),
+                       recs[pointer[group]].id));
+    quiet_low[group] = at_edge;
+    quiet_high[group] = at_edge;
+
     if (pointer[group] < 0)
       pointer[group] = find_record(bunch);
 
     forever begin
-      if (pointer[group] >= recs.size())
+      if (pointer[group] >= recs.size()) begin
+        // A group that has just been enabled opens no slot while a settled group is
+        // enabled, and a word of a bunch already opened is discarded.
+        if (enter_exact[group] && join_state[group] == 1) begin
+          if (recs.size() > epoch_start && bunch_age(bunch, recs[recs.size() - 1].id) != 1) begin
+            ep_discard_min++;
+            ep_discard_max++;
+            return;
+          end
+          if (settled_other(group))
+            fail($sformatf("group %0d, just enabled, waits with bunch %0d at a slot that only another group may open; hold its words with follow",
+                           group, bunch));
+        end
         void'(open_record(bunch, at_edge));
+      end
       record = recs[pointer[group]];
       age = bunch_age(bunch, record.id);
       if (age == 2)
         fail($sformatf("traffic puts bunch %0d 2048 IDs from bunch %0d", bunch, record.id));
       if (age == 0) begin
+        land(record, group);
         if (eob) begin
           record_close(record, group, at_edge);
           pointer[group]++;
@@ -346,25 +461,37 @@ module evb_tb;
     end
   endfunction
 
-  // Start of a window in which the core may or may not act on a new enable
+  // Let the group's hits and missing bit go in every bunch that it has not closed
+  function automatic void loosen_open(int group, bit leaving);
+    for (int i = rec_head; i < recs.size(); i++) begin
+      if (recs[i].closed[group])
+        continue;
+      recs[i].loose_hits[group] = 1;
+      recs[i].loose_edge[group] = cycle;
+      if (leaving)
+        recs[i].prefix_only[group] = 1;
+      else
+        recs[i].missing_ok[group] = 1;
+    end
+  endfunction
+
+  // Start of a window in which the core may or may not act on a new enable. An enabled
+  // group starts at the next slot not yet opened, so open bunches become uncertain only
+  // once it sends a word in the window.
   function automatic void enable_window_start(bit [7:0] groups, bit leaving);
     for (int g = 0; g < 8; g++) begin
       if (!groups[g])
         continue;
       enable_uncertain[g] = 1;
       disabling[g] = leaving;
-      for (int i = rec_head; i < recs.size(); i++) begin
-        if (recs[i].closed[g])
-          continue;
-        recs[i].loose_hits[g] = 1;
-        recs[i].loose_edge[g] = cycle;
-        if (leaving)
-          recs[i].prefix_only[g] = 1;
-        else
-          recs[i].missing_ok[g] = 1;
-      end
-      if (leaving)
+      window_words[g] = 0;
+      window_size[g] = recs.size();
+      if (leaving) begin
+        loosen_open(g, 1);
         ep_discard_max += FIFO_WORDS + 1;
+      end else begin
+        join_state[g] = 1;
+      end
     end
   endfunction
 
@@ -376,6 +503,32 @@ module evb_tb;
       disabling[g] = 0;
       model_enable[g] = enable[g];
       pointer[g] = -1;
+      quiet_low[g] = cycle;
+      quiet_high[g] = cycle;
+      if (!enable[g]) begin
+        join_state[g] = 1;
+      end else if (!window_words[g] && recs.size() == window_size[g]) begin
+        pointer[g] = recs.size();
+        enter_exact[g] = 1;
+      end else if (!window_words[g]) begin
+        for (int i = window_size[g]; i < recs.size(); i++)
+          recs[i].missing_ok[g] = 1;
+      end
+    end
+  endfunction
+
+  // A group enabled while the block is idle stands at the next slot
+  function automatic void enable_idle(bit [7:0] enable);
+    for (int g = 0; g < 8; g++) begin
+      if (enable[g] == model_enable[g])
+        continue;
+      join_state[g] = 1;
+      if (enable[g]) begin
+        pointer[g] = recs.size();
+        enter_exact[g] = 1;
+        quiet_low[g] = cycle;
+        quiet_high[g] = cycle;
+      end
     end
   endfunction
 
@@ -426,8 +579,13 @@ module evb_tb;
       record.missing_any = 1;
       record.bx_unknown = 1;
     end
-    for (int g = 0; g < 8; g++)
+    for (int g = 0; g < 8; g++) begin
       pointer[g] = -1;
+      join_state[g] = 1;
+    end
+    reset_opening = affected.size() != 0;
+    enter_exact = 8'd0;
+    window_words = 8'd0;
     enable_uncertain = 8'd0;
     disabling = 8'd0;
     clear_tallies();
@@ -586,6 +744,8 @@ module evb_tb;
     bit [7:0]     missing;
     bit           truncated;
     bit           overflow;
+    bit           partial;
+    int           partial_wanted;
     BunchRecord   record;
     int unsigned  seen[hit_key_t];
     int unsigned  per_group[8][hit_key_t];
@@ -616,6 +776,7 @@ module evb_tb;
     missing = header[26:19];
     truncated = header[18];
     overflow = header[17];
+    partial = header[16];
 
     if (file_expected)
       check_against_file(bunch, count, missing, truncated, overflow);
@@ -632,9 +793,23 @@ module evb_tb;
                        recs[i].id, recs[i].index, recs[i].closed, recs[i].sent.size(), recs[i].first_edge));
       fail($sformatf("frame of bunch %0d arrived, bunch %0d is next in arrival order", bunch, record.id));
     end
+    // a group still at the bunch must have been alone there long enough to time out
+    for (int g = 0; g < 8; g++) begin
+      if (!quiet_at_slot(g) || pointer[g] != rec_head)
+        continue;
+      if (end_edge - later(quiet_low[g], record.first_edge) < QUIET_FIRST_CLOSE)
+        fail($sformatf("frame of bunch %0d arrived while group %0d has not closed it", bunch, g));
+      timeout_close(g, end_edge);
+    end
     rec_head++;
     record.received = 1;
     record.count_seen = count;
+    record.partial_seen = partial;
+
+    partial_wanted = expect_partial(record);
+    if (partial_wanted >= 0 && partial != partial_wanted)
+      fail($sformatf("bunch %0d: partial flag %0d, expected %0d (first words of groups %02h)", bunch, partial,
+                     partial_wanted, record.first_sure));
 
     // every hit was sent for this bunch, and no more often
     foreach (decoder.codes[i]) begin
@@ -847,7 +1022,9 @@ module evb_tb;
     bcr = (upcoming == bcr_edge) || (bcr_every > 0 && rst_n && bcr_random.below(bcr_every) == 0);
     step_counter(upcoming, in_reset);
 
-    // column-group transfers at the coming edge
+    // column-group transfers at the coming edge, after the timeouts that it surely brings
+    if (!in_reset)
+      model_timeouts(upcoming);
     for (int g = 0; g < 8; g++) begin
       transferred[g] = cg_valid[g] && (cg_ready[g] === 1'b1);
       if (transferred[g])
@@ -1066,6 +1243,7 @@ module evb_tb;
       enable_window_end(changed, enable);
       limit_window_end(effective_limit(limit[12:0]));
     end else begin
+      enable_idle(shadow_enable);
       model_follow_shadow();
     end
   endtask
@@ -1421,6 +1599,14 @@ module evb_tb;
     end
   endtask
 
+  // Keep a group at its bunch while another group stores some 3,500 hits. A group left
+  // without a word for 2,049 cycles at an opened slot closes it as missing, so it sends
+  // an EOB marker of a passed bunch every 1,000 cycles, which is discarded.
+  function automatic void keep_waiting(int group, int bunch);
+    for (int i = 0; i < 3; i++)
+      send(group, 1000, eob_word((bunch - 1) & 12'hFFF));
+  endfunction
+
   // Put an older bunch A on pages 104 to 107 inside the pages of a newer bunch B.
   // A opens with an EOB marker and stores its hits after B has taken pages 0 to 103,
   // and B then takes 108 to 111. Once A is sent, B takes 104 and 105 from the lowest
@@ -1433,6 +1619,7 @@ module evb_tb;
     set_ready(1);
     send(1, 0, eob_word(older));
     raster_hits(1, newer, 0, 3328);
+    keep_waiting(0, older);
     wait_groups(8'h03, 10000);
     raster_hits(0, older, 0, 128);
     wait_groups(8'h03);
@@ -1461,6 +1648,7 @@ module evb_tb;
     wait_groups(8'h03);
     send(1, 0, eob_word(older));
     raster_hits(1, newer, 0, 3776);
+    keep_waiting(0, older);
     wait_groups(8'h03, 10000);
     send(0, 0, eob_word(older));
     wait_received(older);
@@ -1583,6 +1771,207 @@ module evb_tb;
     end
     wait_groups(8'h07);
     wait_frames();
+  endtask
+
+  // Bunch alignment after events
+  // Triggers come 2,200 crossings (4,400 cycles) apart, so that the IDs of consecutive
+  // bunches lie more than half the ID range apart.
+  localparam int TRIGGER_CYCLES = 4400;
+  localparam int TRIGGER_STEP = 2200;
+
+  // Two hits and an EOB marker from each sender, without the EOB markers held back
+  function automatic void sparse_bunch(int bunch, bit [7:0] senders, bit [7:0] held);
+    for (int g = 0; g < 8; g++) begin
+      if (!senders[g])
+        continue;
+      send(g, 0, hit_word(bunch, 60 * g, bunch % 64, 1));
+      send(g, 0, hit_word(bunch, 60 * g + 1, bunch % 64, 2));
+      if (!held[g])
+        send(g, 0, eob_word(bunch));
+    end
+  endfunction
+
+  // Bunches from first on, one trigger every TRIGGER_CYCLES from start
+  task automatic sparse_triggers(input int first, input int count, input bit [7:0] senders, input longint start);
+    int bunch = first;
+    for (int t = 0; t < count; t++) begin
+      while (cycle < start + longint'(t) * TRIGGER_CYCLES)
+        @(negedge clk);
+      sparse_bunch(bunch, senders, 8'd0);
+      bunch = (bunch + TRIGGER_STEP) & 12'hFFF;
+    end
+  endtask
+
+  // Every bunch from arrival index first on must have been sent whole
+  task automatic expect_whole_from(input int first, input string after);
+    if (first >= recs.size())
+      fail($sformatf("no bunch arrived after %s", after));
+    for (int i = first; i < recs.size(); i++) begin
+      if (!recs[i].received)
+        fail($sformatf("bunch %0d after %s was never sent", recs[i].id, after));
+      if (recs[i].loose_all || recs[i].loose_hits != 0 || recs[i].missing != 0)
+        fail($sformatf("bunch %0d after %s is not expected whole", recs[i].id, after));
+      if (recs[i].count_seen != recs[i].sent.size())
+        fail($sformatf("bunch %0d after %s holds %0d of %0d hits", recs[i].id, after, recs[i].count_seen,
+                       recs[i].sent.size()));
+    end
+    note($sformatf("%0d bunches after %s sent whole", recs.size() - first, after));
+  endtask
+
+  task automatic core_reset_pulse();
+    core_reset_assert();
+    repeat (8) @(posedge clk);
+    core_reset_release();
+    apb_access_after_core_reset();
+    wait_config_arrived();
+  endtask
+
+  // Group 0 loses its EOB marker of bunch 100, so it is one slot behind the others when
+  // their next bunch, 2,200 IDs on, arrives
+  task automatic lost_eob_far_apart();
+    longint start;
+    int     first;
+    set_ready(1);
+    first = recs.size();
+    start = cycle + 10;
+    note($sformatf("group 0 loses its EOB marker of bunch 100 at cycle %0d, triggers every %0d cycles", cycle,
+                   TRIGGER_CYCLES));
+    sparse_bunch(100, 8'hFF, 8'h01);
+    sparse_triggers(2300, 4, 8'hFF, start + TRIGGER_CYCLES);
+    wait_groups(8'hFF);
+    wait_frames();
+    if (recs[first].id != 100 || recs[first].missing != 8'h01 || !recs[first].received)
+      fail("bunch 100 is not sent with group 0 missing");
+    expect_whole_from(first + 1, "the lost EOB marker");
+  endtask
+
+  // Group 0 sends bunch 100 whole before a core reset and the other groups only its
+  // hits, so that after the reset they open slot 0 with bunch 100 without group 0
+  task automatic reset_between_eobs();
+    longint start;
+    int     first;
+    set_ready(1);
+    start = cycle + 10;
+    sparse_bunch(100, 8'h7F, 8'h7E);
+    wait_groups(8'hFF);
+    wait_cycles(20);
+    note($sformatf("core reset at cycle %0d, after group 0 alone has closed bunch 100", cycle));
+    core_reset_pulse();
+    first = recs.size();
+    for (int g = 1; g < 7; g++) begin
+      send(g, 0, hit_word(100, 60 * g + 2, 5, 3));
+      send(g, 0, eob_word(100));
+    end
+    sparse_triggers(2300, 4, 8'h7F, start + TRIGGER_CYCLES);
+    wait_groups(8'hFF);
+    wait_frames();
+    expect_whole_from(first, "the core reset between the EOB markers");
+  endtask
+
+  // Group 0 sends 20 of its 30 hits of a bunch before a core reset and the last 10 after
+  // it, so that they open slot 0. The frame must flag the bunch as possibly incomplete.
+  task automatic reset_inside_bunch();
+    int bunch;
+    int index;
+    configure(8'hFF, 4096);
+    set_ready(1);
+    bunch = take_bunch(7);
+    raster_hits(0, bunch, 0, 20);
+    wait_groups(8'hFF);
+    wait_cycles(20);
+    note($sformatf("core reset at cycle %0d, after 20 of 30 hits of group 0 in bunch %0d", cycle, bunch));
+    core_reset_pulse();
+    raster_hits(0, bunch, 20, 10);
+    wait_groups(8'h01);
+    eob_all(8'hFF, bunch);
+    wait_groups(8'hFF);
+    wait_frames();
+    index = find_record(bunch);
+    if (index >= recs.size() || !recs[index].received)
+      fail($sformatf("bunch %0d was not sent after the core reset", bunch));
+    if (!recs[index].partial_seen)
+      fail($sformatf("bunch %0d, opened by the last hits of group 0 after the core reset, is not flagged partial",
+                     bunch));
+    note($sformatf("bunch %0d sent with %0d hits and flagged partial", bunch, recs[index].count_seen));
+  endtask
+
+  // Group 7, masked, sends the first hits of bunch A, which groups 0 to 6 complete. It is
+  // enabled while A is read with frame_ready at 0, or after A was sent, and then sends
+  // the rest of A and the next bunch B with the others. A must be sent once without
+  // group 7, and B whole with all eight groups.
+  task automatic enable_after_close(input bit slot_freed);
+    int passed;
+    int next;
+    int index;
+    configure(8'h7F, 4096);
+    set_ready(0);
+    passed = take_bunch(2);
+    next = take_bunch(10);
+    raster_hits(7, passed, 0, 10);
+    for (int g = 0; g < 7; g++) begin
+      raster_hits(g, passed, 64 * g, 30);
+      send(g, 0, eob_word(passed));
+    end
+    wait_groups(8'hFF);
+    wait_cycles(30);
+    if (slot_freed) begin
+      set_ready(1);
+      wait_received(passed);
+      wait_cycles(30);
+    end
+    note($sformatf("enabling group 7 at cycle %0d, %s", cycle,
+                   slot_freed ? $sformatf("bunch %0d sent", passed)
+                              : $sformatf("bunch %0d being read with frame_ready at 0", passed)));
+    configure(8'hFF, 4096, 1);
+    follow = 8'h80;
+    raster_hits(7, passed, 10, 5);
+    send(7, 0, eob_word(passed));
+    for (int g = 0; g < 8; g++) begin
+      raster_hits(g, next, 64 * g + 32, 4);
+      send(g, 0, eob_word(next));
+    end
+    wait_groups(8'hFF);
+    set_ready(1);
+    wait_frames();
+    follow = 8'h00;
+    index = find_record(passed);
+    if (index >= recs.size() || !recs[index].received || recs[index].count_seen != 210)
+      fail($sformatf("bunch %0d is not sent with the 210 hits of groups 0 to 6", passed));
+    index = find_record(next);
+    if (index >= recs.size() || !recs[index].received || recs[index].count_seen != 32
+        || recs[index].group_sent(7) != 4)
+      fail($sformatf("bunch %0d is not sent whole with group 7", next));
+    note($sformatf("bunch %0d sent once without group 7, bunch %0d whole", passed, next));
+  endtask
+
+  // Group 7, masked, sends 20 of its 30 hits of a bunch and, once enabled, the last 10.
+  // The frame holds those 10 and must flag the bunch as possibly incomplete.
+  task automatic enable_inside_bunch();
+    int bunch;
+    int index;
+    configure(8'h7F, 4096);
+    set_ready(1);
+    bunch = take_bunch(3);
+    raster_hits(7, bunch, 0, 20);
+    wait_groups(8'hFF);
+    note($sformatf("enabling group 7 at cycle %0d, after 20 of its 30 hits of bunch %0d", cycle, bunch));
+    configure(8'hFF, 4096, 1);
+    follow = 8'h80;
+    raster_hits(7, bunch, 20, 10);
+    send(7, 0, eob_word(bunch));
+    for (int g = 0; g < 7; g++) begin
+      raster_hits(g, bunch, 64 * g, 3);
+      send(g, 0, eob_word(bunch));
+    end
+    wait_groups(8'hFF);
+    wait_frames();
+    follow = 8'h00;
+    index = find_record(bunch);
+    if (index >= recs.size() || !recs[index].received || recs[index].count_seen != 31)
+      fail($sformatf("bunch %0d is not sent with the last 10 hits of group 7", bunch));
+    if (!recs[index].partial_seen)
+      fail($sformatf("bunch %0d, joined by group 7 midway, is not flagged partial", bunch));
+    note($sformatf("bunch %0d sent with the last 10 hits of group 7 and flagged partial", bunch));
   endtask
 
   // Sequences in one process
@@ -1857,6 +2246,9 @@ module evb_tb;
     // all pages free after the resets
     configure(8'h7F, 4096);
     check_store_empty(1, 8'h7F);
+
+    reset_between_eobs();
+    reset_inside_bunch();
     finish_test();
   endtask
 
@@ -2015,6 +2407,11 @@ module evb_tb;
     wait_frames();
     check_counters();
 
+    // group 7 enabled behind a complete bunch, and in the middle of one
+    enable_after_close(0);
+    enable_after_close(1);
+    enable_inside_bunch();
+
     // all pages free after the disables
     check_store_empty(5, 8'hFF);
     finish_test();
@@ -2086,6 +2483,7 @@ module evb_tb;
     wait_groups(8'hFF);
     wait_frames();
     note("36 bunches with a lost EOB marker, then 36 whole ones");
+    lost_eob_far_apart();
     finish_test();
   endtask
 
@@ -2467,6 +2865,9 @@ module evb_tb;
     for (int g = 0; g < 8; g++) begin
       pointer[g] = -1;
       words_sent[g] = 0;
+      quiet_low[g] = 0;
+      quiet_high[g] = 0;
+      join_state[g] = 1;
     end
     clear_tallies();
     ready_random = new(64'd1);

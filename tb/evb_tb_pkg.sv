@@ -113,6 +113,10 @@ package evb_tb_pkg;
     bit          overflow_ok;
     bit          bx_unknown;
 
+    // groups whose first word since a core reset or an enable landed here, surely or perhaps
+    bit [7:0]    first_sure;
+    bit [7:0]    first_maybe;
+
     // hits kept under the limits in force at each transfer
     int          kept;
     bit          kept_known;
@@ -123,6 +127,7 @@ package evb_tb_pkg;
     longint      header_edge;
     bit          received;
     int          count_seen;
+    bit          partial_seen;
 
     function new(int bunch, int position, longint at_edge);
       id = bunch;
@@ -143,12 +148,15 @@ package evb_tb_pkg;
       limit_moved = 0;
       overflow_ok = 0;
       bx_unknown = 0;
+      first_sure = 8'd0;
+      first_maybe = 8'd0;
       kept = 0;
       kept_known = 1;
       close_edge = 0;
       header_edge = 0;
       received = 0;
       count_seen = 0;
+      partial_seen = 0;
     endfunction
 
     function void add_hit(hit_key_t key, longint at_edge);
@@ -233,8 +241,8 @@ package evb_tb_pkg;
         hits = int'(word[39:27]);
         if (hits > 4096 && error == "")
           error = $sformatf("header counts %0d hits, above 4096", hits);
-        if (word[16:0] != 0 && error == "")
-          error = "header bits 16:0 are not 0";
+        if (word[15:0] != 0 && error == "")
+          error = "header bits 15:0 are not 0";
       end
 
       // decode what has arrived
