@@ -197,6 +197,39 @@ module evb_arbiter (
         end
     endgenerate
 
+    // Close the opened slot of a group that has had no word for three steps of a
+    // free-running prescaler, 2,049 to 3,072 cycles. Every input is a flop, so the
+    // close reaches the position update no later than a word's compare.
+    reg  [9:0]   prescale;
+    reg          step;
+    reg  [15:0]  quiet;
+    reg  [7:0]   expire;
+    wire [7:0]   idle = group_active & ~at_open & ~head_valid;
+
+    always @* begin
+        for (i = 0; i < 8; i = i + 1) begin
+            expire[i] = idle[i] & step & quiet[2 * i + 1];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prescale <= 10'd0;
+            step <= 1'b0;
+            quiet <= 16'd0;
+        end else begin
+            prescale <= prescale + 10'd1;
+            step <= &prescale;
+            for (i = 0; i < 8; i = i + 1) begin
+                if (!idle[i] || expire[i]) begin
+                    quiet[2 * i +: 2] <= 2'd0;
+                end else if (step) begin
+                    quiet[2 * i +: 2] <= quiet[2 * i +: 2] + 2'd1;
+                end
+            end
+        end
+    end
+
     // Open the next slot for the lowest group that asks
     reg  [7:0]   open_grant;
 
@@ -293,7 +326,8 @@ module evb_arbiter (
 
     // Advance positions; an inactive group waits at the next unopened slot
     wire [5:0]   open_next = open_pointer + {5'd0, opening};
-    wire [7:0]   advance = close | skip;
+    wire [7:0]   leave_missing = skip | expire;
+    wire [7:0]   advance = close | leave_missing;
     reg  [47:0]  position_next;
     reg  [7:0]   at_open_next;
 
@@ -373,7 +407,7 @@ module evb_arbiter (
 
     // Record the bunch ID of an opened slot
     reg  [7:0]   skip_taken;
-    reg  [39:0]  skip_slot;
+    reg  [39:0]  taken_slot;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -381,7 +415,7 @@ module evb_arbiter (
             skip_taken <= 8'd0;
         end else begin
             table_write <= opening;
-            skip_taken <= skip;
+            skip_taken <= leave_missing;
         end
     end
 
@@ -389,7 +423,7 @@ module evb_arbiter (
         table_slot <= open_pointer[4:0];
         table_id <= open_id;
         for (i = 0; i < 8; i = i + 1) begin
-            skip_slot[5 * i +: 5] <= place[6 * i +: 5];
+            taken_slot[5 * i +: 5] <= place[6 * i +: 5];
         end
     end
 
@@ -403,7 +437,7 @@ module evb_arbiter (
         end
     end
 
-    // Mark the groups that skipped a slot, after clearing a slot opened a cycle before
+    // Mark the groups that closed a slot as missing, after clearing a slot opened a cycle before
     always @(posedge clk) begin
         for (entry = 0; entry < 32; entry = entry + 1) begin
             if (table_write && table_slot == entry[4:0]) begin
@@ -412,13 +446,14 @@ module evb_arbiter (
         end
         for (i = 0; i < 8; i = i + 1) begin
             if (skip_taken[i]) begin
-                missing[8 * skip_slot[5 * i +: 5] + i] <= 1'b1;
+                missing[8 * taken_slot[5 * i +: 5] + i] <= 1'b1;
             end
         end
     end
 
     // Count discards with one bit per group: a group drops words only while inactive,
-    // and discards them only while active
+    // and discards them only while active. Missing closes are counted from their marks,
+    // a cycle later, so that the timeout adds no gate behind the compare.
     reg  [3:0]   discarded_count;
     reg  [3:0]   missing_count;
     reg  [3:0]   discarded_sum;
@@ -429,7 +464,7 @@ module evb_arbiter (
         missing_sum = 4'd0;
         for (i = 0; i < 8; i = i + 1) begin
             discarded_sum = discarded_sum + {3'd0, discard[i] | drop[i]};
-            missing_sum = missing_sum + {3'd0, skip[i]};
+            missing_sum = missing_sum + {3'd0, skip_taken[i]};
         end
     end
 

@@ -1830,6 +1830,7 @@ module evb_tb;
   // their next bunch, 2,200 IDs on, arrives
   task automatic lost_eob_far_apart();
     longint start;
+    longint alone;
     int     first;
     set_ready(1);
     first = recs.size();
@@ -1842,6 +1843,15 @@ module evb_tb;
     wait_frames();
     if (recs[first].id != 100 || recs[first].missing != 8'h01 || !recs[first].received)
       fail("bunch 100 is not sent with group 0 missing");
+
+    // the header follows the close within the latency budget
+    foreach (recs[first].sent[i])
+      if (recs[first].sent[i][21:19] == 0)
+        alone = recs[first].header_edge - recs[first].sent_edge[i];
+    note($sformatf("header of bunch 100 on frame_data %0d cycles after the last word of group 0", alone));
+    if (alone < QUIET_FIRST_CLOSE || alone > QUIET_CLOSED + 1 + 11)
+      fail($sformatf("header of bunch 100 comes %0d cycles after the last word of group 0, outside %0d to %0d",
+                     alone, QUIET_FIRST_CLOSE, QUIET_CLOSED + 1 + 11));
     expect_whole_from(first + 1, "the lost EOB marker");
   endtask
 
