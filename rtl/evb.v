@@ -132,6 +132,7 @@ module evb #(
     wire [4:0]   header_slot;
     wire [11:0]  slot_bunch_id;
     wire [7:0]   slot_missing;
+    wire         slot_partial;
 
     evb_arbiter u_arbiter (
         .clk             (clk),
@@ -150,6 +151,7 @@ module evb #(
         .read_slot       (header_slot),
         .read_bunch_id   (slot_bunch_id),
         .read_missing    (slot_missing),
+        .read_partial    (slot_partial),
         .count_discarded (count_discarded),
         .count_missing   (count_missing)
     );
@@ -269,6 +271,7 @@ module evb #(
         .entry_overflow  (entry_overflow),
         .entry_bunch_id  (slot_bunch_id),
         .entry_missing   (slot_missing),
+        .entry_partial   (slot_partial),
         .entry_bx        (slot_bx),
         .link_page       (link_page),
         .link_next       (link_next),

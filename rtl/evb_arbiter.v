@@ -21,6 +21,7 @@ module evb_arbiter (
     input  wire [4:0]   read_slot,
     output wire [11:0]  read_bunch_id,
     output wire [7:0]   read_missing,
+    output wire         read_partial,
     // counter increments
     output wire [3:0]   count_discarded,
     output wire [3:0]   count_missing
@@ -139,6 +140,7 @@ module evb_arbiter (
     reg  [5:0]   open_pointer;
     reg  [383:0] bunch_ids;
     reg  [255:0] missing;
+    reg  [31:0]  partial;
 
     // Group positions: the slot of the next word, and the bunch ID its words are compared with.
     // A group that was inactive in the last cycle stands at the open pointer, whatever its
@@ -375,6 +377,9 @@ module evb_arbiter (
         end
     end
 
+    // A word that lands in a slot: a hit or EOB marker of its bunch, or the word that opens it
+    wire [7:0]   landing = request | close | open_grant;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open_pointer <= 6'd0;
@@ -382,7 +387,7 @@ module evb_arbiter (
             at_open <= 8'hFF;
             joining <= 8'hFF;
         end else begin
-            joining <= ~group_active | (joining & ~(request | close | open_grant));
+            joining <= ~group_active | (joining & ~landing);
             open_pointer <= open_next;
             position <= position_next;
             at_open <= at_open_next;
@@ -407,15 +412,18 @@ module evb_arbiter (
 
     // Record the bunch ID of an opened slot
     reg  [7:0]   skip_taken;
+    reg  [7:0]   first_taken;
     reg  [39:0]  taken_slot;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_write <= 1'b0;
             skip_taken <= 8'd0;
+            first_taken <= 8'd0;
         end else begin
             table_write <= opening;
             skip_taken <= leave_missing;
+            first_taken <= joining & landing;
         end
     end
 
@@ -447,6 +455,20 @@ module evb_arbiter (
         for (i = 0; i < 8; i = i + 1) begin
             if (skip_taken[i]) begin
                 missing[8 * taken_slot[5 * i +: 5] + i] <= 1'b1;
+            end
+        end
+    end
+
+    // Flag a slot that takes the first word of a group since a core reset or its enable
+    always @(posedge clk) begin
+        for (entry = 0; entry < 32; entry = entry + 1) begin
+            if (table_write && table_slot == entry[4:0]) begin
+                partial[entry] <= 1'b0;
+            end
+        end
+        for (i = 0; i < 8; i = i + 1) begin
+            if (first_taken[i]) begin
+                partial[taken_slot[5 * i +: 5]] <= 1'b1;
             end
         end
     end
@@ -485,5 +507,6 @@ module evb_arbiter (
     assign open_slot = open_pointer;
     assign read_bunch_id = bunch_ids[12 * read_slot +: 12];
     assign read_missing = missing[8 * read_slot +: 8];
+    assign read_partial = partial[read_slot];
 
 endmodule

@@ -20,6 +20,7 @@ module evb_sequencer (
     input  wire         entry_overflow,
     input  wire [11:0]  entry_bunch_id,
     input  wire [7:0]   entry_missing,
+    input  wire         entry_partial,
     input  wire [11:0]  entry_bx,
     output wire [6:0]   link_page,
     input  wire [6:0]   link_next,
@@ -297,14 +298,14 @@ module evb_sequencer (
     end
 
     // Queue headers with a flag for a frame without hits
-    reg  [47:0]  headers [0:3];
+    reg  [48:0]  headers [0:3];
     reg  [1:0]   header_write;
     reg  [1:0]   header_read;
 
     // Write the free header place in every idle cycle; only a start moves header_write
     always @(posedge clk) begin
         if (!busy && !header_count[2]) begin
-            headers[header_write] <= {~entry_has_page, entry_bunch_id, entry_bx, entry_count, entry_missing, entry_truncated, entry_overflow};
+            headers[header_write] <= {~entry_has_page, entry_bunch_id, entry_bx, entry_count, entry_missing, entry_truncated, entry_overflow, entry_partial};
         end
     end
 
@@ -312,7 +313,7 @@ module evb_sequencer (
     reg          header_phase;
     reg          header_waiting;
     reg          queue_waiting;
-    wire [47:0]  header_head = headers[header_read];
+    wire [48:0]  header_head = headers[header_read];
     wire [91:0]  queue_head = queue[queue_read];
     wire         stream_valid = header_phase ? header_waiting : queue_waiting;
     reg          out_valid;
@@ -320,7 +321,7 @@ module evb_sequencer (
     wire         transfer = stream_valid & out_free;
     wire         take_header = transfer & header_phase;
     wire         take_item = transfer & ~header_phase;
-    wire         frame_end = header_phase ? header_head[47] : queue_head[91];
+    wire         frame_end = header_phase ? header_head[48] : queue_head[91];
     wire [2:0]   header_count_next = header_count + {2'd0, start} - {2'd0, take_header};
     wire [3:0]   queue_count_next = queue_count + {3'd0, arrive0} + {3'd0, arrive1} - {3'd0, take_item};
 
@@ -391,7 +392,7 @@ module evb_sequencer (
             out_header <= header_phase;
             out_last <= frame_end;
             out_count <= queue_head[90:88];
-            out_payload <= header_phase ? {41'd0, header_head[46:0]} : queue_head[87:0];
+            out_payload <= header_phase ? {40'd0, header_head[47:0]} : queue_head[87:0];
             out_base <= base_select;
         end
     end
@@ -408,7 +409,7 @@ module evb_sequencer (
     assign read_address = address_command;
     assign seq_valid = out_valid;
     assign seq_header = out_header;
-    assign seq_header_word = {out_payload[46:0], 17'd0};
+    assign seq_header_word = {out_payload[47:0], 16'd0};
     assign seq_count = out_count;
     assign seq_hits = out_payload;
     assign seq_base = out_base;
