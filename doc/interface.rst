@@ -194,6 +194,15 @@ Every later word is compared with the bunch ID of the group's slot:
 - newer: the group closes its slot as missing (its bit is set in the frame's ``missing`` field,
   and ``MISSING_EOB`` counts it), moves on to the next slot and compares again in the next cycle.
 
+A group also closes its slot as missing, as a newer word would, when it stands at an opened slot
+with no word waiting for it. This time is counted in steps of a free-running prescaler of 1,024
+cycles, and the third step closes the slot, so the group has been without a word for 2,049 to
+3,072 cycles. At the ports the time counts from the later of two edges: the one that took the
+group's last word and the one that took the word that opened the slot. A word of the group
+taken up to 2,049 cycles after that edge still finds the slot open, and a word taken 3,073
+cycles or more after it finds the group at the next slot, provided that neither word waited in
+the block behind others. A group at a slot not yet opened does not time out.
+
 A word that reaches a slot not yet opened is discarded and counted when its bunch is not newer
 than the youngest bunch in flight. A group that is enabled, or that leaves a core reset, starts
 at the next slot not yet opened. Until its first word matches or opens a slot, it opens no slot
@@ -205,11 +214,25 @@ A bunch is complete when every enabled group has closed its slot. A group that i
 a bunch waits for it leaves that bunch once all the words that it had already taken have been
 stored, so the bunch completes without it.
 
+A bunch that takes the first word of a group since a core reset, or since the group was
+enabled, is flagged ``partial`` in its header, because the group may have sent hits of it
+before. The flag is set by a stored hit, by an EOB marker that closes the slot, and by the word
+that opens the slot. The first bunch after every core reset is therefore flagged.
+
 In normal traffic every slot holds exactly one bunch and no frame flags a missing group. After a
 core reset in mid-traffic, a lost EOB marker, or a group enabled in mid-traffic, the frames of the
 bunches then in flight may lack hits or be flagged, and a bunch that a group reaches only as
-older may have no frame. From the first bunch that every enabled group starts after the event,
-frames are complete again.
+older may have no frame. A group left one slot behind closes that slot with its next word when
+the IDs of consecutive bunches differ by less than 2,048, and by the timeout when they differ by
+more. The timeout comes in time when the group's last word of one bunch and its first word of the
+next lie at least 3,073 cycles apart, which holds when it sends each bunch within 1,024 cycles of
+its trigger. From the first bunch that every enabled group starts after the event, frames are
+complete again.
+
+Because of the timeout, a group that sends the words of one bunch more than 2,049 cycles apart,
+or starts a bunch that long after another group opened it, can lose the rest of that bunch. An
+enabled group that sends nothing holds every bunch for up to 3,072 cycles, so a column group
+that has failed must be disabled.
 
 Storage and drops
 ~~~~~~~~~~~~~~~~~
@@ -265,7 +288,11 @@ word.
    * - 17
      - ``overflow``
      - at least one hit of the bunch was dropped for want of a page
-   * - 16:0
+   * - 16
+     - ``partial``
+     - the bunch took the first word of a group since a core reset or since that group was
+       enabled, so it may lack hits of that group (see Bunch alignment)
+   * - 15:0
      - 0
      -
 

@@ -27,8 +27,9 @@ Data flow
        head buffer beside the arbiter and are returned as credits
      - FIFO entries, clock gated in halves of 16 flops
    * - ``evb_arbiter``
-     - head buffers, bunch-ID compare, 8:2 round robin over heads that hold hits, two lane buses
-     - head buffers, slot IDs, rotate pointer
+     - head buffers, bunch-ID compare, 8:2 round robin over heads that hold hits, two lane buses,
+       timeout of idle groups, missing and partial flags
+     - head buffers, slot IDs, rotate pointer, idle counters, flag tables
    * - ``evb_alloc``
      - bunch table, page link table, free-page map, lane choice, two writes a cycle, truncation
      - 32 entries, 128 x 7 link flops, 128 map flops; entries clock gated
@@ -93,6 +94,23 @@ next word and advances it when it pops an EOB marker, or when a word of a newer 
 slot as missing. A group may enter a slot only while it is less than 32 slots ahead of the oldest
 slot not yet freed, counted from the freed slot and not from the oldest unread one, because the
 sequencer still walks the entry of the slot it reads.
+
+A group that stands at an opened slot with an empty head buffer closes it as missing, as a newer
+word would, once it has been idle for three steps of a free-running prescaler of 1,024 cycles.
+The FIFO sends a word to an empty head buffer in the next cycle, so an empty buffer means an
+empty FIFO within the prescaler's resolution. Each group has a 2-bit count of steps, and the
+close is formed from flops alone (enable copy, open flag, head valid, prescaler step and count),
+so it enters the position update beside the compare of a word without lengthening it. The
+``MISSING_EOB`` increments are summed from the registered missing marks, a cycle later. The
+window of 2,049 to 3,072 cycles keeps the close clear of gaps inside a bunch and ahead of the next
+trigger when bunch IDs lie more than half the range apart (4,098 cycles at the least). The
+timeout adds 27 flops.
+
+Beside the missing masks the arbiter keeps a partial bit for each slot. It is cleared when the
+slot opens, and set a cycle after a group in its joining state (after a core reset or its enable)
+lands a word there: a hit of the slot's bunch, a closing EOB marker, or the word that opens the
+slot. The bit is read with the missing mask into the header. The table takes 32 flops, the
+registered landings 8, and each of the sequencer's four header places one more.
 
 A popped EOB marker becomes a token that reaches the join only after every hit that its group
 popped before it has been counted in the bunch entry. A disable takes the same path, so a bunch
@@ -362,3 +380,12 @@ rules, which the RTL follows:
   page. The hit count counts stored hits only.
 - A write reaching the macro three edges after the allocator still keeps read after write; four
   edges break it. The planned two edges leave one edge of margin.
+
+Two rules were added after the models and are not in them. They are checked by the testbench
+only:
+
+- A group at an opened slot without a word closes it as missing after the timeout, exactly as a
+  newer word would. A group at a slot not yet opened never times out, so the timeout cannot
+  move a group past the open pointer or close a slot before it holds a bunch.
+- A slot's partial bit is cleared in the same edge that records its bunch ID, and a landing
+  in that edge sets it, so the word that opens a slot flags it.

@@ -37,7 +37,7 @@ waits, ``frame_valid`` must stay 1 and ``frame_data`` must not change. The decod
 header, then decodes near and far codes as their bits arrive, and a frame ends after exactly
 ``1 + ceil((n + 16) / 64)`` words for ``n`` code bits. A whole frame must have:
 
-- header bits 16:0 at 0 and a hit count of at most 4096,
+- header bits 15:0 at 0 and a hit count of at most 4096,
 - the first hit of each group coded far, and every other hit coded near exactly when both
   differences fit in four bits,
 - zero bits between the last code and the CRC field,
@@ -49,7 +49,17 @@ bunch ID stores a hit or closes the slot, an older word is discarded, and a newe
 the slot as missing and moves on. Disabled groups are discarded. From this the testbench keeps
 one expected bunch for each slot, in arrival order, with the hits sent to it (as a multiset of
 group, row, column and time over threshold), its missing mask, the truncation limits in force
-while its hits arrived, and the edges of its first word and of its last close.
+while its hits arrived, the groups whose first word since a core reset or an enable landed in
+it, and the edges of its first word and of its last close.
+
+A group left alone at an opened slot closes it as missing by the timeout. The model closes the
+slot once 3,137 edges (3,073 and 64 for words that waited in the block) have passed without a
+word of the group since the later of its last transfer and the slot's first word, and accepts a
+frame of the slot from 2,051 edges on. A run whose traffic gives such a group a word between
+2,050 and 3,137 edges fails, because the block may then go either way. A group enabled while
+the block is idle, or in a window in which it sent nothing and no bunch opened, starts at the
+next slot: it opens no slot while a settled group is enabled, and its words of a bunch already
+opened are discarded.
 
 Each frame must be the next expected bunch, with these checks:
 
@@ -63,6 +73,9 @@ Each frame must be the next expected bunch, with these checks:
 - where a page shortage is possible, every lost hit is flagged, ``overflow`` is set only there,
   and ``truncated`` only where a limit was reached,
 - the ``missing`` field equals the model's mask,
+- the ``partial`` flag is 1 where a group's first word since a core reset or its enable surely
+  landed in the bunch, 0 where none can have, and either value where the model cannot tell
+  (bunches in flight across a core reset, and words that a group sent during its enable window),
 - ``bx`` is one of the values of the bunch counter between the bunch's last close and the
   edge that put the header on ``frame_data``. The counter is modelled from ``bcr`` and the
   cycles: cleared by ``bcr`` and by the core reset, one step every second cycle, ``bcr``
@@ -73,11 +86,12 @@ Events relax these checks only where the Interface document allows it. After a c
 bunches then in flight may be absent, may lack any hit and may flag any group as missing, but
 may only hold hits that were sent to them after the reset. While an enable or disable may or may
 not have reached the core (from the start of the APB write until ``STATUS`` bit 1 has returned to
-0), the bunches then open may lack hits of that group. For a disable, the hits kept must be the
-first ones that the group sent, and must include every hit that it sent more than ten cycles
-before the write. The missing bit of a disabled group must stay 0. While a new truncation limit
-may or may not apply, both limits are allowed. Bunches that every enabled group starts after
-such a window are checked exactly again.
+0), the bunches then open may lack hits of that group, for an enable only once the group sends a
+word in that window. For a disable, the hits kept must be the first ones that the group sent,
+and must include every hit that it sent more than ten cycles before the write. The missing bit
+of a disabled group must stay 0. While a new truncation limit may or may not apply, both limits
+are allowed. Bunches that every enabled group starts after such a window are checked exactly
+again.
 
 At the end of every run the testbench lets all frames out and reads the counters. They are
 compared with the frames since the last core reset:
@@ -160,7 +174,12 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
        written again. A counter read starts in the first ``pclk`` cycle after the reset and the
        groups offer words in the first ``clk`` cycle. The first bunches after the reset must use
        the new limit and the mask. A second reset cuts a frame. Then one bunch of 4,080 hits must
-       be stored whole.
+       be stored whole. Then triggers 2,200 crossings (4,400 cycles) apart, bunch IDs 100, 2300,
+       404 and on: a third reset comes after group 0 has closed bunch 100 and before groups 1
+       to 6 have, which open slot 0 with it after the reset. Group 0 must leave that slot by the
+       timeout, and every bunch from 2300 on must be sent whole. Last, group 0 sends 20 of its
+       30 hits of a bunch before a fourth reset and 10 after it, which open slot 0, and the
+       frame must be flagged ``partial``.
      - DR-3, DR-4
      -
    * - apb_reset
@@ -175,7 +194,13 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
      - ``+test=enable``
      - Group 3 disabled while it alone holds a bunch open and sends a hit every cycle, group 6
        while it sends a hit every third cycle and the others go on; both enabled again in
-       mid-traffic. Then one bunch of 4,080 hits must be stored whole, so no page was lost.
+       mid-traffic. Then group 7 is masked while it sends the first hits of a bunch that groups
+       0 to 6 complete, and is enabled while that frame is stalled with ``frame_ready`` at 0,
+       and again, with a new bunch, after the frame was sent. It sends the rest of the bunch and
+       the next bunch with the others: the first bunch must be sent once without group 7, the
+       second whole and flagged ``partial``. Group 7 is then enabled after 20 of its 30 hits of a
+       bunch, and the frame must hold the last 10 and be flagged ``partial``. Then one bunch of
+       4,080 hits must be stored whole, so no page was lost.
      - DR-5, DR-3
      -
    * - lost_eob
@@ -184,7 +209,10 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
        sends nothing for a bunch, a late hit and a repeated EOB marker of passed bunches. Each
        frame and every counter must equal the reference model's. Then 36 bunches in which one
        group in turn loses its EOB marker, so that every slot carries a missing bit, and 36
-       whole bunches, whose frames must flag no group.
+       whole bunches, whose frames must flag no group. Last, triggers 2,200 crossings (4,400
+       cycles) apart, bunch IDs 100, 2300, 404 and on, with group 0's EOB marker of bunch 100
+       lost: the header of bunch 100 must follow group 0's last word by 2,051 to 3,085 cycles,
+       with group 0 missing, and every later bunch must be sent whole.
      - DR-3
      -
    * - one_page
@@ -199,7 +227,9 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
        newer one takes 104 and 105 from the low end of the map. In the second, an older bunch
        on pages 0 to 9 is sent while a newer one holds 10 to 127. Three single hits put the
        newer bunch's second half one word ahead, and hits in pairs from two groups then make
-       that half take pages 9 and 8 alone from the high end. Each of these frames must hold
+       that half take pages 9 and 8 alone from the high end. While each newer bunch fills,
+       group 0 holds the older one open with an EOB marker of a passed bunch every 1,000 cycles,
+       which is discarded, so that it does not time out. Each of these frames must hold
        every hit exactly once. Last, lane races (see Coverage and mutants) put half 0 of a
        bunch 41 hits ahead of half 1, and then half 1 of another bunch 17 hits ahead of half 0,
        so that the lagging half moves on to pages inside its chain. Every frame of the races
@@ -247,8 +277,8 @@ Results
 -------
 
 Against the RTL of ``rtl/files.f`` at the time of writing, in the open simulator and in the
-team's simulator alike, except that the ``capacity`` run counts 13,196 cycles and the
-``one_page`` run 31,018 in the latter:
+team's simulator alike, except that the ``capacity`` run counts 13,196 cycles, the ``one_page``
+run 31,018 and the ``enable`` run 9,713 in the latter:
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +303,7 @@ team's simulator alike, except that the ``capacity`` run counts 13,196 cycles an
    * - core_reset
      - pass
      -
-     - 9,340
+     - 27,744
    * - apb_reset
      - pass
      -
@@ -281,11 +311,11 @@ team's simulator alike, except that the ``capacity`` run counts 13,196 cycles an
    * - enable
      - pass
      -
-     - 7,917
+     - 9,709
    * - lost_eob
      - pass
      -
-     - 2,207
+     - 20,147
    * - one_page
      - pass
      -
@@ -412,7 +442,9 @@ gaps give, so directed streams must leave enough idle cycles that the block sees
 It takes the page store as ideally packed and flags overflow only where even such a store is
 full. Its encoder codes hits in a given order, and its decoder checks the header, the codes,
 the length, the padding and the CRC. The testbench uses it for the ``lost_eob`` case and for
-the decoder self-test below.
+the decoder self-test below. It applies neither the timeout of a group left alone nor the
+``partial`` flag. The streams of the ``lost_eob`` case leave no group alone for that long, and the
+testbench takes the expected ``partial`` flag of their frames from its own model.
 
 What is not checked
 -------------------
@@ -426,6 +458,11 @@ What is not checked
 - Which bunches survive a core reset or an enable, and with which hits, beyond the allowances
   above. A group that is enabled while it stands ahead of the others is not tried: the
   ``enable`` run holds each word of a disabled group until another group has opened its bunch.
+- The timeout of a group whose slot the model does not know: after a core reset until its first
+  word, and after an enable window in which it sent words or a bunch opened. No run leaves such
+  a group silent at an opened slot for 2,049 cycles.
+- The upper end of the timeout window, other than once in the ``lost_eob`` run. Elsewhere the
+  model only closes a slot 3,137 edges after the group's last word.
 - Words of a disabled group that were still in its FIFO: they may be counted in
   ``WORDS_DISCARDED`` or not, since the Interface document does not say.
 - ``STATUS`` right after an event. Bit 0 may read 0 for a few ``pclk`` cycles after ``rst_n``
