@@ -1844,7 +1844,7 @@ module evb_tb;
     if (recs[first].id != 100 || recs[first].missing != 8'h01 || !recs[first].received)
       fail("bunch 100 is not sent with group 0 missing");
 
-    // the header follows the close within the latency budget
+    // the header comes within the timeout window and the latency budget
     foreach (recs[first].sent[i])
       if (recs[first].sent[i][21:19] == 0)
         alone = recs[first].header_edge - recs[first].sent_edge[i];
