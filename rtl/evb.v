@@ -133,6 +133,7 @@ module evb #(
     wire [11:0]  slot_bunch_id;
     wire [7:0]   slot_missing;
     wire         hold_hits;
+    wire         slot_partial;
 
     evb_arbiter u_arbiter (
         .clk             (clk),
@@ -152,6 +153,7 @@ module evb #(
         .read_slot       (header_slot),
         .read_bunch_id   (slot_bunch_id),
         .read_missing    (slot_missing),
+        .read_partial    (slot_partial),
         .count_discarded (count_discarded),
         .count_missing   (count_missing)
     );
@@ -289,6 +291,7 @@ module evb #(
         .entry_overflow  (entry_overflow),
         .entry_bunch_id  (slot_bunch_id),
         .entry_missing   (slot_missing),
+        .entry_partial   (slot_partial),
         .entry_bx        (slot_bx),
         .link_page       (link_page),
         .link_next       (link_next),

@@ -22,6 +22,7 @@ module evb_arbiter (
     input  wire [4:0]   read_slot,
     output wire [11:0]  read_bunch_id,
     output wire [7:0]   read_missing,
+    output wire         read_partial,
     // counter increments
     output wire [3:0]   count_discarded,
     output wire [3:0]   count_missing
@@ -140,6 +141,7 @@ module evb_arbiter (
     reg  [5:0]   open_pointer;
     reg  [383:0] bunch_ids;
     reg  [255:0] missing;
+    reg  [31:0]  partial;
 
     // Group positions: the slot of the next word, and the bunch ID its words are compared with.
     // A group that was inactive in the last cycle stands at the open pointer, whatever its
@@ -197,6 +199,39 @@ module evb_arbiter (
             assign skip[g] = live & ~at_open[g] & newer;
         end
     endgenerate
+
+    // Close the opened slot of a group that has had no word for three steps of a
+    // free-running prescaler, 2,049 to 3,072 cycles. Every input is a flop, so the
+    // close reaches the position update no later than a word's compare.
+    reg  [9:0]   prescale;
+    reg          step;
+    reg  [15:0]  quiet;
+    reg  [7:0]   expire;
+    wire [7:0]   idle = group_active & ~at_open & ~head_valid;
+
+    always @* begin
+        for (i = 0; i < 8; i = i + 1) begin
+            expire[i] = idle[i] & step & quiet[2 * i + 1];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prescale <= 10'd0;
+            step <= 1'b0;
+            quiet <= 16'd0;
+        end else begin
+            prescale <= prescale + 10'd1;
+            step <= &prescale;
+            for (i = 0; i < 8; i = i + 1) begin
+                if (!idle[i] || expire[i]) begin
+                    quiet[2 * i +: 2] <= 2'd0;
+                end else if (step) begin
+                    quiet[2 * i +: 2] <= quiet[2 * i +: 2] + 2'd1;
+                end
+            end
+        end
+    end
 
     // Open the next slot for the lowest group that asks
     reg  [7:0]   open_grant;
@@ -294,7 +329,8 @@ module evb_arbiter (
 
     // Advance positions; an inactive group waits at the next unopened slot
     wire [5:0]   open_next = open_pointer + {5'd0, opening};
-    wire [7:0]   advance = close | skip;
+    wire [7:0]   leave_missing = skip | expire;
+    wire [7:0]   advance = close | leave_missing;
     reg  [47:0]  position_next;
     reg  [7:0]   at_open_next;
 
@@ -342,6 +378,9 @@ module evb_arbiter (
         end
     end
 
+    // A word that lands in a slot: a hit or EOB marker of its bunch, or the word that opens it
+    wire [7:0]   landing = request | close | open_grant;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open_pointer <= 6'd0;
@@ -349,7 +388,7 @@ module evb_arbiter (
             at_open <= 8'hFF;
             joining <= 8'hFF;
         end else begin
-            joining <= ~group_active | (joining & ~(request | close | open_grant));
+            joining <= ~group_active | (joining & ~landing);
             open_pointer <= open_next;
             position <= position_next;
             at_open <= at_open_next;
@@ -374,15 +413,18 @@ module evb_arbiter (
 
     // Record the bunch ID of an opened slot
     reg  [7:0]   skip_taken;
-    reg  [39:0]  skip_slot;
+    reg  [7:0]   first_taken;
+    reg  [39:0]  taken_slot;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_write <= 1'b0;
             skip_taken <= 8'd0;
+            first_taken <= 8'd0;
         end else begin
             table_write <= opening;
-            skip_taken <= skip;
+            skip_taken <= leave_missing;
+            first_taken <= joining & landing;
         end
     end
 
@@ -390,7 +432,7 @@ module evb_arbiter (
         table_slot <= open_pointer[4:0];
         table_id <= open_id;
         for (i = 0; i < 8; i = i + 1) begin
-            skip_slot[5 * i +: 5] <= place[6 * i +: 5];
+            taken_slot[5 * i +: 5] <= place[6 * i +: 5];
         end
     end
 
@@ -404,7 +446,7 @@ module evb_arbiter (
         end
     end
 
-    // Mark the groups that skipped a slot, after clearing a slot opened a cycle before
+    // Mark the groups that closed a slot as missing, after clearing a slot opened a cycle before
     always @(posedge clk) begin
         for (entry = 0; entry < 32; entry = entry + 1) begin
             if (table_write && table_slot == entry[4:0]) begin
@@ -413,13 +455,28 @@ module evb_arbiter (
         end
         for (i = 0; i < 8; i = i + 1) begin
             if (skip_taken[i]) begin
-                missing[8 * skip_slot[5 * i +: 5] + i] <= 1'b1;
+                missing[8 * taken_slot[5 * i +: 5] + i] <= 1'b1;
+            end
+        end
+    end
+
+    // Flag a slot that takes the first word of a group since a core reset or its enable
+    always @(posedge clk) begin
+        for (entry = 0; entry < 32; entry = entry + 1) begin
+            if (table_write && table_slot == entry[4:0]) begin
+                partial[entry] <= 1'b0;
+            end
+        end
+        for (i = 0; i < 8; i = i + 1) begin
+            if (first_taken[i]) begin
+                partial[taken_slot[5 * i +: 5]] <= 1'b1;
             end
         end
     end
 
     // Count discards with one bit per group: a group drops words only while inactive,
-    // and discards them only while active
+    // and discards them only while active. Missing closes are counted from their marks,
+    // a cycle later, so that the timeout adds no gate behind the compare.
     reg  [3:0]   discarded_count;
     reg  [3:0]   missing_count;
     reg  [3:0]   discarded_sum;
@@ -430,7 +487,7 @@ module evb_arbiter (
         missing_sum = 4'd0;
         for (i = 0; i < 8; i = i + 1) begin
             discarded_sum = discarded_sum + {3'd0, discard[i] | drop[i]};
-            missing_sum = missing_sum + {3'd0, skip[i]};
+            missing_sum = missing_sum + {3'd0, skip_taken[i]};
         end
     end
 
@@ -451,5 +508,6 @@ module evb_arbiter (
     assign open_slot = open_pointer;
     assign read_bunch_id = bunch_ids[12 * read_slot +: 12];
     assign read_missing = missing[8 * read_slot +: 8];
+    assign read_partial = partial[read_slot];
 
 endmodule
