@@ -1945,6 +1945,7 @@ module evb_tb;
     set_ready(1);
     wait_frames();
     overflow_possible = 0;
+  endtask
 
   // Bunch alignment after events
   // Triggers come 2,200 crossings (4,400 cycles) apart, so that the IDs of consecutive
