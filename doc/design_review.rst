@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements by reading and calculation, in three directions:
 ordinary operation, limits, errors and mode changes, and budgets. Each finding below gives its
-failing case, its severity, the fix that the plan and the specification now carry, and the test
-or run that covers it. Bench runs are named as in the verification document (doc/verification.rst).
+failing case, its severity, the fix that the plan and the specification now carry, and the test or
+run that covers it. Bench runs are named as in the verification document (doc/verification.rst).
+Findings DR-14 to DR-19 came from a second reading of the plan by worked cases, after the first
+routed pass; each was first run as a test on the design as it then stood.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +112,63 @@ or run that covers it. Bench runs are named as in the verification document (doc
      - own insertion and skew script on each clock tree, per corner (from the first routed pass);
        open, since the planned trunk and spine are not built and the tree builder's tree reads
        over 3.2 ns (runs/route_base_1.rst, runs/signoff_base_2.rst)
+   * - DR-14
+     - ``rst_n`` is low for one ``clk`` cycle, and the stretched core reset falls between two
+       ``pclk`` edges. The APB side never sees it. A counter read waiting across it finds the
+       core's side of its toggle cleared, takes the request as answered and returns the snapshot
+       of the previous read without ``pslverr``.
+     - major
+     - The core holds a lost-configuration level from its reset until the APB side acknowledges
+       it. The level, not the reset, cancels both handshakes, answers a waiting counter read with
+       ``pslverr`` and starts the full configuration update, and ``cg_ready`` returns within
+       8 ``pclk`` and 8 ``clk`` cycles of any reset.
+     - bench run ``apb_reset`` (24 short pulses at phases over one ``pclk`` period, reads and
+       writes across them); it returned a stale counter before the fix
+   * - DR-15
+     - Triggers are 2,200 crossings apart (IDs 100, 2300, 404). Group 0 loses its EOB marker of
+       bunch 100, or a core reset comes between its EOB and the others'. Bunch 2300 then reads as
+       older than the open bunch 100 and is discarded, and every later bunch after it.
+     - critical
+     - A group that stands at an opened slot with no word waiting for 2,049 to 3,072 cycles
+       closes the slot as missing, before bunch IDs can become ambiguous.
+     - bench runs ``lost_eob`` and ``core_reset`` (both with triggers 4,400 cycles apart);
+       both lost bunch 2300 before the fix
+   * - DR-16
+     - Group 7 is enabled while bunch 50, the only open slot, has been closed by the other groups
+       and is being read. If it joined the youngest open slot, its hits of bunch 50 would land
+       after the header, and after the slot is freed they could open bunch 50 a second time.
+     - major
+     - None needed: an enabled group already starts at the next unopened slot and opens no slot
+       while another enabled group is active, so its words of bunch 50 are discarded.
+     - bench run ``enable`` (both variants, frame stalled and slot freed); passed before any
+       change
+   * - DR-17
+     - The link holds ``frame_ready`` low for 2,200 cycles while bunches of 256 hits arrive at
+       two hits a cycle. Sixteen complete bunches fill the 128 pages, and the next 336 hits are
+       dropped as overflow, though the ports could have held them.
+     - major
+     - While fewer than four pages will be free and the oldest bunch not yet freed is complete,
+       no hits are granted and they wait in the FIFOs. Hits are dropped only while the oldest
+       bunch is incomplete, because its own hits may wait behind the EOB that completes it.
+     - bench run ``backlog`` (link stall, and output at 25%); 336 and 1,106 hits dropped before
+       the fix, none after
+   * - DR-18
+     - Group 0 has sent 20 of its 30 hits of bunch 50 when a core reset empties the store. Its
+       last 10 hits open a slot, all EOB markers follow, and the frame leaves with a matching
+       count and CRC but 20 hits short. A group enabled in the middle of a bunch does the same.
+     - major
+     - A bunch that takes the first word of a group since a core reset or since that group's
+       enable carries the header flag ``partial``.
+     - bench runs ``core_reset`` and ``enable``; the reference model's frames in
+       ``tests/cases``
+   * - DR-19
+     - A core reset cuts a frame after its third word. A receiver that reads only the stream takes
+       the next header as payload, and since codes cross words and frames follow without a gap it
+       has no point at which to find a frame start again. The link block's idle words look like
+       data too.
+     - major
+     - Bits 63:62 of every word carry its type (header, payload, last word, and ``00`` left for
+       the link block's idle words). Codes and CRC use the other 62 bits, and the output budget
+       is counted at 62 bits a word; the reference workload still needs 19 words a frame.
+     - a receiver in the testbench that watches only the port words, in every run, and the
+       cut-frame phase of ``core_reset``; bench self-tests with wrong word types
