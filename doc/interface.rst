@@ -170,8 +170,9 @@ When ``cg_ready[g]`` is 0
 
 ``cg_ready[g]`` is 0 while the core is in reset, after a core reset until the configuration has
 arrived from the APB side (see Resets), and while group g's input FIFO is full. The FIFO holds
-4 words. It fills when the two write lanes are busy with other groups, or when group g has
-reached a bunch 32 slots ahead of the oldest slot not yet freed. A slot is freed once the last
+4 words. It fills when the two write lanes are busy with other groups, when hits wait for free
+pages (see Storage and drops), or when group g has reached a bunch 32 slots ahead of the oldest
+slot not yet freed. A slot is freed once the last
 read of its pages has been issued, before its frame leaves. While ``frame_ready`` is 0 the
 readout still takes up to 8 complete bunches out of the store ahead of their frames, so a group
 gets at least 32 and at most 40 bunches ahead of the oldest frame not yet sent.

@@ -565,6 +565,13 @@ What is not checked
 - The number of hits that the store holds when hits start to wait. The ``backlog`` run reports
   it as ``store_hits_at_wait`` but checks no limit, since the specification gives none. At
   3,978 it lies below the 4,032 that the ``capacity`` run requires before the first overflow.
+- A second core reset that comes within about 100 ns of the APB side seeing the first one's
+  lost-configuration level fall. The core can then clear the second level on the first
+  acknowledge, and the APB side may miss it. Reasoning says that the toggle parity comes back
+  in step, and a sweep of gaps from 20 to 660 ns passed, but no run checks it and there is no
+  proof.
+- The timeout, the ``partial`` flag and the wait for free pages in the protocol models, which
+  were written before these rules and leave them out.
 - Scan shift mode, which the testbench never enters.
 
 Testbench self-test
