@@ -513,6 +513,19 @@ outside a header, and ``code_near`` and ``code_used`` count only while ``code_he
 port can show the bit. Sign-off's proof of this did not end within its time, so the mutant counts
 as a survivor.
 
+On the RTL and testbench of commit 33ea18b, which carry the second review's changes (the type field,
+the lost-configuration level, the slot timeout, the ``partial`` flag and the wait for free
+pages), the same checks read 1,094 of 1,095 lines (99.9%) and 508 of 510 branches (99.6%), with
+the same line and branches left open, and 29 of 30 and 20 of 20 mutants caught, in 69 s and
+286 s. The draw moved with the changed text, so mutant 4 above is no longer drawn.
+
+Mutant 7 of that draw survives and is equivalent at the ports. It holds the parity of the odd
+word of each read pair at 0 in ``word_error`` (``rtl/evb_sequencer.v`` line 246), so a parity
+fault in those words would not be counted in ``CHECK_ERRORS``. The allocator writes every stored
+word with even parity, a word is read only after it is written, and the testbench cannot reach
+inside the memories to corrupt one, so no run can show the change. The check exists for faults
+in the memories themselves, which no run models.
+
 Reference model
 ---------------
 
