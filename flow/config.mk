@@ -106,6 +106,12 @@ export PDN_TCL = $(abspath $(FLOW_DIR)/pdn.tcl)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath $(FLOW_DIR)/scan_stitch.tcl)
 export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/port_buffers.tcl)
 export PLACE_DENSITY = 0.45
+
+# Place by wire length and routability alone. With timing weights the placer
+# drew the cluster's critical logic into the mouths of the bands at the center
+# column's east edge, and global routing left twice the overflow there; the
+# repair after detailed placement still meets the clock without them.
+export GPL_TIMING_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/place_repair.tcl)
 export PRE_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/padding.tcl)
 export MIN_ROUTING_LAYER = met1
