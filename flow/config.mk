@@ -19,9 +19,12 @@ export ADDITIONAL_LEFS = $(SRAM_LEF_COPY)
 export ADDITIONAL_LIBS = $(SRAM_LIB_COPY)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
-# Outline: base, or narrow with a strip cut from the east edge
+# Outline: base, or narrow with a strip cut from the east edge. The core is
+# 200 um wider than at the first routed pass, all of it in the center column:
+# at 3,900 um the cluster spilled into the bands and global routing left
+# 1,806 gcell edges short of tracks at the column's east edge.
 OUTLINE ?= base
-CORE_WIDTH = 3900.08
+CORE_WIDTH = 4100.08
 CORE_HEIGHT = 1311.68
 MACRO_AREA = 2276307.8
 NARROW_STRIP := $(shell awk 'BEGIN {strip = 0.1 * ($(CORE_WIDTH) * $(CORE_HEIGHT) - $(MACRO_AREA)) / $(CORE_HEIGHT); printf "%.2f", 0.46 * int(strip / 0.46 + 0.5)}')
