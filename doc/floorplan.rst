@@ -28,28 +28,32 @@ not route. The allocator cluster is about 0.7 mm2 of cells, so it spilled out
 of the center column into the bands, where every wire between it and the rest
 of the block runs horizontally between the memories, and global routing left
 81,000 tracks of overflow. runs/route_base_1.rst records the experiments. The
-base outline that routes has taller bands and a wider center column::
+first routed pass took taller bands and a column of 836 um in a core 3,900.08 um
+wide. With the RTL of the second design review, the cluster spilled over the
+column's east edge again, and global routing left 1,806 gcell edges short of
+tracks in the three bands there (runs/route_base_2.rst). The base outline now
+gives the column another 200 um::
 
     2 x 416.54 + 200 + 170 + 108 = 1,311.68 um (482 rows)
-    2 x (2 x 683.1 + 40) + 846 + 251 = 3,900.08 um
+    2 x (2 x 683.1 + 40) + 1,016 + 271 = 4,100.08 um
 
 The layout of the second full sign-off run measured 1.047 mm2 of routed cells,
-which is 36.9% of the core less the memories at this outline. The 42% rule then asks for a core of
-4.77 mm2, 3.78 x 1.26 mm at 3:1 (a die of 4.88 mm2). That outline is declared
-at RTL freeze as the target; this base outline is 7% larger in die area and
-is kept until a floorplan at the target routes.
+which was 36.9% of the core less the memories at 3,900 um. The 42% rule then
+asks for a core of 4.77 mm2, 3.78 x 1.26 mm at 3:1 (a die of 4.88 mm2). That
+outline was declared at RTL freeze as the target. The base outline is 12%
+larger in die area and is kept until a floorplan at the target routes.
 
 The narrow outline cuts a strip from the east edge that equals a tenth of the
 core less the memories::
 
     strip = 0.1 x (width x height - 2.276 mm2) / height
 
-``NARROW_STRIP`` is computed in ``flow/config.mk`` (216.66 um for the base
+``NARROW_STRIP`` is computed in ``flow/config.mk`` (236.44 um for the base
 outline) and the utilization rises by the factor 1/0.9. The die has a margin
 of 10.12 um west and east and 10.88 um north and south around the core. Choose
 the outline with ``OUTLINE=base`` or ``OUTLINE=narrow``.
 
-.. list-table:: Outlines with CORE_WIDTH = 3900.08 um
+.. list-table:: Outlines with CORE_WIDTH = 4100.08 um
    :header-rows: 1
 
    * - outline
@@ -57,13 +61,13 @@ the outline with ``OUTLINE=base`` or ``OUTLINE=narrow``.
      - strip (um)
      - east keep-out (um)
    * - base
-     - 3900.08 x 1311.68
+     - 4100.08 x 1311.68
      - none
-     - 251.66
+     - 271.44
    * - narrow
-     - 3683.42 x 1311.68
-     - 216.66
-     - 251.66 from the base edge
+     - 3863.64 x 1311.68
+     - 236.44
+     - 271.44 from the base edge
 
 Page memories
 -------------
