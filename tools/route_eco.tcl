@@ -15,3 +15,16 @@ repair_routed_timing -setup_margin $::env(EVB_ECO_SETUP_MARGIN) -hold_margin $::
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Repair the antennas that the repair's new routes broke, and route again.
+# The rounds above reroute long nets, and the flow's own antenna loop has
+# already run before this hook.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(EVB_ANTENNA_ITERATIONS)} {
+    repair_antennas -ratio_margin $::env(EVB_ANTENNA_MARGIN)
+    detailed_route {*}$::all_args
+    incr antenna_rounds
+}
+puts "routed repair: $antenna_rounds antenna rounds"
+report_worst_slack -max
+report_worst_slack -min
