@@ -73,12 +73,6 @@ to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
 modes = ["func"]
 reason = "APB reset pin, released through the APB reset synchronizer"
 
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.stage2"]
-modes = ["func"]
-reason = "the synchronized core reset also clears the core-side flops of the APB block's synchronizers"
-
 # Supply feed points at the met5 strap ends on the west and east edges,
 # as make pdn-sources writes them from the placed layout
 # Power grid feed points: met5 strap ends on the west and east edges of 3_place.def
