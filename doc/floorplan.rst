@@ -35,7 +35,7 @@ tracks in the three bands there (runs/route_base_2.rst). The base outline now
 gives the column another 200 um::
 
     2 x 416.54 + 200 + 170 + 108 = 1,311.68 um (482 rows)
-    2 x (2 x 683.1 + 40) + 1,016 + 271 = 4,100.08 um
+    20 + 2 x (2 x 683.1 + 40) + 996 + 271 = 4,100.08 um
 
 The layout of the second full sign-off run measured 1.047 mm2 of routed cells,
 which was 36.9% of the core less the memories at 3,900 um. The 42% rule then
@@ -127,9 +127,11 @@ so that their write address pins share the 40 um gap between them. Memory
      - as above
      - as above
 
-The west pair is flush with the west core edge, so no row narrower than 14 um
-is left there without taps; the read address pins of memories 0 and 1 are
-reached through the die margin. The east pair ends at the keep-out, which is
+The west pair stands 20 um east of the west core edge (``EVB_WEST_CHANNEL``),
+which leaves a channel of tapped rows beside the read address and select pins
+of memories 0 and 1. With the pair flush with the edge, those pins faced the
+die margin, no antenna diode could stand near them, and their nets failed the
+antenna rule on the via up to met5. The east pair ends at the keep-out, which is
 150 um or the strip plus 35 um, whichever is wider, counted from the base east
 edge. Memories therefore keep their place in both outlines, and the narrow one
 still has a tapped channel east of them. The center column is what is left
@@ -177,7 +179,14 @@ The allocator, join, sequencer, arbiter and compressor have no fence. A fence
 around the allocator at 55% pushed the rest of the cluster into the bands, and
 a fence over the head buffers' logic made a block on which all FIFO wiring
 converged (runs/route_base_1.rst). The placer's target density is 0.45, which
-spreads the cluster over the column and the band ends beside it.
+spreads the cluster over the column and the band ends beside it, and it places
+by wire length and routability without timing weights (runs/route_base_2.rst).
+
+The fences hold through placement, the clock tree and its repair, and are
+dropped before global routing, so that antenna diodes and the routed repair's
+buffers can stand beside any pin. Each port buffer joins the fence that holds
+its pin after global placement and stands at the pin, so that the fences under
+the pins do not push it away from them.
 
 Pins
 ----

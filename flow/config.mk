@@ -38,6 +38,9 @@ export EVB_NARROW_STRIP = $(NARROW_STRIP)
 
 # Macro rows, bands and keep-out
 export EVB_PAIR_GAP = 40
+# Rows between the west core edge and the west pair, wide enough for taps, so
+# that antenna diodes can stand beside the read pins of memories 0 and 1
+export EVB_WEST_CHANNEL = 20
 # The keep-out is at least 150 um, and 35 um wider than the strip, so that the
 # narrow outline keeps a tapped channel east of the memories for their read address pins.
 export EVB_EAST_KEEPOUT := $(shell awk 'BEGIN {keepout = $(NARROW_STRIP) + 35; printf "%.2f", (keepout > 150 ? keepout : 150)}')

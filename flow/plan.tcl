@@ -51,9 +51,9 @@ proc evb_plan {} {
     }
     set base_ux [expr {$core_ux + $strip}]
 
-    # West pair flush with the west core edge
-    set x0 $core_lx
-    set x2 [expr {$core_lx + [plan_snap [expr {$width + $gap}] $site_width up]}]
+    # West pair behind a channel of tapped rows at the west core edge
+    set x0 [expr {$core_lx + [plan_snap [plan_setting EVB_WEST_CHANNEL] $site_width up]}]
+    set x2 [expr {$x0 + [plan_snap [expr {$width + $gap}] $site_width up]}]
 
     # East pair against the keep-out
     set x6 [expr {$core_lx + [plan_snap [expr {$base_ux - $keepout - $width - $core_lx}] $site_width down]}]
