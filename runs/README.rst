@@ -137,3 +137,63 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 40 to several hundred
      - -
      - signoff_base_2.rst
+   * - base layout h1, head flow of the first pass, fresh machine
+     - cfedee0
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 16,248
+     - 198 at the tenth iteration
+     - -
+     - route_base_2.rst
+   * - base layout 5a, reviewed RTL, 3,900 um
+     - a3b11c0
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 26,608
+     - 71,913 at the second iteration
+     - -
+     - route_base_2.rst
+   * - base experiments e1 and e3, density 0.40, taller bands
+     - a3b11c0
+     - global route
+     - -
+     - -
+     - -
+     - 34,556 and 18,376
+     - -
+     - -
+     - route_base_2.rst
+   * - base layout 5b, placement without timing weights
+     - 2fc55ce
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 16,460
+     - 8,300 to 9,500 from the sixth iteration
+     - -
+     - route_base_2.rst
+   * - base layout 5c, 4,100 um core
+     - 4876d16
+     - GDS, full sign-off
+     - +1.69 (sign-off)
+     - -
+     - +0.129 (sign-off)
+     - 2,112, routed clean
+     - 0 (router), 8 ct.1_b (sign-off)
+     - 896,586
+     - route_base_2.rst, signoff_base_3.rst
+   * - base layout 7, port buffers at their pins, antenna loop after the routed repair
+     - f30429b
+     - GDS, partial sign-off
+     - +1.71 (sign-off)
+     - -
+     - +0.133 (sign-off)
+     - 1,974, routed clean
+     - 0 (router)
+     - -
+     - signoff_base_3.rst
