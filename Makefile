@@ -3,6 +3,7 @@
 BUILD ?= build
 OUTLINE ?= base
 SIGNOFF_CONFIG = signoff/evb.toml
+SIGNOFF_DIR = $(BUILD)/signoff/$(if $(filter base,$(OUTLINE)),full,$(OUTLINE))
 
 .DEFAULT_GOAL := help
 
@@ -35,7 +36,7 @@ ci-signoff:
 
 # Sign-off's early checks on the placed layout
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -D outline=$(OUTLINE) --early $(LAYOUT_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early
 
 # Equivalence of the placed netlist, scan and repair buffers included, with the RTL
 .PHONY: equivalence-placed
@@ -47,8 +48,8 @@ equivalence-placed: place
 .PHONY: own-checks
 signoff: layout
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
-	  status=$$?; tail -n 40 $(BUILD)/signoff/full.log; \
+	signoff run $(SIGNOFF_CONFIG) -D outline=$(OUTLINE) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
+	  status=$$?; tail -n 40 $(SIGNOFF_DIR).log; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
 	  test $$status -eq 0 && test $$own -eq 0
 

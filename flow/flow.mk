@@ -180,7 +180,7 @@ check-floorplan: $(LAYOUT_DIR)/settings.tcl
 
 # Feed points of the power grid, as TOML for the sign-off configuration
 pdn-sources: $(LAYOUT_DIR)/settings.tcl
-	@LAYOUT_DEF=$(LAYOUT_PLACED) PDN_SOURCES_OUT=$(LAYOUT_DIR)/power_sources.toml $(LAYOUT_CHECK) scripts/pdn_sources.tcl \
+	@LAYOUT_DEF=$(LAYOUT_PLACED) PDN_SOURCES_OUT=signoff/power_$(OUTLINE).toml $(LAYOUT_CHECK) scripts/pdn_sources.tcl \
 	  > $(LAYOUT_DIR)/pdn_sources.log 2>&1 || { tail -n 5 $(LAYOUT_DIR)/pdn_sources.log; exit 1; }
 	@grep -E '^(PASS|FAIL|pdn_sources)' $(LAYOUT_DIR)/pdn_sources.log
 
@@ -200,7 +200,7 @@ check-faults: $(LAYOUT_DIR)/settings.tcl
 # Clock tree insertion delay and skew at each sign-off corner, on sign-off's
 # own parasitics, one corner a session
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-CLOCK_SIGNOFF_DIR ?= $(BUILD)/signoff/full
+CLOCK_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 CLOCK_INSERTION_MAX = 3.2
 CLOCK_SKEW_MAX = 0.6
 CLOCK_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
