@@ -317,9 +317,9 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
 Results
 -------
 
-Against the RTL of ``rtl/files.f`` at the time of writing, in the open simulator and in the
-team's simulator alike, except that the ``capacity`` run counts 13,196 cycles, the ``one_page``
-run 31,018 and the ``enable`` run 9,713 in the latter:
+Against the RTL and testbench of commit 33ea18b in the open simulator (Verilator). The team's
+simulator ran the twelve runs on each unit's change before they were merged, not on the merged
+RTL:
 
 .. list-table::
    :header-rows: 1
@@ -340,11 +340,11 @@ run 31,018 and the ``enable`` run 9,713 in the latter:
    * - random
      - pass
      -
-     - 7,877
+     - 7,889
    * - core_reset
      - pass
      -
-     - 27,744
+     - 28,932
    * - apb_reset
      - pass
      -
@@ -352,31 +352,31 @@ run 31,018 and the ``enable`` run 9,713 in the latter:
    * - enable
      - pass
      -
-     - 9,709
+     - 9,753
    * - lost_eob
      - fail
      -
-     - 20,147
+     - 20,151
    * - one_page
      - pass
      -
-     - 31,098
+     - 31,102
    * - capacity
      - pass
      - ``store_hits_at_overflow`` 4096, ``fill_hits_per_cycle`` 1.999
-     - 13,400
+     - 13,404
    * - backlog
      - pass
      - ``store_hits_at_wait`` 3978
-     - 18,091
+     - 18,403
    * - equal_address
      - pass
      -
-     - 1,349
+     - 1,353
    * - truncation
      - pass
      -
-     - 9,092
+     - 9,096
 
 The ``backlog`` run first failed against an earlier text of the Interface document, which
 bounded a group at 32 bunches ahead of the oldest bunch not yet sent. The block counts the window

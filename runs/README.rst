@@ -197,3 +197,13 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router)
      - -
      - signoff_base_3.rst
+   * - base layout 8, fences dropped before routing, west channel
+     - 95227e0
+     - GDS, full sign-off
+     - +2.07 (sign-off)
+     - -
+     - +0.106 (sign-off)
+     - 1,931, routed clean
+     - 0 (router), 27 (sign-off)
+     - 914,974
+     - signoff_base_4.rst
