@@ -9,90 +9,97 @@ limits, masks and counters. It is built in sky130 (sky130_fd_sc_hd and sky130_sr
 
 ![Routed base outline](doc/images/layout_base_routed.png)
 
-The picture shows the routed base layout of the second full sign-off run
-(runs/signoff_base_2.rst) with its clock tree drawn: two rows of four SRAMs, the allocator cluster
-in the center column, the FIFO fences under the north pins and the APB block at the east edge.
+The picture shows the routed base layout of the third full sign-off run
+(runs/signoff_base_4.rst) with its clock tree drawn: two rows of four SRAMs, the allocator cluster
+in the center column, the FIFOs under the north pins and the APB block at the east edge.
 
 ## Status
 
-The design is **not signed off**. The first full pass has reached GDS and two full `signoff run`s
-in both modes at every corner, and the RTL is frozen. The second run (runs/signoff_base_2.rst),
-on the layout built with the flow of commit efaa85c from the RTL of 251aa70, passed 27 checks,
-timing among them, and failed two: one met4 hole in `drc`, and 33 pins over the slow corner's
-slew limit and one scan output without a port buffer in `electrical`. With those rows in
-`signoff/pending` its verdict would read SIGNOFF OPEN. The flow at the head adds the scan output
-buffers and the keep-out blockages that CI needs, and has not yet been through a full run.
+The design is **not signed off**. The RTL changed after the first freeze for the six cases of
+the plan's second review (doc/design_review.rst, DR-14 to DR-19): a lost-configuration level that
+survives any core reset, a type field in every frame word, a timeout that takes a column group
+out of a bunch it will never close, a `partial` header flag, and hits that wait in the FIFOs
+instead of being dropped while the oldest bunch is complete. The figures below come from commit
+95227e0: the RTL of commit a3b11c0, laid out with the flow of commit 95227e0 in a core 200 um
+wider than at the first pass, and signed off in full in both modes at every corner
+(runs/signoff_base_4.rst).
+
+The third full run passed 25 checks, among them timing in both modes at every corner, LVS,
+antennas, crossings, IR drop and the bench on the netlists, and failed three: `electrical` (9 pins
+over the slow corner's 0.5 ns transition limit on two nets), `clocks` (13 clock pins over 150 ps
+at the typical corner) and `drc` (26 mcon shapes over their maximum length and one met3 hole).
+The die is over the outline goal. The narrow outline, built with the same flow and netlist, was
+signed off in full too (runs/signoff_narrow_1.rst): timing (+1.70 ns, +0.113 ns), DRC, LVS,
+antennas and transitions pass there, and only the clock slew at the typical corner (17 pins) and
+the die goal (5.18 mm2) are missed.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | input rate | at least 2.0 hits a cycle | 2.005 | bench run `workload` |
 | output rate | at least 1.0 word a cycle | 1.000 | bench run `workload` |
 | latency, last EOB in to header out | at most 11 cycles | 9 | bench run `latency` |
-| store capacity before the first overflow | at least 4,032 hits | 4,096 | bench run `capacity` |
+| store capacity before the first overflow | at least 4,032 hits | 4,096; hits wait with 3,978 stored behind a complete bunch | bench runs `capacity`, `backlog` |
 | mutants caught, overall and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 | coverage, lines and branches | at least 90% each | 99.9%, 99.6% | sign-off `coverage` |
-| size | about 35,000 cells | 54,969 synthesized (FIFO depth 4) | runs/synthesis_size.rst |
-| setup at ss_100C_1v60, placed | worst slack at least -0.625 ns | +0.62 ns after the flow's setup repair | runs/route_base_1.rst |
-| setup and hold, every mode and corner, routed | not negative | +1.88 ns, +0.064 ns | runs/signoff_base_2.rst |
-| transition, capacitance, fanout | Liberty's and 0.5 ns | 33 pins over at ss_100C_1v60 (worst 0.74 ns), not met | runs/signoff_base_2.rst |
-| clock insertion delay, skew (clk) | at most 3.2 ns, 0.6 ns | 6.94 ns, 1.32 ns at ss_100C_1v60; 2.47 ns, 0.43 ns at ff_n40C_1v95; not met | runs/signoff_base_2.rst |
-| clock slew at tt_025C_1v80 | at most 150 ps | met (sign-off `clocks`) | runs/signoff_base_2.rst |
-| static IR drop | at most 3% per rail | 0.49% (8.7 mV) at 127.9 mW | runs/signoff_base_2.rst |
-| DRC, LVS, antennas | clean | LVS and antennas clean, one m4.7 hole in DRC | runs/signoff_base_2.rst |
-| utilization, cells over core less macros | 42% routed | 36.9% (1.047 mm2 of routed cells) | runs/signoff_base_2.rst |
-| outline | about 3:1 | 3.92 x 1.33 mm die, 2.94:1; 4.88 mm2 goal declared at freeze, not met | flow/config.mk |
-| scan shift, four-state reset on the routed netlist | every chain, no unknown control output | 8 chains clean, no unknown output | runs/signoff_base_2.rst |
+| size | about 35,000 cells | 55,878 synthesized (FIFO depth 4) | sign-off `size` |
+| setup and hold, every mode and corner, routed | not negative | +2.07 ns, +0.106 ns | runs/signoff_base_4.rst |
+| transition, capacitance, fanout | Liberty's and 0.5 ns | 9 pins over at ss_100C_1v60 (worst 0.56 ns), not met | runs/signoff_base_4.rst |
+| clock insertion delay, skew (clk) | at most 3.2 ns, 0.6 ns | 5.78 ns, 0.68 ns at ss_100C_1v60, not met; 3.16 ns, 0.38 ns at tt_025C_1v80; 2.11 ns, 0.28 ns at ff_n40C_1v95 | `make clock-tree` |
+| clock slew at tt_025C_1v80 | at most 150 ps | 13 of 9,659 pins over, 171.8 ps at worst, not met | runs/signoff_base_4.rst |
+| static IR drop | at most 3% per rail | 0.56% (10.1 mV) at 125.8 mW | runs/signoff_base_4.rst |
+| DRC, LVS, antennas | clean | LVS and antennas clean; DRC 27 (26 `ct.1_b`, one `m3.7`), not met | runs/signoff_base_4.rst |
+| utilization, cells over core less macros | 42% routed | 31.2% (0.966 mm2 of routed cells), not met | `make checks` |
+| outline | about 3:1 | 4.12 x 1.33 mm die, 3.09:1; 4.88 mm2 goal declared at the first freeze, not met | flow/config.mk |
+| scan shift, four-state reset on the routed netlist | every chain, no unknown control output | 8 chains clean, no unknown output | `make scan-sim`, `make reset-sim` |
 
 ## RTL freeze
 
-The RTL is frozen at commit 251aa70, whose RTL every run of this pass used; no sign-off report
-called for an RTL change. From here on, an RTL change needs a reason from a report, a review or a
-failing test.
-
-The routed standard-cell area of the base layout is 1.047 mm2 (151,300 cells, taps and buffers
-included, fill and decap left out, by `scripts/utilization.tcl` on the routed DEF of the second
-full run's layout). With the memories' 2.276 mm2, 42% of the core less the memories asks for a core of
-4.77 mm2, 3.78 x 1.26 mm at 3:1, and a die of 3.80 x 1.28 mm (4.88 mm2) with the present margins.
-That outline is the goal on `die_area_um2` from here on. The base layout that routes today is
-3.92 x 1.33 mm (5.23 mm2, 36.9%), because the allocator cluster needs taller bands and a wider
-center column than the plan gave it (runs/route_base_1.rst); it stays until a floorplan at the
-goal routes.
+The RTL was frozen at commit 251aa70 after the first routed pass. The second review's six cases
+gave the reason for the changes of commit a3b11c0, and the RTL is frozen again there; the clock
+gate wrapper's cell (commit bf9efac) is part of it. The outline goal declared at the first freeze
+stays: 42% of the core less the memories for the 1.047 mm2 of routed cells of that pass, a die of
+4.88 mm2. The base layout that routes is now 4.12 x 1.33 mm (5.49 mm2), because the allocator
+cluster spilled out of a narrower center column into the bands (runs/route_base_2.rst).
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the RTL of every unit at full size,
-the twelve-run testbench (coverage and mutants in CI), the protocol models, synthesis with
-equivalence, the constraints of both modes, the floorplan with grid, scan swap and stitch,
-placement with its own checks, the clock tree, timing repair, routing to a GDS, the scan shift and
-four-state reset simulations on the routed netlist, and the first full sign-off run.
+Closed: the specification and interface, the review table with both reviews, the RTL of every
+unit at full size, the twelve-run testbench (coverage and mutants in CI), the protocol models,
+synthesis with equivalence, the constraints of both modes, the floorplan with grid, scan swap and
+stitch, placement with its own checks, the clock tree, timing repair, routing to a GDS in both
+outlines, the scan shift and four-state reset simulations on the routed netlist, and full
+sign-off runs of both outlines.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- `drc`: one met4 hole under the minimum area;
-- `electrical`: 33 pins over the 0.5 ns transition limit at the slow corner, on clock nets
-  behind the allocator's clock gates and on APB output port buffers, and one scan output without
-  a port buffer in the signed-off layout;
-- the outline goal on `die_area_um2` (4.88 mm2 against 5.23 mm2), since the 42% outline did not
-  route with the present cluster;
-- the clock tree's insertion delay and skew (own check), since the planned trunk and spine are
-  not built;
+- `electrical`: 9 pins over 0.5 ns at the slow corner, on a gated clock net that antenna
+  diodes lengthened and on one repair buffer's net;
+- `clocks`: 13 clock pins over 150 ps at the typical corner behind the allocator's gated trees;
+- `drc`: 26 mcon shapes longer than 0.17 um and one met3 hole, not yet diagnosed;
+- the outline goal on `die_area_um2` (4.88 mm2 against 5.49 mm2);
+- the clock tree's insertion delay and skew at the slow corner (own check), since the planned
+  trunk and spine are not built;
 - global-route overflow before detailed routing (own congestion check), which detailed routing
-  clears;
-- the cell count, 57% over the planned 35,000 at the smallest FIFO depth;
-- the narrow outline, which no run has yet taken past placement.
+  clears, and the density of the FIFO fences (own density check) since the port buffers joined
+  them;
+- the routed utilization, 31.2% against 42% (own utilization script), since the core is wider
+  than the plan;
+- the cell count, 60% over the planned 35,000 at the smallest FIFO depth.
 
 ## Running it
 
 `make ci` is the test command. It runs `signoff run signoff/evb.toml --only
 lock,design,bench,mutants,coverage`, synthesis, the flow through global placement with its gate
 check, the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early
-checks on the placed layout. `.ci/run` calls it, and from a clean clone it took 10.4 minutes on
-the development machine at commit e28762f.
+checks on the placed layout. `.ci/run` calls it, and from a clean clone with an empty HOME it took
+6.0 minutes on the development machine at commit 2083565.
 
-`make signoff` builds the base layout to GDS (about 30 minutes on 8 threads), runs every check of
-`signoff run signoff/evb.toml` in both modes at every corner (about 70 minutes), and then the own
-checks on the same layout: `make scan-sim`, `make reset-sim` and `make clock-tree`. The level is
-flat, so its timing is sign-off's own flat timing.
+`make signoff` builds the base layout to GDS (about 20 minutes on 8 threads), runs every check
+of `signoff run signoff/evb.toml` in both modes at every corner (about 45 minutes), and then the
+own checks on the same layout: `make scan-sim`, `make reset-sim` and `make clock-tree`. With
+`OUTLINE=narrow` it does the same for the narrow outline, whose grid feed points sign-off takes
+from `signoff/power_narrow.toml` (`-D outline=narrow`). The level is flat, so its timing is
+sign-off's own flat timing.
 
 | command | what it does |
 |---|---|
@@ -104,6 +111,7 @@ flat, so its timing is sign-off's own flat timing.
 | `make checks`, `make check-floorplan` | own utilization, density, congestion and floorplan checks |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain and the four-state reset run on the layout netlist |
 | `make clock-tree` | insertion delay and skew per corner on sign-off's parasitics |
+| `make pdn-sources` | the grid's feed points of the placed layout, written to `signoff/power_OUTLINE.toml` |
 | `make picture` | picture of the latest layout |
 | `make signoff` | the whole sign-off pass above |
 
