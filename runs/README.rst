@@ -207,3 +207,13 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router), 27 (sign-off)
      - 914,974
      - signoff_base_4.rst
+   * - narrow layout 1
+     - 95227e0
+     - GDS, full sign-off
+     - +1.70 (sign-off)
+     - -
+     - +0.113 (sign-off)
+     - 1,170, routed clean
+     - 0
+     - 918,716
+     - signoff_narrow_1.rst
