@@ -137,6 +137,12 @@ export PRE_CTS_TCL = $(abspath $(FLOW_DIR)/padding.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(abspath $(FLOW_DIR)/cts_repair.tcl)
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# Small leaf clusters. An allocator entry's registers spread over the height of
+# the column, and with the tree builder's own clusters the leaf nets behind its
+# clock gate reached 172 ps at the typical corner (13 pins over 150 ps in
+# sign-off). Clusters of at most 10 sinks within 30 um took them all under.
+export CTS_CLUSTER_SIZE = 10
+export CTS_CLUSTER_DIAMETER = 30
 
 # Routing. Global routing of this floorplan ends with overflow in the bands
 # (runs/route_base_1.rst), so it hands its result to detailed routing anyway.
