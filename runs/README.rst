@@ -217,3 +217,13 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0
      - 918,716
      - signoff_narrow_1.rst
+   * - base layout 9, leaf clusters of 10 sinks within 30 um
+     - dfb6c42
+     - GDS, full sign-off
+     - +1.91 (sign-off)
+     - -
+     - +0.113 (sign-off)
+     - 1,931, routed clean
+     - 0 (router), 12 (sign-off)
+     - 921,737
+     - signoff_base_5.rst

@@ -9,8 +9,8 @@ limits, masks and counters. It is built in sky130 (sky130_fd_sc_hd and sky130_sr
 
 ![Routed base outline](doc/images/layout_base_routed.png)
 
-The picture shows the routed base layout of the third full sign-off run
-(runs/signoff_base_4.rst) with its clock tree drawn: two rows of four SRAMs, the allocator cluster
+The picture shows the routed base layout of the fourth full sign-off run
+(runs/signoff_base_5.rst) with its clock tree drawn: two rows of four SRAMs, the allocator cluster
 in the center column, the FIFOs under the north pins and the APB block at the east edge.
 
 ## Status
@@ -20,18 +20,20 @@ the plan's second review (doc/design_review.rst, DR-14 to DR-19): a lost-configu
 survives any core reset, a type field in every frame word, a timeout that takes a column group
 out of a bunch it will never close, a `partial` header flag, and hits that wait in the FIFOs
 instead of being dropped while the oldest bunch is complete. The figures below come from commit
-95227e0: the RTL of commit a3b11c0, laid out with the flow of commit 95227e0 in a core 200 um
-wider than at the first pass, and signed off in full in both modes at every corner
-(runs/signoff_base_4.rst).
+dfb6c42: the RTL of commit a3b11c0, laid out with the flow of that commit in a core 200 um wider
+than at the first pass (layout 9), and signed off in full in both modes at every corner
+(runs/signoff_base_5.rst).
 
-The third full run passed 25 checks, among them timing in both modes at every corner, LVS,
-antennas, crossings, IR drop and the bench on the netlists, and failed three: `electrical` (9 pins
-over the slow corner's 0.5 ns transition limit on two nets), `clocks` (13 clock pins over 150 ps
-at the typical corner) and `drc` (26 mcon shapes over their maximum length and one met3 hole).
-The die is over the outline goal. The narrow outline, built with the same flow and netlist, was
-signed off in full too (runs/signoff_narrow_1.rst): timing (+1.70 ns, +0.113 ns), DRC, LVS,
-antennas and transitions pass there, and only the clock slew at the typical corner (17 pins) and
-the die goal (5.18 mm2) are missed.
+The fourth full run passed 25 checks, among them timing in both modes at every corner, the clock
+slew, LVS, antennas, crossings, IR drop and the bench on the netlists. Its misses are `electrical`
+(6 pins over the slow corner's 0.5 ns transition limit on two nets), `drc` (12 mcon shapes over
+their maximum length) and the die goal, each listed in `signoff/pending`, so that with the file as
+it now stands the layout reads SIGNOFF OPEN; the run itself read FAIL on two rows of the file that
+no longer failed, which are gone. The narrow outline, built with the same netlist and the flow of layout
+8, was signed off in full too (runs/signoff_narrow_1.rst): timing (+1.70 ns, +0.113 ns), DRC, LVS,
+antennas and transitions pass there, and only the clock slew at the typical corner (17 pins),
+which the smaller leaf clusters of layout 9 cured in the base outline but which the narrow one has
+not been built with, and the die goal (5.18 mm2) are missed.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -42,13 +44,13 @@ the die goal (5.18 mm2) are missed.
 | mutants caught, overall and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 | coverage, lines and branches | at least 90% each | 99.9%, 99.6% | sign-off `coverage` |
 | size | about 35,000 cells | 55,878 synthesized (FIFO depth 4) | sign-off `size` |
-| setup and hold, every mode and corner, routed | not negative | +2.07 ns, +0.106 ns | runs/signoff_base_4.rst |
-| transition, capacitance, fanout | Liberty's and 0.5 ns | 9 pins over at ss_100C_1v60 (worst 0.56 ns), not met | runs/signoff_base_4.rst |
-| clock insertion delay, skew (clk) | at most 3.2 ns, 0.6 ns | 5.78 ns, 0.68 ns at ss_100C_1v60, not met; 3.16 ns, 0.38 ns at tt_025C_1v80; 2.11 ns, 0.28 ns at ff_n40C_1v95 | `make clock-tree` |
-| clock slew at tt_025C_1v80 | at most 150 ps | 13 of 9,659 pins over, 171.8 ps at worst, not met | runs/signoff_base_4.rst |
-| static IR drop | at most 3% per rail | 0.56% (10.1 mV) at 125.8 mW | runs/signoff_base_4.rst |
-| DRC, LVS, antennas | clean | LVS and antennas clean; DRC 27 (26 `ct.1_b`, one `m3.7`), not met | runs/signoff_base_4.rst |
-| utilization, cells over core less macros | 42% routed | 31.2% (0.966 mm2 of routed cells), not met | `make checks` |
+| setup and hold, every mode and corner, routed | not negative | +1.91 ns, +0.113 ns | runs/signoff_base_5.rst |
+| transition, capacitance, fanout | Liberty's and 0.5 ns | 6 pins over at ss_100C_1v60 (worst 0.54 ns), not met | runs/signoff_base_5.rst |
+| clock insertion delay, skew (clk) | at most 3.2 ns, 0.6 ns | 6.36 ns, 0.75 ns at ss_100C_1v60 and 3.47 ns at tt_025C_1v80, not met; 2.29 ns, 0.26 ns at ff_n40C_1v95 | `make clock-tree` |
+| clock slew at tt_025C_1v80 | at most 150 ps | 113.5 ps | runs/signoff_base_5.rst |
+| static IR drop | at most 3% per rail | 0.58% (10.5 mV) at 131.2 mW | runs/signoff_base_5.rst |
+| DRC, LVS, antennas | clean | LVS and antennas clean; DRC 12 (`ct.1_b`), not met | runs/signoff_base_5.rst |
+| utilization, cells over core less macros | 42% routed | 31.4% (0.973 mm2 of routed cells), not met | own utilization script |
 | outline | about 3:1 | 4.12 x 1.33 mm die, 3.09:1; 4.88 mm2 goal declared at the first freeze, not met | flow/config.mk |
 | scan shift, four-state reset on the routed netlist | every chain, no unknown control output | 8 chains clean, no unknown output | `make scan-sim`, `make reset-sim` |
 
@@ -72,17 +74,17 @@ sign-off runs of both outlines.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- `electrical`: 9 pins over 0.5 ns at the slow corner, on a gated clock net that antenna
-  diodes lengthened and on one repair buffer's net;
-- `clocks`: 13 clock pins over 150 ps at the typical corner behind the allocator's gated trees;
-- `drc`: 26 mcon shapes longer than 0.17 um and one met3 hole, not yet diagnosed;
+- `electrical`: 6 pins over 0.5 ns at the slow corner, on one repair buffer's net with an
+  antenna diode and on one net of a gated clock tree;
+- `drc`: 12 mcon shapes longer than 0.17 um, not yet diagnosed;
 - the outline goal on `die_area_um2` (4.88 mm2 against 5.49 mm2);
-- the clock tree's insertion delay and skew at the slow corner (own check), since the planned
-  trunk and spine are not built;
+- the clock tree's insertion delay and skew at the slow and typical corners (own check), since
+  the planned trunk and spine are not built, and the small leaf clusters that met the clock slew
+  added levels;
 - global-route overflow before detailed routing (own congestion check), which detailed routing
   clears, and the density of the FIFO fences (own density check) since the port buffers joined
   them;
-- the routed utilization, 31.2% against 42% (own utilization script), since the core is wider
+- the routed utilization, 31.4% against 42% (own utilization script), since the core is wider
   than the plan;
 - the cell count, 60% over the planned 35,000 at the smallest FIFO depth.
 
