@@ -223,7 +223,7 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - +1.91 (sign-off)
      - -
      - +0.113 (sign-off)
-     - 1,931, routed clean
+     - 1,187, routed clean
      - 0 (router), 12 (sign-off)
      - 921,737
      - signoff_base_5.rst
