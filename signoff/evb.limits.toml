@@ -98,3 +98,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Outline declared at RTL freeze: 42% of the core less the memories at about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 4877000

@@ -77,10 +77,3 @@ from = ["presetn"]
 to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
 modes = ["func"]
 reason = "APB reset pin, released through the APB reset synchronizer"
-
-# Outline declared at RTL freeze: 42% of the core less the memories at about
-# 3:1 for the 1.047 mm2 of routed cells of the first full pass, a core of
-# 3.78 x 1.26 mm with the present margins (runs/signoff_base_2.rst)
-[[goal]]
-figure = "die_area_um2"
-max = 4877000
