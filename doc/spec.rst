@@ -6,8 +6,8 @@ periphery below the end-of-column logic of the pixel matrix, beside the link blo
 words from the eight column groups, stores them in SRAM pages by bunch, and sends each bunch to
 the link block as one frame of 64-bit words once every enabled column group has closed it. It is
 built in sky130 (sky130_fd_sc_hd) at 80 MHz, twice the bunch-crossing rate, with eight
-sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 35,000 standard cells, as one flat level
-named ``evb``.
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and 55,878 standard cells at a FIFO depth of 4, as one
+flat level named ``evb``.
 
 What you see at the ports and registers is stated in the interface document (doc/interface.rst).
 This document gives the structure behind it, its sizes and margins, the floorplan and the clocks.
@@ -56,6 +56,89 @@ Data flow
 The wrappers ``evb_clock_gate`` (sky130_fd_sc_hd__sdlclkp), ``evb_sync`` (two flops) and
 ``evb_reset_sync`` hold every clock gate and synchronizer, so that scan, timing exceptions and the
 crossing check find them by module.
+
+Size
+----
+
+At ``FIFO_DEPTH`` = 4 the synthesized netlist holds 55,878 standard cells with 518,539 um2, besides
+the eight macros (2.276 mm2). Of these cells 9,659 are flops and 80 are clock gates, 32 in the
+allocator and six in each FIFO. A register or clock gate belongs to the unit in its instance name.
+A cell without a name of its own belongs to the unit whose registers its output cone reaches first,
+so a FIFO's read multiplexer counts with the arbiter's head buffers that it feeds, and the output
+register at the west edge is counted apart from the compressor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+     - share of area
+   * - ``evb_alloc``
+     - 27,907
+     - 3,953
+     - 241,762
+     - 46.6%
+   * - ``evb_arbiter``
+     - 9,896
+     - 1,679
+     - 87,869
+     - 16.9%
+   * - ``evb_sequencer``
+     - 8,513
+     - 1,248
+     - 79,038
+     - 15.2%
+   * - ``evb_compressor`` without the output register
+     - 5,258
+     - 622
+     - 47,531
+     - 9.2%
+   * - ``evb_ingress`` (8), 141 to 149 cells each
+     - 1,152
+     - 848
+     - 20,268
+     - 3.9%
+   * - ``evb_apb_regs``
+     - 1,445
+     - 518
+     - 19,002
+     - 3.7%
+   * - ``evb_join``
+     - 1,150
+     - 452
+     - 14,583
+     - 2.8%
+   * - ``evb_page_ram`` (8), capture flops and memory controls
+     - 274
+     - 256
+     - 5,193
+     - 1.0%
+   * - output register
+     - 214
+     - 65
+     - 2,583
+     - 0.5%
+   * - ``evb_bunch_counter``
+     - 50
+     - 13
+     - 517
+     - 0.1%
+   * - ``evb_reset_sync`` (2), the ``hold_hits`` register with its logic, scan output ties
+     - 19
+     - 5
+     - 194
+     - 0.04%
+   * - total
+     - 55,878
+     - 9,659
+     - 518,539
+     - 100%
+
+The layout flow adds scan twins, buffers, the clock tree and taps to these cells, so the routed
+cell area is larger than this figure (runs/area_base_9.rst accounts for it). The plan of about
+35,000 cells was an estimate. The sign-off ceiling on synthesized cells is 70,000.
 
 Page store
 ----------
@@ -343,8 +426,8 @@ script. The sign-off figure utilisation_pct counts the macros as well and reads 
      - value
    * - macro area, 8 x 683.1 x 416.54 um
      - 2.276 mm2
-   * - synthesized cell area (first estimate)
-     - 0.45 mm2
+   * - synthesized cell area, FIFO depth 4
+     - 0.519 mm2
    * - routed cell area, 7 to 10 points more
      - about 0.52 mm2
    * - core, 2.276 + 0.52 / 0.42
