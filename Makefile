@@ -1,9 +1,8 @@
 # merseburg-evb
 
 BUILD ?= build
-OUTLINE ?= base
 SIGNOFF_CONFIG = signoff/evb.toml
-SIGNOFF_DIR = $(BUILD)/signoff/$(if $(filter base,$(OUTLINE)),full,$(OUTLINE))
+SIGNOFF_DIR = $(BUILD)/signoff/full
 
 .DEFAULT_GOAL := help
 
@@ -12,6 +11,7 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 include tools/gate_sim.mk
+include tools/handoff.mk
 
 .PHONY: help lock ci-signoff early ci signoff
 
@@ -24,6 +24,7 @@ help:
 	@echo "make equivalence  equivalence of the synthesized netlist with the RTL"
 	@echo "make early        sign-off's early checks on the placed layout"
 	@echo "make signoff      layout to GDS, full sign-off and own checks on it"
+	@echo "make handoff      views of the routed layout for chip integration, read back"
 	@echo "make ci           everything that CI runs"
 
 # Locked limits against the project's copies
@@ -36,7 +37,7 @@ ci-signoff:
 
 # Sign-off's early checks on the placed layout
 early: place
-	signoff run $(SIGNOFF_CONFIG) -D outline=$(OUTLINE) --early $(LAYOUT_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early
 
 # Equivalence of the placed netlist, scan and repair buffers included, with the RTL
 .PHONY: equivalence-placed
@@ -46,16 +47,16 @@ equivalence-placed: place
 # Full sign-off of the base layout: rebuild to GDS, every check of sign-off in
 # both modes at every corner, then the project's own checks on the same layout
 .PHONY: own-checks
-signoff: layout
+signoff: eco
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) -D outline=$(OUTLINE) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
 	  status=$$?; tail -n 40 $(SIGNOFF_DIR).log; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
 	  test $$status -eq 0 && test $$own -eq 0
 
 own-checks:
-	@failed=""; for target in scan-sim reset-sim clock-tree; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	@failed=""; for target in scan-sim reset-sim clock-tree utilization-routed; do \
+	  $(MAKE) --no-print-directory $$target GATE_NETLIST=$(FINAL_RESULTS)/6_final.v || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAILED:$$failed" >&2; exit 1; fi; \
 	echo "own checks: all PASS"

@@ -19,21 +19,19 @@ export ADDITIONAL_LEFS = $(SRAM_LEF_COPY)
 export ADDITIONAL_LIBS = $(SRAM_LIB_COPY)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
-# Outline: base, or narrow with a strip cut from the east edge. The core is
-# 200 um wider than at the first routed pass, all of it in the center column:
-# at 3,900 um the cluster spilled into the bands and global routing left
-# 1,806 gcell edges short of tracks at the column's east edge.
-OUTLINE ?= base
+# Outline. The core is 200 um wider than at the first routed pass, all of it
+# in the center column: at 3,900 um the cluster spilled into the bands and
+# global routing left 1,806 gcell edges short of tracks at the column's east
+# edge. The narrow outline is an ECO on the routed base (eco/), and the base
+# keeps room for its strip at the east edge.
 CORE_WIDTH = 4100.08
 CORE_HEIGHT = 1311.68
 MACRO_AREA = 2276307.8
 NARROW_STRIP := $(shell awk 'BEGIN {strip = 0.1 * ($(CORE_WIDTH) * $(CORE_HEIGHT) - $(MACRO_AREA)) / $(CORE_HEIGHT); printf "%.2f", 0.46 * int(strip / 0.46 + 0.5)}')
 CORE_MARGIN_X = 10.12
 CORE_MARGIN_Y = 10.88
-OUTLINE_WIDTH := $(if $(filter narrow,$(OUTLINE)),$(shell awk 'BEGIN {printf "%.2f", $(CORE_WIDTH) - $(NARROW_STRIP)}'),$(CORE_WIDTH))
-export DIE_AREA := 0 0 $(shell awk 'BEGIN {printf "%.2f %.2f", $(OUTLINE_WIDTH) + 2 * $(CORE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)}')
-export CORE_AREA := $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN {printf "%.2f %.2f", $(OUTLINE_WIDTH) + $(CORE_MARGIN_X), $(CORE_HEIGHT) + $(CORE_MARGIN_Y)}')
-export EVB_OUTLINE = $(OUTLINE)
+export DIE_AREA := 0 0 $(shell awk 'BEGIN {printf "%.2f %.2f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)}')
+export CORE_AREA := $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN {printf "%.2f %.2f", $(CORE_WIDTH) + $(CORE_MARGIN_X), $(CORE_HEIGHT) + $(CORE_MARGIN_Y)}')
 export EVB_NARROW_STRIP = $(NARROW_STRIP)
 
 # Macro rows, bands and keep-out
@@ -69,6 +67,9 @@ export EVB_FIFO_BAND_RESERVE = 30
 export EVB_UNIT_NET_FANOUT = 16
 export EVB_UNIT_GROW_PASSES = 6
 export EVB_APB_MARGIN = 50
+export EVB_HEADS_DROP = 0
+export EVB_MOUTH_WIDTH = 0
+export EVB_MOUTH_BANDS = middle_band
 
 # Pins
 export EVB_PIN_LAYER_EW = met3
@@ -91,8 +92,8 @@ export EVB_MET5_OFFSET = 13.6
 # This band only catches a core that is far off: the plan's 42% is a routed
 # figure, which the 4,100 um core misses (31% routed, 21% at global placement
 # before repair), and which signoff/pending lists.
-export EVB_UTILIZATION_LOW = $(if $(filter narrow,$(OUTLINE)),22,20)
-export EVB_UTILIZATION_HIGH = $(if $(filter narrow,$(OUTLINE)),52,47)
+export EVB_UTILIZATION_LOW = 20
+export EVB_UTILIZATION_HIGH = 47
 export EVB_DENSITY_MAX = 0.60
 export EVB_CONGESTION_ITERATIONS = 5
 export EVB_CONGESTION_OVERFLOW_MAX = 0

@@ -5,7 +5,7 @@ ifndef SYNTH_DIR
 -include tools/tools.mk
 endif
 
-OUTLINE ?= base
+OUTLINE = base
 LAYOUT_DIR = $(BUILD)/layout/$(OUTLINE)
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/sky130hd/evb/$(OUTLINE)
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/evb.v
@@ -24,7 +24,7 @@ LAYOUT_ROUTE_SOURCES = flow/route_layers.tcl flow/antenna.tcl $(LAYOUT_TOOL_SOUR
 # The stock flow, with the netlist and constraints handed in as its synthesis results
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=$(OUTLINE) OUTLINE=$(OUTLINE) \
+	WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=$(OUTLINE) \
 	NUM_CORES=$(LAYOUT_CORES) SRAM_LIB_COPY=$(abspath $(LAYOUT_SRAM_LIB)) SRAM_LEF_COPY=$(abspath $(LAYOUT_SRAM_LEF)) \
 	EVB_SDC=$(abspath $(LAYOUT_SDC)) \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
@@ -123,6 +123,46 @@ $(LAYOUT_RESULTS)/evb.gds: $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_fin
 	python3 scripts/gds_finish.py $< $(LAYOUT_RESULTS)/6_final.def $@.new evb
 	@mv $@.new $@
 
+# Routed ECO. Sign-off extracts the routed layout, the repair reads those
+# parasitics, and the ECO's database is filled and streamed as the flow
+# variant eco, which sign-off then judges.
+ECO_RESULTS = $(LAYOUT_DIR)/results/sky130hd/evb/eco
+ECO_PARASITICS = $(BUILD)/signoff/routed
+ECO_SPEF_SLOW = $(ECO_PARASITICS)/parasitics/ss_100C_1v60.spef
+ECO_SPEF_FAST = $(ECO_PARASITICS)/parasitics/ff_n40C_1v95.spef
+ORFS_ECO = $(subst FLOW_VARIANT=$(OUTLINE),FLOW_VARIANT=eco,$(ORFS))
+
+$(ECO_SPEF_SLOW): $(LAYOUT_RESULTS)/evb.gds
+	@mkdir -p $(ECO_PARASITICS)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(OUTLINE) --only parasitics --out $(ECO_PARASITICS) \
+	  > $(ECO_PARASITICS).log 2>&1 || { tail -n 20 $(ECO_PARASITICS).log; exit 1; }
+	@test -s $(ECO_SPEF_SLOW) && test -s $(ECO_SPEF_FAST)
+
+$(ECO_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_route.odb $(ECO_SPEF_SLOW) flow/eco.tcl $(LAYOUT_DIR)/settings.tcl
+	@mkdir -p $(@D) $(LAYOUT_DIR)/logs/sky130hd/evb/eco
+	@rm -f $(ECO_RESULTS)/6_*
+	LAYOUT_SETTINGS=$(LAYOUT_DIR)/settings.tcl ECO_INPUT=$(LAYOUT_RESULTS)/5_route.odb ECO_OUTPUT=$@.new \
+	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) EVB_SDC=$(abspath $(LAYOUT_SDC)) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_CORES) flow/eco.tcl \
+	  > $(LAYOUT_DIR)/logs/sky130hd/evb/eco/5_eco.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/sky130hd/evb/eco/5_eco.log; exit 1; }
+	@grep -E '^eco:|^worst slack|Found [0-9]+ (pin|net) violations' $(LAYOUT_DIR)/logs/sky130hd/evb/eco/5_eco.log
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	@mv $@.new $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) do-finish do-gds
+	@test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.v
+
+$(ECO_RESULTS)/evb.gds: $(ECO_RESULTS)/6_final.gds scripts/gds_finish.py
+	python3 scripts/gds_finish.py $< $(ECO_RESULTS)/6_final.def $@.new evb
+	@mv $@.new $@
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/evb.gds
+
+# The signed-off layout, which the own checks on the routed design read
+FINAL_RESULTS = $(ECO_RESULTS)
+
 .PHONY: cts global-route route layout
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 global-route: $(LAYOUT_RESULTS)/5_1_grt.odb
@@ -139,10 +179,11 @@ $(LAYOUT_DIR)/settings.tcl: flow/config.mk
 
 LAYOUT_SETTINGS = PLATFORM TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS FASTROUTE_TCL MIN_CLK_ROUTING_LAYER \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER EVB_PIN_LAYER_NS EVB_PIN_LAYER_EW PLACE_DENSITY \
-	EVB_OUTLINE EVB_NARROW_STRIP EVB_PAIR_GAP EVB_WEST_CHANNEL EVB_EAST_KEEPOUT EVB_CENTER_COLUMN_MIN \
+	EVB_NARROW_STRIP EVB_PAIR_GAP EVB_WEST_CHANNEL EVB_EAST_KEEPOUT EVB_CENTER_COLUMN_MIN \
 	EVB_BAND_NORTH EVB_BAND_MIDDLE EVB_MACRO_HALO EVB_MACRO_TOP_PITCH EVB_MACRO_TOP_OFFSET \
 	EVB_REGION_DENSITY EVB_SCAN_CHAINS EVB_SCAN_NO_END EVB_UTILIZATION_LOW EVB_UTILIZATION_HIGH \
-	EVB_DENSITY_MAX EVB_UNIT_NET_FANOUT EVB_UNIT_GROW_PASSES EVB_APB_MARGIN EVB_SCAN_EN_FANOUT EVB_CONGESTION_ITERATIONS EVB_CONGESTION_OVERFLOW_MAX
+	SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR FILL_CELLS SLEW_MARGIN CAP_MARGIN DETAILED_ROUTE_END_ITERATION \
+	EVB_ANTENNA_MARGIN EVB_ANTENNA_ITERATIONS EVB_DENSITY_MAX EVB_UNIT_NET_FANOUT EVB_UNIT_GROW_PASSES EVB_APB_MARGIN EVB_SCAN_EN_FANOUT EVB_CONGESTION_ITERATIONS EVB_CONGESTION_OVERFLOW_MAX
 
 # Checks on a placed layout
 LAYOUT_CHECK = LAYOUT_SETTINGS=$(LAYOUT_DIR)/settings.tcl $(LAYOUT_CHECK_EXE) -exit -no_init -threads $(LAYOUT_CORES)
@@ -204,13 +245,14 @@ CLOCK_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 CLOCK_INSERTION_MAX = 3.2
 CLOCK_SKEW_MAX = 0.6
 CLOCK_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CLOCK_RESULTS ?= $(FINAL_RESULTS)
 
 .PHONY: clock-tree
 clock-tree:
-	@test -f $(LAYOUT_RESULTS)/6_final.def || { echo "clock-tree: no routed DEF in $(LAYOUT_RESULTS)" >&2; exit 1; }
+	@test -f $(CLOCK_RESULTS)/6_final.def || { echo "clock-tree: no routed DEF in $(CLOCK_RESULTS)" >&2; exit 1; }
 	@failed=""; for corner in $(CLOCK_CORNERS); do \
 	  spef=$$(ls $(CLOCK_SIGNOFF_DIR)/parasitics/*$$corner*.spef 2>/dev/null | head -n 1); \
-	  LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+	  LAYOUT_DEF=$(CLOCK_RESULTS)/6_final.def CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
 	    CLOCK_LIBS="$(CLOCK_CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" CLOCK_SDC=constraints/evb_func.sdc \
 	    CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
 	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(LAYOUT_SRAM_LEF) \
@@ -220,3 +262,13 @@ clock-tree:
 	    || tail -n 5 $(LAYOUT_DIR)/clock_tree_$$corner.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "clock-tree: FAILED at$$failed" >&2; exit 1; fi
+
+# Utilization of the routed layout against the specification's band
+UTILIZATION_ROUTED_BAND = 40 44
+
+.PHONY: utilization-routed
+utilization-routed: $(LAYOUT_DIR)/settings.tcl
+	@test -f $(FINAL_RESULTS)/6_final.def || { echo "utilization-routed: no routed DEF in $(FINAL_RESULTS)" >&2; exit 1; }
+	@LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def UTILIZATION_BAND="$(UTILIZATION_ROUTED_BAND)" $(LAYOUT_CHECK) scripts/utilization.tcl \
+	  > $(LAYOUT_DIR)/utilization_routed.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|_pct|_um2|cell_count' $(LAYOUT_DIR)/utilization_routed.log; exit $$status

@@ -43,13 +43,7 @@ proc evb_plan {} {
     set pitch [plan_setting EVB_MACRO_TOP_PITCH]
     set offset [plan_setting EVB_MACRO_TOP_OFFSET]
 
-    # The east keep-out counts from the base outline, so macros stay put when
-    # the narrow outline cuts its strip.
-    set strip 0.0
-    if {[plan_setting EVB_OUTLINE] eq "narrow"} {
-        set strip [plan_setting EVB_NARROW_STRIP]
-    }
-    set base_ux [expr {$core_ux + $strip}]
+    set base_ux $core_ux
 
     # West pair behind a channel of tapped rows at the west core edge
     set x0 [expr {$core_lx + [plan_snap [plan_setting EVB_WEST_CHANNEL] $site_width up]}]

@@ -95,7 +95,8 @@ lassign [dict get $plan column] column_lx column_ly column_ux column_uy
 set left [expr {$column_lx + $halo}]
 set right [expr {$column_ux - $halo}]
 set height [expr {$row_height * ceil([plan_area $heads] / ($density * ($right - $left) * $row_height))}]
-make_fence heads [list [list $left [expr {$core_uy - $height}] $right $core_uy]] $heads
+set heads_top [expr {$core_uy - $row_height * round($::env(EVB_HEADS_DROP) / $row_height)}]
+make_fence heads [list [list $left [expr {$heads_top - $height}] $right $heads_top]] $heads
 
 # Fence the output register at the west edge of the middle band
 set output [plan_port_registers frame_*]
@@ -128,4 +129,21 @@ set keepout [list [expr {$core_ux - $::env(EVB_EAST_KEEPOUT)}] $core_ly $core_ux
 foreach box [plan_subtract $keepout [concat $macro_boxes $fifo_boxes $apb_boxes]] {
     create_blockage -region $box -soft
     puts [format "soft blockage in the east keep-out at %.2f %.2f %.2f %.2f" {*}$box]
+}
+
+# Keep the placer out of the mouths of the bands beside the column, where the
+# cluster's wiring turns into the bands
+set mouth $::env(EVB_MOUTH_WIDTH)
+if {$mouth > 0} {
+    foreach band $::env(EVB_MOUTH_BANDS) {
+        lassign [dict get $plan $band] band_lx band_ly band_ux band_uy
+        set sides [list [list [expr {$column_lx - $mouth}] $band_ly $column_lx $band_uy] \
+                       [list $column_ux $band_ly [expr {$column_ux + $mouth}] $band_uy]]
+        foreach side $sides {
+            foreach box [plan_subtract $side [concat $macro_boxes $fifo_boxes]] {
+                create_blockage -region $box -soft
+                puts [format "soft blockage in the mouth of the %s at %.2f %.2f %.2f %.2f" $band {*}$box]
+            }
+        }
+    }
 }

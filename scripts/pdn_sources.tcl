@@ -37,8 +37,8 @@ foreach name {VDD VSS} {
 # Write them for the power table of the sign-off configuration. A file, since
 # the tool's log splits very long lines.
 set out [open $::env(PDN_SOURCES_OUT) w]
-puts $out "# Power grid feed points of the $::env(EVB_OUTLINE) outline: $layer strap ends on the west and east edges of [file tail $::env(LAYOUT_DEF)]"
-puts $out "# Written by scripts/pdn_sources.tcl (make pdn-sources OUTLINE=$::env(EVB_OUTLINE)); sign-off includes it by its outline"
+puts $out "# Power grid feed points of the base outline: $layer strap ends on the west and east edges of [file tail $::env(LAYOUT_DEF)]"
+puts $out "# Written by scripts/pdn_sources.tcl (make pdn-sources)"
 puts $out "\[power\]"
 puts $out [join $lines \n]
 close $out

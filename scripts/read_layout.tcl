@@ -22,7 +22,7 @@ if {[info exists ::layout_timing] && $::layout_timing} {
     }
 }
 read_def $::env(LAYOUT_DEF)
-puts "layout: $::env(LAYOUT_DEF), outline $::env(EVB_OUTLINE)"
+puts "layout: $::env(LAYOUT_DEF)"
 
 # Print and count a check line
 set ::check_failures 0

@@ -28,8 +28,12 @@ puts [format "cell_count             %12d" [llength $cells]]
 puts [format "cell_area_um2          %12.0f" $area]
 puts [format "utilization_pct        %12.2f" $utilization]
 
+# The placement band of the flow, or the routed band where given
 set low $::env(EVB_UTILIZATION_LOW)
 set high $::env(EVB_UTILIZATION_HIGH)
+if {[info exists ::env(UTILIZATION_BAND)]} {
+    lassign $::env(UTILIZATION_BAND) low high
+}
 check [expr {$macro_count == 8}] "eight page memories found"
 check [expr {$utilization >= $low && $utilization <= $high}] \
     [format "utilization %.2f%% within %s%% to %s%%" $utilization $low $high]

@@ -1,15 +1,15 @@
-# The grid's feed points follow the outline: run with -D outline=narrow for the
-# narrow one
-include = ["signoff/evb.limits.toml", "signoff/power_$outline.toml"]
+include = ["signoff/evb.limits.toml", "signoff/power_base.toml"]
 design = "design.json"
 
+# The routed ECO's layout is judged; its repair reads this file's extraction of
+# the routed layout, run with -D layout=base
 [vars]
-outline = "base"
+layout = "eco"
 
 [files]
 synth = "build/synth/evb.v"
-def = "build/layout/$outline/results/sky130hd/evb/$outline/6_final.def"
-gds = "build/layout/$outline/results/sky130hd/evb/$outline/evb.gds"
+def = "build/layout/base/results/sky130hd/evb/$layout/6_final.def"
+gds = "build/layout/base/results/sky130hd/evb/$layout/evb.gds"
 
 # Functional mode, and scan shift at 25 MHz with every clock gate open
 [[mode]]

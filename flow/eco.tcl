@@ -1,0 +1,79 @@
+# Routed ECO on sign-off's parasitics
+
+source $::env(LAYOUT_SETTINGS)
+
+# Read both corners, the routed database and the constraints against the built tree
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+source $::env(EVB_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(EVB_STAGE_SETUP)]} {
+    source $::env(EVB_STAGE_SETUP)
+}
+
+# Annotate the extracted wires of the sign-off run, one file a corner
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Take out the fill cells, and keep every other cell where it stands, so that
+# only new and resized cells move
+set block [ord::get_db_block]
+set fill_masters $::env(FILL_CELLS)
+set held {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+        odb::dbInst_destroy $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+
+# Repair slew, capacitance and hold on the extracted wires
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(EVB_ECO_HOLD_MARGIN)
+source [file join [file dirname [info script]] padding.tcl]
+detailed_placement
+foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_route -end_incremental
+
+# Route the changed nets, then repair the antennas that the new routes broke
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(EVB_ANTENNA_ITERATIONS)} {
+    repair_antennas -ratio_margin $::env(EVB_ANTENNA_MARGIN)
+    detailed_route {*}$route_args
+    incr rounds
+}
+puts "eco: $rounds antenna rounds"
+
+# Fill the rows again and connect the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+puts "eco: after repair, on estimated wires for the changed nets"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(ECO_OUTPUT)
