@@ -154,5 +154,10 @@ export POST_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/antenna.tcl)
 export EVB_ANTENNA_MARGIN = 30
 export EVB_ANTENNA_ITERATIONS = 5
 
+# Give the router the cell contacts under met1 pins, which the kit's abstracts
+# leave out. Without them it placed li1-met1 vias 0.125 um beside the SET_B
+# contact of sdfstp cells, and the two cuts merged into an mcon too long for ct.1_b.
+export PRE_DETAIL_ROUTE_TCL = $(abspath $(FLOW_DIR)/pin_contacts.tcl)
+
 # Fill and GDS
 export USE_FILL = 1
