@@ -12,6 +12,7 @@ include tb/bench.mk
 include model/model.mk
 include tools/gate_sim.mk
 include tools/handoff.mk
+include eco/eco.mk
 
 .PHONY: help lock ci-signoff early ci signoff
 

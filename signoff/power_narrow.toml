@@ -1,5 +1,5 @@
-# Power grid feed points of the narrow outline: met5 strap ends on the west and east edges of 3_place.def
-# Written by scripts/pdn_sources.tcl (make pdn-sources OUTLINE=narrow); sign-off includes it by its outline
+# Power grid feed points of the narrow outline: met5 strap ends on the west and east edges of the ECO's 6_final.def
+# Written by scripts/pdn_sources.tcl through make narrow-pdn-sources (eco/eco.mk)
 [power]
 sources.VDD = [
     ["met5", 0.800, 1316.480],
