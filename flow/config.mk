@@ -44,7 +44,7 @@ export EVB_WEST_CHANNEL = 20
 export EVB_EAST_KEEPOUT := $(shell awk 'BEGIN {keepout = $(NARROW_STRIP) + 35; printf "%.2f", (keepout > 150 ? keepout : 150)}')
 export EVB_CENTER_COLUMN_MIN = 280
 export EVB_BAND_NORTH = 200
-export EVB_BAND_MIDDLE = 170
+export EVB_BAND_MIDDLE = 190
 export EVB_MACRO_HALO = 4
 
 # The memories are placed by hook. Without a zero halo the macro placer that
@@ -62,12 +62,13 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 
 # Regions
 export EVB_REGION_DENSITY = 0.50
+export EVB_PORT_FENCE_DENSITY = 0.40
 export EVB_FIFO_HEIGHT = 60
 export EVB_FIFO_BAND_RESERVE = 30
 export EVB_UNIT_NET_FANOUT = 16
 export EVB_UNIT_GROW_PASSES = 6
 export EVB_APB_MARGIN = 50
-export EVB_HEADS_DROP = 0
+export EVB_HEADS_DROP = 60
 export EVB_MOUTH_WIDTH = 0
 export EVB_MOUTH_BANDS = middle_band
 
@@ -132,18 +133,18 @@ export HOLD_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# Clock tree. Timing is repaired after the port budgets are read again
+# Clock tree. A script builds the planned root, spine, branches and taps on
+# clkbuf_16 and hands the tree builder only the leaves below each tap and
+# clock gate. Timing is repaired after the port budgets are read again
 # against the built tree.
-export PRE_CTS_TCL = $(abspath $(FLOW_DIR)/padding.tcl)
+export PRE_CTS_TCL = $(abspath $(FLOW_DIR)/clock_tree.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(abspath $(FLOW_DIR)/cts_repair.tcl)
-export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-# Small leaf clusters. An allocator entry's registers spread over the height of
-# the column, and with the tree builder's own clusters the leaf nets behind its
-# clock gate reached 172 ps at the typical corner (13 pins over 150 ps in
-# sign-off). Clusters of at most 10 sinks within 30 um took them all under.
-export CTS_CLUSTER_SIZE = 10
-export CTS_CLUSTER_DIAMETER = 30
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# Leaf clusters sized for the 150 ps clock slew at the typical corner with the
+# larger clock buffers
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 80
 
 # Routing. Global routing of this floorplan ends with overflow in the bands
 # (runs/route_base_1.rst), so it hands its result to detailed routing anyway.

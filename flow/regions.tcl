@@ -64,7 +64,10 @@ for {set g 0} {$g < 8} {incr g} {
 set members [plan_units $units $::env(EVB_UNIT_GROW_PASSES)]
 
 # Fence each input FIFO in the north band under its pins. A FIFO wider than
-# its group's share of the band grows downwards instead.
+# its group's share of the band grows downwards instead. Fences under pins are
+# sized at a lower density, because the port buffers join them after placement
+# and repair grows their cells (0.64 to 0.76 at 0.50 in layout 9).
+set port_density $::env(EVB_PORT_FENCE_DENSITY)
 set fifo_height [expr {$row_height * round($::env(EVB_FIFO_HEIGHT) / $row_height)}]
 set widest [expr {[dict get $plan group_pitch] - 2 * $halo}]
 lassign [dict get $plan north_band] band_lx band_ly band_ux band_uy
@@ -74,10 +77,10 @@ for {set g 0} {$g < 8} {incr g} {
     set insts [dict get $members fifo$g]
     set area [plan_area $insts]
     set height $fifo_height
-    set width [expr {$area / ($density * $height)}]
+    set width [expr {$area / ($port_density * $height)}]
     if {$width > $widest} {
         set width $widest
-        set height [expr {min($deepest, $row_height * ceil($area / ($density * $width * $row_height)))}]
+        set height [expr {min($deepest, $row_height * ceil($area / ($port_density * $width * $row_height)))}]
     }
     set center [lindex [dict get $plan group_x] $g]
     set box [list [expr {$center - $width / 2}] [expr {$core_uy - $height}] [expr {$center + $width / 2}] $core_uy]
@@ -104,7 +107,7 @@ lassign [dict get $plan middle_band] band_lx band_ly band_ux band_uy
 set rows [expr {floor(($band_uy - $band_ly - 2 * $halo) / $row_height) - 2}]
 set height [expr {$rows * $row_height}]
 set bottom [expr {$core_ly + $row_height * ceil((($band_ly + $band_uy - $height) / 2 - $core_ly) / $row_height)}]
-set width [expr {max(10.0, [plan_area $output] / ($density * $height))}]
+set width [expr {max(10.0, [plan_area $output] / ($port_density * $height))}]
 make_fence output [list [list $core_lx $bottom [expr {$core_lx + $width}] [expr {$bottom + $height}]]] $output
 
 set middle [expr {($core_ly + $core_uy) / 2}]
