@@ -34,40 +34,29 @@ column's east edge again, and global routing left 1,806 gcell edges short of
 tracks in the three bands there (runs/route_base_2.rst). The base outline now
 gives the column another 200 um::
 
-    2 x 416.54 + 200 + 170 + 108 = 1,311.68 um (482 rows)
+    2 x 416.54 + 200 + 190 + 88 = 1,311.68 um (482 rows)
     20 + 2 x (2 x 683.1 + 40) + 996 + 271 = 4,100.08 um
 
 The layout of the second full sign-off run measured 1.047 mm2 of routed cells,
 which was 36.9% of the core less the memories at 3,900 um. The 42% rule then
-asks for a core of 4.77 mm2, 3.78 x 1.26 mm at 3:1 (a die of 4.88 mm2). That
-outline was declared at RTL freeze as the target. The base outline is 12%
-larger in die area and is kept until a floorplan at the target routes.
+asked for a core of 4.77 mm2, 3.78 x 1.26 mm at 3:1 (a die of 4.88 mm2), and
+that outline was declared at RTL freeze as the target. Three floorplans inside
+it were placed and none routes: global routing of the placed design left
+33,000 to 46,000 tracks of overflow at 53 to 60% of the resource, against
+1,700 at 36% for the base outline (runs/outline_declared.rst). The cluster
+needs the base outline's column. The base outline is 12% larger in die area
+than the declared one, and its routed utilization stays near 30%.
 
-The narrow outline cuts a strip from the east edge that equals a tenth of the
-core less the memories::
+The narrow outline is not a variant of this flow. It is an ECO on the routed
+base database (``eco/``), which cuts a strip from the east edge equal to a
+tenth of the core less the memories::
 
     strip = 0.1 x (width x height - 2.276 mm2) / height
 
-``NARROW_STRIP`` is computed in ``flow/config.mk`` (236.44 um for the base
-outline) and the utilization rises by the factor 1/0.9. The die has a margin
-of 10.12 um west and east and 10.88 um north and south around the core. Choose
-the outline with ``OUTLINE=base`` or ``OUTLINE=narrow``.
-
-.. list-table:: Outlines with CORE_WIDTH = 4100.08 um
-   :header-rows: 1
-
-   * - outline
-     - core (um)
-     - strip (um)
-     - east keep-out (um)
-   * - base
-     - 4100.08 x 1311.68
-     - none
-     - 271.44
-   * - narrow
-     - 3863.64 x 1311.68
-     - 236.44
-     - 271.44 from the base edge
+The base keeps room for it. ``NARROW_STRIP`` is computed in
+``flow/config.mk`` (236.44 um for the base outline) and sets the east
+keep-out, and no north, west or south pin lies in it. The die has a margin of
+10.12 um west and east and 10.88 um north and south around the core.
 
 Page memories
 -------------
@@ -152,7 +141,10 @@ Regions
 Regions are fences (exclusive regions). Their cells are found by instance
 name, and the FIFO and APB fences also take the unnamed logic whose named
 neighbours all belong to their unit (``EVB_UNIT_GROW_PASSES`` gate levels).
-Each fence is sized for 50% of its cells' area (``EVB_REGION_DENSITY``).
+Each fence is sized for 50% of its cells' area (``EVB_REGION_DENSITY``), and
+the FIFO and output fences, which take the port buffers after placement, for
+40% (``EVB_PORT_FENCE_DENSITY``). At 50% those read 0.64 to 0.76 in layout 9,
+against the density limit of 0.60.
 
 .. list-table:: Fences
    :header-rows: 1
@@ -169,7 +161,8 @@ Each fence is sized for 50% of its cells' area (``EVB_REGION_DENSITY``).
      - west edge of the middle band
    * - ``heads``
      - the arbiter's FIFO head-buffer registers alone
-     - top of the center column, between the FIFOs of groups 3 and 4
+     - across the center column between the FIFOs of groups 3 and 4, 60 um
+       below the core's top edge (``EVB_HEADS_DROP``)
    * - ``apb``
      - ``u_apb_regs``, ``u_apb_reset_sync``
      - the east keep-out over the span of the APB pins and 50 um beyond
@@ -187,6 +180,11 @@ dropped before global routing, so that antenna diodes and the routed repair's
 buffers can stand beside any pin. Each port buffer joins the fence that holds
 its pin after global placement and stands at the pin, so that the fences under
 the pins do not push it away from them.
+
+The head-buffer fence stood at the core's top edge until global routing
+overflowed where the FIFO wiring of groups 4 to 7 met it. Lowered by 60 um,
+it leaves the top rows to that wiring, and a middle band of 190 um in place of
+170 um took most of the rest (runs/route_base_3.rst).
 
 Pins
 ----
@@ -214,9 +212,9 @@ Pins
      - ``pclk``, ``presetn`` and the APB ports
      - around the middle of the edge, 8.16 um apart, ``prdata`` south
 
-North, west and south pins are placed from the west core edge and the base
-east edge, so they stay put in the narrow outline, and no north pin lies within
-the keep-out. East pins move with the east edge.
+North, west and south pins are placed so that none lies within the keep-out,
+and the narrow outline's ECO keeps them where they are. East pins move with the
+east edge.
 
 Power grid
 ----------
@@ -248,10 +246,24 @@ Running
 -------
 
 ``flow/flow.mk`` runs the stock flow on the synthesized netlist and
-constraints. Run it from the repository root, with ``OUTLINE=base`` (the
-default) or ``OUTLINE=narrow``. Results go to ``build/layout/<outline>/``, with
-a database and a DEF after each stage, and a netlist after global and after
-detailed placement (``3_3_place_gp.v``, ``3_place.v``).
+constraints. Run it from the repository root. Results go to
+``build/layout/base/``, with a database and a DEF after each stage, and a
+netlist after global and after detailed placement (``3_3_place_gp.v``,
+``3_place.v``). Before detailed routing, the cell contacts under met1 pins,
+which the kit's abstracts leave out, are added to the cell masters as mcon
+obstructions (``flow/pin_contacts.tcl``, list from ``scripts/pin_contacts.py``),
+since the router otherwise merged a via's cut with the contact under the
+``SET_B`` pin of ``sdfstp`` flops into one mcon too long for ``ct.1_b``
+(runs/drc_ct1b.rst).
+
+The routed layout then goes through an ECO stage (``make eco``,
+``flow/eco.tcl``). Sign-off extracts it (``signoff run --only parasitics`` with
+``-D layout=base``), and the ECO reads those parasitics at the slow and fast
+corners, repairs slew, capacitance and hold with every other cell locked in
+place, routes the changed nets and their antennas, fills the rows again and
+streams the result as the flow variant ``eco`` in
+``build/layout/base/results/sky130hd/evb/eco/``. Sign-off and the own checks on
+the routed design judge that layout.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -272,6 +284,11 @@ detailed placement (``3_3_place_gp.v``, ``3_place.v``).
        antenna repair, detailed routing with repair on the extracted wires,
        and fill, DEF, netlist and ``evb.gds`` (pins on their drawing layers,
        metal fill included)
+   * - ``eco``
+     - the routed ECO on sign-off's parasitics, to the final ``evb.gds``
+   * - ``utilization-routed``
+     - the routed utilization of the final layout against the
+       specification's band
    * - ``clock-tree``
      - insertion delay and skew of each clock at every corner on sign-off's
        parasitics (``scripts/clock_tree.tcl``)
@@ -283,7 +300,7 @@ detailed placement (``3_3_place_gp.v``, ``3_place.v``).
    * - ``pdn-sources``
      - the grid's feed points as TOML
    * - ``picture``
-     - ``build/layout/<outline>/layout.png`` of the routed layout, or the
+     - ``build/layout/base/layout.png`` of the routed layout, or the
        placed one before routing
    * - ``check-faults``
      - feeds every check a bad layout, setting or constraint and expects it
@@ -295,8 +312,8 @@ detailed placement (``3_3_place_gp.v``, ``3_place.v``).
    * - script
      - limit
    * - ``utilization.tcl``
-     - 25% to 47% in the base outline, 28% to 52% in the narrow one, at
-       placement
+     - 20% to 47% at placement; 40% to 44% on the routed layout
+       (``utilization-routed``)
    * - ``density.tcl``
      - at most 0.60 in each band, the center column, the cluster (the column
        and the bands one group pitch to each side) and each fence

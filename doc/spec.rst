@@ -417,7 +417,9 @@ Outline and utilization
 
 Utilization is the area of all standard cells (taps, tree and repair buffers included, fill and
 decap left out) over the core less the macros, measured on the routed design by the project's own
-script. The sign-off figure utilisation_pct counts the macros as well and reads about 80%.
+script (``make utilization-routed``). The sign-off figure utilisation_pct counts the macros as well.
+The routed utilization must lie between 40% and 44% in the base outline and between 45% and 49%
+in the narrow one.
 
 .. list-table::
    :header-rows: 1
@@ -428,16 +430,21 @@ script. The sign-off figure utilisation_pct counts the macros as well and reads 
      - 2.276 mm2
    * - synthesized cell area, FIFO depth 4
      - 0.519 mm2
-   * - routed cell area, 7 to 10 points more
-     - about 0.52 mm2
-   * - core, 2.276 + 0.52 / 0.42
-     - about 3.52 mm2, 3.25 x 1.08 mm at 3:1
+   * - routed cell area of the first full pass
+     - 1.047 mm2
+   * - core at 42%, 2.276 + 1.047 / 0.42
+     - 4.77 mm2, 3.78 x 1.26 mm at 3:1
+   * - die declared at RTL freeze, with the core's margins
+     - at most 4.877 mm2
    * - strip, a tenth of the core less the macros
-     - 0.124 mm2, about 115 um at 1.08 mm
+     - about 0.25 mm2, 199 um at 1.26 mm
    * - utilization after the strip, 42 / 0.9
      - 46.7%
 
-The first routed pass measures the cell area, and the outline is set from it at RTL freeze.
+The first routed pass measured the cell area, and the outline above was declared from it at RTL
+freeze. No floorplan inside it routes (runs/outline_declared.rst), so the base outline is
+4,120.32 x 1,333.44 um (5.494 mm2), with the core of 4,100.08 x 1,311.68 um that doc/floorplan.rst
+derives, and its routed utilization falls short of the band. Both stay open.
 
 Floorplan
 ---------
@@ -454,10 +461,11 @@ The allocator, join, sequencer and compressor form one cluster around the center
 the north bus from the FIFOs meets the write bus to the macros and the read data. The cluster also
 takes the bands beside the column, so that no region of it exceeds about 60% density. The eight
 FIFOs stand in the north band under their pins. The output register sits at the west edge and the
-APB block at the east edge. The bands are about 110 um north, 80 um in the middle and 60 um south.
-The north band carries the lane buses, the read data of the north row and the FIFOs' wiring,
-about 171 nets across the column's west edge against about 186 tracks of a 75 um band, hence its
-110 um.
+APB block at the east edge. The plan gave the bands about 110 um north, 80 um in the middle and
+60 um south, from about 171 nets of lane buses, north-row read data and FIFO wiring across the
+column's west edge against about 186 tracks of a 75 um band. The cluster's own wiring needs far
+more, and the base outline has bands of 200, 190 and 88 um around a column of 996 um
+(doc/floorplan.rst, runs/route_base_3.rst).
 
 No macro and no timing-critical logic lies within 150 um of the east edge, and the north, west and
 south pins lie inside the narrow outline from the start, so that the strip can be given up without
@@ -474,12 +482,26 @@ with 4 mW for each macro.
 Clock tree
 ----------
 
-The clock enters at the middle of the south edge. A placed trunk rises in the center column to a
-spine along the middle band, with branches through the macro gaps into the outer bands, and the
-tree builder makes the leaves under the spine taps. Trunk and spine use sky130_fd_sc_hd__clkbuf_16
-every 0.8 to 1 mm on a double-width, double-spacing rule. Insertion delay is at most 3.2 ns and skew
-at most 0.6 ns to every flop and macro clock pin at every corner, late derate included. The
-farthest sinks are group 0's FIFO entries in the north-west corner, so the tree is budgeted per
+The clock enters at the middle of the south edge. A root buffer at the pin
+drives the trunk up the center column to the middle band, where the spine
+drivers stand. Each spine driver feeds a group of branch buffers. At each pair
+gap, branches run up the gap into the north band, down the gap into the south
+band, and west and east along the middle band. The channel west of the west
+pair and the east keep-out are reached along the bands from the nearest pair
+gap, and in the center column the branches stand among their taps. Every
+branch ends in taps and clock gates, and the tree builder makes the leaves
+under each tap and each gate. Trunk, spine, branches and taps use
+sky130_fd_sc_hd__clkbuf_16, and no wire runs more than 1 mm between two of
+them. Where a pair gap lies farther than 1 mm from the trunk top, as in the
+4,100 um core, its branch buffers stand 1 mm from the trunk top and run the
+rest of the way in their own wires. Trunk, spine and branch nets are routed on
+a rule of double width and double spacing on met3 and met4. On met5 the rule
+would give 3.2 um wires between the supply straps, and on met1 and met2 it
+would crowd the cell pins.
+
+Insertion delay is at most 3.2 ns and skew at most 0.6 ns to every flop and
+macro clock pin at every corner, late derate included. The farthest sinks are
+group 0's FIFO entries in the north-west corner, so the tree is budgeted per
 segment at the slow corner.
 
 .. list-table::
@@ -487,23 +509,42 @@ segment at the slow corner.
 
    * - segment
      - ns
-   * - trunk, 0.5 mm
-     - 0.4
-   * - spine to the west pair's gap, 0.9 mm
-     - 0.6
-   * - up the gap, 0.4 mm
+   * - trunk, 0.6 mm, and the spine drivers at its top
      - 0.5
-   * - along the north band, 0.6 mm
+   * - spine to the west pair's gap, 1.0 mm
+     - 0.7
+   * - up the gap and along the north band, 0.6 mm and 0.6 mm
+     - 0.75
+   * - clock gate driving its leaf buffer
      - 0.5
    * - leaf buffer
-     - 0.4
-   * - clock gate driving its flops
      - 0.35
    * - total
-     - 2.75, about 2.9 with the 5% derate
+     - 2.8, about 2.95 with the 5% derate
 
-A FIFO entry is gated in two halves of 16 flops, so each gate drives its flops directly within the
-150 ps clock slew at the typical corner. Gated branches are balanced against free ones.
+A tap serves at most 100 sinks within 200 um (width plus height). Leaf
+clusters hold at most 24 sinks within 80 um. A clkbuf_16 reaches the 150 ps
+clock slew at the typical corner with about 130 fF, and 24 clock pins of about
+2 fF with some 300 um of leaf wire load it with about 100 fF, which leaves a
+quarter of the slew for the routed wires.
+
+A clock gate stands at tap level, fed by a branch, and drives one leaf level.
+A sky130_fd_sc_hd__sdlclkp_4 reaches 150 ps at the typical corner with about
+47 fF, and a FIFO half entry of 16 flops loads it with 60 to 80 fF, so the
+gate cannot drive its flops directly. The registers of an allocator entry
+spread over up to 465 by 1,060 um of the column. The layout therefore copies
+an entry's gate for each group of its registers within 200 um (at least 8
+registers a group), about 160 copies in all, and each copy stands among its
+group. A split of the entry's clock gate in the RTL by field group (hit count,
+margin and flags, chain pointers) would give the same tree without copies.
+
+Gated branches are balanced against free ones, and the memory clock pins
+against the flops, after the leaves are built. Delay buffers
+(sky130_fd_sc_hd__clkbuf_2, about 0.3 ns each at the slow corner) are placed
+in front of each tap or gate whose sinks the clock reaches early, until the
+mean arrival under it meets the arrival that nine in ten taps and gates reach.
+The latest tenth, mostly FIFO gates and allocator copies at the ends of the
+longest branches, set the insertion delay.
 
 Protocol models
 ---------------

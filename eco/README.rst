@@ -17,9 +17,10 @@ moves and a tapped channel stays east of the memories.
 Running
 -------
 
-Run ``make narrow`` from the repository root. It starts from the base flow's
-``6_final.odb``, which ``make layout`` builds (set ``NARROW_BASE_DB`` to
-start from another routed database), and writes to ``build/eco/narrow``:
+Run ``make narrow`` from the repository root. It starts from the base layout
+that sign-off judges, the ``6_final.odb`` of the base flow's routed ECO
+(``make eco``, flow variant ``eco``; set ``NARROW_BASE_DB`` to start from
+another routed database), and writes to ``build/eco/narrow``:
 
 =======================  ====================================================
 File                     Contents

@@ -479,9 +479,11 @@ proc narrow_stage_place {} {
     set held {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] eq "BLOCK" || [$inst getPlacementStatus] in {LOCKED FIRM COVER}} {
+        # The planned clock tree's buffers are FIRM, and move like any other cell
+        if {[$master getType] eq "BLOCK" || [$inst getPlacementStatus] in {LOCKED COVER}} {
             continue
         }
+        set status([$inst getName]) [$inst getPlacementStatus]
         lassign [narrow_rect [$inst getBBox]] lx ly ux uy
         set move [expr {$ux > $core_ux}]
         foreach tap $edge_taps {
@@ -499,6 +501,7 @@ proc narrow_stage_place {} {
     puts "narrow: [llength $moved] cells to move, [llength $held] held"
     foreach inst $moved {
         odb::dbBoolProperty_create $inst narrow_moved 1
+        $inst setPlacementStatus PLACED
     }
 
     # Start each moved cell beside its old spot: the strip is pressed into the
@@ -539,7 +542,7 @@ proc narrow_stage_place {} {
     source $::env(PRE_DETAIL_PLACE_TCL)
     detailed_placement
     foreach inst $held {
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus $status([$inst getName])
     }
 
     # Check without the tie cell padding, which the base layout breaks in a

@@ -227,3 +227,53 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router), 12 (sign-off)
      - 921,737
      - signoff_base_5.rst
+   * - base layout 9, cell area by kind and unit
+     - dfb6c42
+     - account of the routed layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 921,737 (518,539 synthesized)
+     - area_base_9.rst
+   * - declared outline, placements A, B and C (f1, g1, g2)
+     - 84a7f4b
+     - detailed placement, own checks
+     - -
+     - -
+     - -
+     - 40,073, 46,244, 33,651 at 5 rounds
+     - -
+     - 894,480, 893,464, 876,667
+     - outline_declared.rst
+   * - base a1, the router's repairs aimed at sign-off's plain tables
+     - 84a7f4b
+     - GDS, sign-off slack, electrical and clocks
+     - +1.14 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - 1,863
+     - 0 (router)
+     - 901,743
+     - route_base_3.rst
+   * - base h4 to h15, head-buffer fence, band heights, blockages, density
+     - febd34f
+     - global routing
+     - -
+     - -
+     - -
+     - 200 to 10,527
+     - -
+     - -
+     - route_base_3.rst
+   * - layout 9 routed again with the cell contacts as obstructions
+     - 79de79d
+     - detailed routing
+     - -
+     - -
+     - -
+     - -
+     - 0 (router), 0 ct.1_b in windows round every sdfstp
+     - -
+     - drc_ct1b.rst
