@@ -154,6 +154,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/route_layers.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/antenna.tcl)
 export EVB_ANTENNA_MARGIN = 30
 export EVB_ANTENNA_ITERATIONS = 5
+# Rounds of the routed ECO on its own extraction after the round on sign-off's
+export EVB_ECO_ROUNDS = 3
 
 # Give the router the cell contacts under met1 pins, which the kit's abstracts
 # leave out. Without them it placed li1-met1 vias 0.125 um beside the SET_B
