@@ -82,6 +82,9 @@ eco_round $route_args 1
 # Extract with sign-off's slow-corner rules and repair again while any remain.
 for {set round 1} {$round <= $::env(EVB_ECO_ROUNDS)} {incr round} {
     extract_parasitics -ext_model_file $::env(EVB_EXTRACTION_RULES)
+    set spef [file rootname $::env(ECO_OUTPUT)]_round$round.spef
+    write_spef $spef
+    read_spef -corner slow $spef
     set slews [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
     puts "eco: extracted round $round, $slews slew and $caps capacitance violations"
