@@ -24,7 +24,7 @@ help:
 	@echo "make checks       own floorplan, utilization, density and congestion checks"
 	@echo "make equivalence  equivalence of the synthesized netlist with the RTL"
 	@echo "make early        sign-off's early checks on the placed layout"
-	@echo "make signoff      layout to GDS, full sign-off and own checks on it"
+	@echo "make signoff      both outlines to GDS, full sign-off and own checks on each"
 	@echo "make handoff      views of the routed layout for chip integration, read back"
 	@echo "make ci           everything that CI runs"
 
@@ -45,14 +45,27 @@ early: place
 equivalence-placed: place
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LAYOUT_RESULTS)/3_3_place_gp.v
 
-# Full sign-off of the base layout: rebuild to GDS, every check of sign-off in
-# both modes at every corner, then the project's own checks on the same layout
-.PHONY: own-checks
-signoff: eco
+# Full sign-off of both outlines: rebuild the base to its routed ECO and the
+# narrow outline's ECO on it, every check of sign-off in both modes at every
+# corner for each, then the project's own checks on the same layouts
+.PHONY: own-checks signoff-base signoff-narrow
+signoff:
+	@$(MAKE) --no-print-directory signoff-base; base=$$?; \
+	  $(MAKE) --no-print-directory signoff-narrow; narrow=$$?; \
+	  test $$base -eq 0 && test $$narrow -eq 0
+
+signoff-base: eco
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
 	  status=$$?; tail -n 40 $(SIGNOFF_DIR).log; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
+	  test $$status -eq 0 && test $$own -eq 0
+
+signoff-narrow: narrow
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/evb_narrow.toml --out $(NARROW_SIGNOFF_DIR) > $(NARROW_SIGNOFF_DIR).log 2>&1; \
+	  status=$$?; tail -n 40 $(NARROW_SIGNOFF_DIR).log; \
+	  $(MAKE) --no-print-directory narrow-checks; own=$$?; \
 	  test $$status -eq 0 && test $$own -eq 0
 
 own-checks:

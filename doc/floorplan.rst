@@ -260,7 +260,10 @@ The routed layout then goes through an ECO stage (``make eco``,
 ``flow/eco.tcl``). Sign-off extracts it (``signoff run --only parasitics`` with
 ``-D layout=base``), and the ECO reads those parasitics at the slow and fast
 corners, repairs slew, capacitance and hold with every other cell locked in
-place, routes the changed nets and their antennas, fills the rows again and
+place, and routes the changed nets and their antennas. It then extracts its
+own result with sign-off's slow-corner rules and repeats the repair while any
+slew or capacitance limit is broken (at most three more rounds), since the
+first round's new nets were only estimates. Then it fills the rows again and
 streams the result as the flow variant ``eco`` in
 ``build/layout/base/results/sky130hd/evb/eco/``. Sign-off and the own checks on
 the routed design judge that layout.

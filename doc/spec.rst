@@ -482,9 +482,11 @@ with 4 mW for each macro.
 Clock tree
 ----------
 
-The clock enters at the middle of the south edge. A root buffer at the pin
-drives the trunk up the center column to the middle band, where the spine
-drivers stand. Each spine driver feeds a group of branch buffers. At each pair
+The clock enters at the middle of the south edge. Root buffers at the pin
+drive the trunk up the center column to the middle band, where the spine
+drivers stand. Each net of the trunk, spine and branches carries at most about
+270 fF, which keeps its slew under 0.5 ns at the slow corner, so the pin has
+several roots in parallel (four in the base outline). Each spine driver feeds a group of branch buffers. At each pair
 gap, branches run up the gap into the north band, down the gap into the south
 band, and west and east along the middle band. The channel west of the west
 pair and the east keep-out are reached along the bands from the nearest pair

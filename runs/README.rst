@@ -277,3 +277,23 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router), 0 ct.1_b in windows round every sdfstp
      - -
      - drc_ct1b.rst
+   * - base layout 10, first planned clock tree (not kept)
+     - 4905cca (tree script of 16:09)
+     - GDS, sign-off parasitics, slack, electrical, clocks, antenna
+     - +1.15 (router)
+     - 0
+     - +0.06 (router)
+     - 1,734
+     - 0 (router)
+     - 898,000
+     - clock_base_1.rst
+   * - base layout 11, planned clock tree and routed ECO
+     - 4905cca
+     - GDS, full sign-off
+     - +1.23 (sign-off)
+     - -
+     - +0.127 (sign-off)
+     - 1,720, routed clean
+     - 0 (router), 0 (sign-off)
+     - 845,946
+     - signoff_base_6.rst
