@@ -297,3 +297,23 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router), 0 (sign-off)
      - 845,946
      - signoff_base_6.rst
+   * - base layout 12, the routed ECO's extracted rounds
+     - ed4ba7e
+     - GDS, full sign-off with --record
+     - +1.24 (sign-off)
+     - -
+     - +0.127 (sign-off)
+     - 1,720, routed clean
+     - 0 (router), 0 (sign-off)
+     - 846,776
+     - signoff_base_7.rst
+   * - narrow outline, ECO on base layout 12
+     - ed4ba7e
+     - GDS, full sign-off with --record
+     - +1.26 (sign-off)
+     - -
+     - +0.120 (sign-off)
+     - -
+     - 0 (router), 1 (sign-off, m4.7)
+     - 836,313
+     - signoff_narrow_2.rst

@@ -19,3 +19,23 @@ evb,setup_slack_ns,1.23752
 evb,synth_cells,55878
 evb,timed_endpoints,42896
 evb,wire_length_um,5.48672e+06
+evb_narrow,bench_cycles,5328
+evb_narrow,bench_fill_hits_per_cycle,1.999
+evb_narrow,bench_hits_per_cycle,2.005
+evb_narrow,bench_latency_cycles,9
+evb_narrow,bench_store_hits_at_overflow,4096
+evb_narrow,bench_store_hits_at_wait,3978
+evb_narrow,bench_words_per_cycle,1
+evb_narrow,cell_area_um2,836313
+evb_narrow,core_area_um2,5.06526e+06
+evb_narrow,die_area_um2,5.17892e+06
+evb_narrow,excepted_endpoints,264
+evb_narrow,exceptions,18
+evb_narrow,hold_slack_ns,0.119533
+evb_narrow,max_delays_ns,12.5
+evb_narrow,period_ns,12.5
+evb_narrow,power_mw,129.388
+evb_narrow,setup_slack_ns,1.26313
+evb_narrow,synth_cells,55878
+evb_narrow,timed_endpoints,42896
+evb_narrow,wire_length_um,5.47989e+06
