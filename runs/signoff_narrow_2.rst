@@ -31,9 +31,14 @@ It was signed off in full under its own configuration (``signoff/evb_narrow.toml
 
 The ``[frozen]`` check holds the logic and the north, west and south pins to base layout 12
 (102 cells added, 1,133 resized, 1,714 moved, 8,141 nets rerouted, all allowed by ``logic``).
-The one DRC marker is a met4 hole smaller than 0.2 um2 at 2,495.21, 659.42 um, in the middle band
-east of the column, among the met4 jogs of two nets (net18885 and net55420) that the ECO's route
-stage rerouted. Its cause was not found before this record, and it stands in signoff/pending.
+The one DRC marker is a met4 hole of 0.315 x 0.535 um (0.17 um2, against the rule's 0.2 um2) at
+2,495.21, 659.42 um, in the middle band east of the column. Read from the GDS after the run, it is
+enclosed by one net's own wiring: net18885 runs up met4 at x = 2,494.90 um, jogs east to
+2,495.515 um at y = 659.005 um and climbs to an M4M5 via whose met4 pad closes the loop above.
+The platform's technology LEF gives met4 no MINENCLOSEDAREA, so the router cannot see rule m4.7
+at all, in the base flow as in the ECO. The likely fix is a run-time copy of that LEF with the
+rule, as the memory abstract has its antenna areas; it was not tried, and the marker stands in
+signoff/pending.
 The die goal fails against both bounds, the locked 4.877 mm2 and the narrow outline's own
 4.567 mm2, for the base outline's reason.
 
