@@ -89,8 +89,9 @@ Open, each listed in `signoff/pending` with its figure:
   996 um column of the base outline (runs/outline_declared.rst);
 - the routed utilization, 28.97% against 40 to 44% (base) and 31.63% against 45 to 49%
   (narrow), which follows from the same outline;
-- one DRC marker in the narrow outline (`m4.7`, a met4 hole under 0.2 um2 among two nets that
-  its ECO rerouted), whose cause is not found;
+- one DRC marker in the narrow outline (`m4.7`, a met4 hole of 0.17 um2 that one rerouted net
+  encloses with its own via pad), since the platform's technology LEF gives met4 no minimum
+  enclosed area and the router cannot see the rule (runs/signoff_narrow_2.rst);
 - global routing still ends with overflow (1,720 tracks in layout 12) and the flow still passes
   it to detailed routing, which routes it clean: a lower head-buffer fence and a taller middle
   band cleared most of it on the old tree, but blockages, placement density, the placer's
