@@ -317,3 +317,53 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router), 1 (sign-off, m4.7)
      - 836,313
      - signoff_narrow_2.rst
+   * - base a2, a3, slew limit of 1.0 and 0.75 ns (not kept)
+     - 84a7f4b
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 703,000, 735,000 with taps
+     - route_base_3.rst
+   * - declared outline, f3 and f2 (cores of 3,600 and 3,407 um)
+     - 84a7f4b
+     - detailed placement, own checks
+     - -
+     - -
+     - -
+     - 38,916, 61,717 at 5 rounds
+     - -
+     - 833,469, 868,239
+     - outline_declared.rst
+   * - routed ECO stage on a1, two tries (the first stopped on fill cells)
+     - febd34f
+     - ECO route
+     - +1.01 (router)
+     - 0
+     - +0.11 (router)
+     - -
+     - 0 (router)
+     - 307 buffers and 8 hold buffers added
+     - route_base_3.rst
+   * - clock tree trials ct1 to ct5 on a1's placement
+     - 4905cca and the trials' own script versions
+     - tree stage; ct1, ct3, ct4 routed
+     - +1.04 (router, ct4)
+     - 0
+     - +0.11 (router, ct4)
+     - -
+     - 0 (router, ct4)
+     - -
+     - clock_base_1.rst
+   * - narrow ECO trials on layouts 9 and 10 (the second stopped on FIRM taps)
+     - d35fa22
+     - GDS on layout 9; place stage on layout 10
+     - +1.83 (sign-off, layout 9)
+     - -
+     - +0.086 (sign-off, layout 9)
+     - -
+     - 0 (router, layout 9)
+     - 922,100
+     - signoff_narrow_2.rst

@@ -18,7 +18,16 @@ leaves below the taps and gates (``clock_tree_synthesis -clk_nets``), in cluster
 gates with clkbuf_2 delay buffers until the mean arrival under each meets the arrival that nine
 in ten reach, and then repairs timing.
 
-The first version (layout 10, not kept) drove up to eight branch buffers from each spine driver
+The script was developed on a1's placement in five trial layouts (ct1 to ct5, 4 threads each),
+each judged at the tree stage and three of them routed, extracted with the kit's rules and
+checked with ``scripts/clock_tree.tcl``. Among the lessons: tree nets named like instances lost
+their parasitics in the SPEF reader (STA-1652), so the check passed at 2.53 ns where the tree
+read 3.31 ns, and nets are now named ``clk_*`` and cells ``clock_*``; without the gate copies
+skew read 0.98 ns at ss_100C_1v60; and the CTS-stage repair dragged buffers back into fences
+up to 1.4 mm away until ``cts_repair.tcl`` fitted fences to where cells stand. The routed trial
+ct4 read 3.12 and 0.49 ns at ss_100C_1v60.
+
+The first version in the base flow (layout 10, not kept) drove up to eight branch buffers from each spine driver
 over the bands, and those nets reached 0.71 ns at ss_100C_1v60: sign-off's partial run
 (parasitics, slack, electrical, clocks and antennas) failed electrical on 92 clock pins and
 passed the rest. The version of layout 11 groups the branches by load (at most 270 fF a net)

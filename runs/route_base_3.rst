@@ -119,3 +119,14 @@ placer puts there (0.25 to 0.41 of the rows), and small changes elsewhere move i
 four either way. Blockages and a lower routability target pushed cells into the strip's edges
 and made it worse. The FIFO fences are sized at 0.40 (h11) so that they meet the density limit
 of 0.60 once the port buffers join them, which costs the north band room.
+
+Routed ECO stage
+----------------
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) was first run on a1 with the parasitics of the
+sign-off run above. Its first try stopped in detailed placement (DPL-0036), since the fill
+cells still covered the rows: ``remove_fillers`` had left them, and the stage now deletes the
+flow's fill masters by name. The second try inserted 307 buffers and 8 hold buffers and routed to
+zero router violations in 43 seconds of repair and routing, but 20 clock pins behind one
+allocator gate stayed at up to 0.62 ns, since the design repair does not touch clock nets; the
+planned tree removed those (runs/clock_base_1.rst).

@@ -8,9 +8,13 @@ memories, 3,098,930 um2, over the core height), moved the 83 east pins west with
 removed 4,235 taps and 520,976 fill shapes in the strip, cut the grid at the new edge, moved the
 1,710 cells of the strip west of it with every other cell locked, repaired setup on them (54
 moves, 104 resizes), routed the changed nets, evened out the moved clock branches and ran the
-flow's routed repair, with zero router violations at the end. Its first run on base layout 11
-stopped because the planned clock tree's taps in the strip were FIRM, which the place stage did
-not move; it now moves them like any other cell.
+flow's routed repair, with zero router violations at the end. The ECO was first developed on base layout 9 (tree builder's tree): there it
+routed with zero router violations and passed sign-off's frozen, slack, clocks, antenna,
+placement and grid checks in a partial run, and failed electrical on the 6 slow-corner pins that
+layout 9 itself carried (worst 0.545 ns) and the die goal (partial run, not recorded). Its first
+run on base layout 10 stopped in the place stage, because the planned clock tree's taps in the
+strip were FIRM and the stage left FIRM cells where they stood (DPL-0033, five taps outside the
+rows); it now moves them like any other cell, and its run on layout 11 routed clean.
 
 It was signed off in full under its own configuration (``signoff/evb_narrow.toml``) with
 ``--record``:
