@@ -16,10 +16,16 @@ NARROW_PLACE_DENSITY = 0.55
 # Clock repair of the moved branches, a hook of the router
 NARROW_CLOCK_TCL = tools/eco_narrow_clock.tcl
 
+# Hole-area rules of met3 to met5 for the router and its checker, read in the
+# route and finish stages (the technology LEF lacks them)
+NARROW_RULES_TCL = tools/hole_rules.tcl
+NARROW_RULES_LEF = flow/hole_rules.lef
+
 NARROW_RUN = $(ORFS) NUM_CORES=$(NARROW_CORES) RESULTS_DIR=$(abspath $(NARROW_DIR)) LOG_DIR=$(abspath $(NARROW_DIR)/logs) \
 	OBJECTS_DIR=$(abspath $(NARROW_DIR)/objects) REPORTS_DIR=$(abspath $(NARROW_DIR)/reports) \
 	RUN_SCRIPT=$(abspath eco/narrow.tcl) NARROW_BASE_DB=$(abspath $(NARROW_BASE_DB)) \
-	NARROW_CLOCK_TCL=$(abspath $(NARROW_CLOCK_TCL)) NARROW_TAP_DISTANCE=$(NARROW_TAP_DISTANCE) \
+	NARROW_CLOCK_TCL=$(abspath $(NARROW_CLOCK_TCL)) NARROW_RULES_TCL=$(abspath $(NARROW_RULES_TCL)) \
+	EVB_HOLE_RULES_LEF=$(abspath $(NARROW_RULES_LEF)) NARROW_TAP_DISTANCE=$(NARROW_TAP_DISTANCE) \
 	NARROW_PLACE_DENSITY=$(NARROW_PLACE_DENSITY)
 
 # The base ECO's finish writes the database beside its GDS
@@ -32,8 +38,9 @@ $(FINAL_RESULTS)/6_final.odb: $(FINAL_RESULTS)/6_final.gds
 NARROW_INPUTS_outline = flow/config.mk
 NARROW_INPUTS_place = flow/config.mk flow/padding.tcl flow/route_layers.tcl $(LAYOUT_TOOL_SOURCES)
 NARROW_INPUTS_repair = $(NARROW_INPUTS_place)
-NARROW_INPUTS_route = flow/config.mk flow/pin_contacts.tcl $(LAYOUT_PIN_CONTACTS) $(LAYOUT_TOOL_SOURCES) $(NARROW_CLOCK_TCL)
-NARROW_INPUTS_finish = flow/config.mk
+NARROW_INPUTS_route = flow/config.mk flow/pin_contacts.tcl $(LAYOUT_PIN_CONTACTS) $(LAYOUT_TOOL_SOURCES) $(NARROW_CLOCK_TCL) \
+	$(NARROW_RULES_TCL) $(NARROW_RULES_LEF)
+NARROW_INPUTS_finish = flow/config.mk $(NARROW_RULES_TCL) $(NARROW_RULES_LEF)
 NARROW_SETTINGS_outline = NARROW_TAP_DISTANCE=$(NARROW_TAP_DISTANCE)
 NARROW_SETTINGS_place = NARROW_PLACE_DENSITY=$(NARROW_PLACE_DENSITY)
 

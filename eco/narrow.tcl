@@ -25,6 +25,17 @@ proc narrow_timing {} {
     set_false_path -setup -to [get_ports scan_out*]
 }
 
+# Hole-area rules of met3 to met5 that the technology LEF lacks, for the
+# router and its checker. Without them the router closed a 0.17 um2 met4 hole
+# (sign-off rule m4.7) with one net's own jog and via pad.
+proc narrow_rules {} {
+    if {![info exists ::env(NARROW_RULES_TCL)]} {
+        error "narrow: NARROW_RULES_TCL is not set"
+    }
+    source $::env(NARROW_RULES_TCL)
+    puts "narrow: hole-area rules read for the router"
+}
+
 proc narrow_write {name} {
     set path [file join $::narrow_dir $name]
     write_db $path
@@ -613,6 +624,7 @@ proc narrow_stage_repair {} {
 proc narrow_stage_route {} {
     narrow_read [file join $::narrow_dir 3_repair.odb]
     narrow_timing
+    narrow_rules
 
     # Antennas on the new global routes, with the flow's margin
     repair_antennas -ratio_margin $::env(EVB_ANTENNA_MARGIN)
@@ -646,6 +658,7 @@ proc narrow_stage_route {} {
 # Fillers, metal fill and the final views
 proc narrow_stage_finish {} {
     narrow_read [file join $::narrow_dir 4_route.odb]
+    narrow_rules
     filler_placement $::env(FILL_CELLS)
     check_placement -verbose
     density_fill -rules $::env(FILL_CONFIG)
