@@ -73,7 +73,8 @@ Stages
        held under dont_touch
    * - route
      - ``4_route.odb``
-     - repairs antennas on the new global routes, gives the router the cell
+     - reads the hole-area rules of met3 to met5 (see below), repairs
+       antennas on the new global routes, gives the router the cell
        contacts under met1 pins as the flow does, routes the changed nets in
        detail, repairs the moved clock branches (the rest of each tree held,
        a hook of the router in ``tools/``) and runs the flow's routed repair
@@ -81,8 +82,30 @@ Stages
    * - finish
      - ``6_final.*``
      - lays fillers and metal fill, counts the router's violations on the
-       finished layout and writes the DEF and netlist. ``evb.gds`` follows
+       finished layout with the hole-area rules read and writes the DEF and
+       netlist. ``evb.gds`` follows
        from the DEF.
+
+Hole-area rules
+---------------
+
+The platform's technology LEF gives only met1 and met2 a minimum enclosed
+area. The kit's sign-off deck also bounds the holes of met3 and met4 (0.2 um2,
+rules ``m3.7`` and ``m4.7``) and met5 (0.14 um2, ``m5.7``). Without them the
+ECO's router closed a 0.17 um2 met4 hole with one rerouted net's own jog and
+via pad, which sign-off marked (runs/signoff_narrow_2.rst). The route and
+finish stages therefore read ``flow/hole_rules.lef``, which states these three
+limits and nothing else, through the router's hook ``tools/hole_rules.tcl``
+(``NARROW_RULES_TCL``). The router's checker, run on the narrow layout of that
+sign-off with the file read, finds the hole; without it, it finds none. The
+router warns ``ODB-0180`` (duplicate LAYER ignored) once for each of the three
+layers as it reads the file, since the layers exist already; the rules are
+held all the same, as that check shows.
+
+The frozen base flow does not read the file, since its scripts stay as they
+were frozen. Its layouts are clean of these rules at sign-off (runs/signoff_base_7.rst),
+but its router can't see them either, so a later base change may meet the same
+marker; reading the file in the base flow's route hooks is then the fix.
 
 What the ECO keeps and redoes
 -----------------------------
