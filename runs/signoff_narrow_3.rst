@@ -94,3 +94,10 @@ The hand-off views of the narrow outline were built again from the working tree'
 pass, worst slack of the ff_n40C_1v95 model +0.11 ns for hold, and ``make handoff-compare
 HANDOFF_OUTLINE=narrow`` finds the north, west and south pins in place and every edge in the same
 order as the base outline's table.
+
+.. figure:: images/narrow_3.png
+
+   The narrow layout of this run (the working tree's ECO of commit ec910e2, the same DEF as the
+   clean clone's), drawn by ``scripts/picture.tcl`` with clock nets shown and signal wires
+   hidden: the memories stand where they stood in the base, and the APB block and the east ends
+   of the bands sit in the 31 um channel east of the memories.
