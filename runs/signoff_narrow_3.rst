@@ -99,5 +99,6 @@ order as the base outline's table.
 
    The narrow layout of this run (the working tree's ECO of commit ec910e2, the same DEF as the
    clean clone's), drawn by ``scripts/picture.tcl`` with clock nets shown and signal wires
-   hidden: the memories stand where they stood in the base, and the APB block and the east ends
-   of the bands sit in the 31 um channel east of the memories.
+   hidden. The memories stand where they stood in the base; the 1,710 cells that stood in the
+   strip were moved west of the new edge, the farthest by 977 um (eco/README.rst, stage
+   place).
