@@ -86,14 +86,19 @@ routed pass; each was first run as a test on the design as it then stood.
      - The cluster takes the bands beside the column, at most about 60% density in any region.
      - placement density per region (own density script), congestion map; at routing the
        cluster measured about 0.7 mm2 and spilled into the bands until the column was widened
-       to 846 um and the placement density lowered to 0.45 (runs/route_base_1.rst)
+       to 846 um and the placement density lowered to 0.45 (runs/route_base_1.rst); in base
+       layout 12 it fills a 996 um column at about half density and routes clean, but the own
+       congestion check at placement still reads 354 to 515 tracks of overflow per region, open
+       in signoff/pending (runs/route_base_3.rst, runs/outline_declared.rst)
    * - DR-11
      - A 75 um north band carries about 171 nets across the column's west edge against about 186
        horizontal tracks.
      - major
      - A north band of about 110 um.
      - congestion per band at global routing (own congestion script); the routed base outline
-       needed bands of 200 um north and 170 um middle (runs/route_base_1.rst)
+       needed bands of 200 um north and 170 um middle (runs/route_base_1.rst), and layout 12
+       has 200 um north and 190 um middle with the head-buffer fence lowered by 60 um
+       (runs/route_base_3.rst)
    * - DR-12
      - The core was sized from synthesized area, which omits taps, tree and repair (7 to 10
        points), and signoff's utilisation_pct counts the macros.
@@ -102,16 +107,25 @@ routed pass; each was first run as a test on the design as it then stood.
        design by an own script, and the outline is set at RTL freeze.
      - own utilization script on the placed design in CI and on the routed design at sign-off;
        1.047 mm2 of routed cells, 36.9% of the base outline, and a 4.88 mm2 die declared at RTL
-       freeze (runs/signoff_base_2.rst)
+       freeze (runs/signoff_base_2.rst). Base layout 12 routes 0.847 mm2 of cells (28.97%,
+       against the stated 40 to 44%) in a 5.494 mm2 die, since three floorplans inside the
+       declared die did not route; the narrow outline reads 31.62% against 45 to 49%. Both are
+       open in signoff/pending (runs/outline_declared.rst, runs/signoff_narrow_3.rst)
    * - DR-13
      - The north-west FIFO entries sit 2.84 to 3.34 ns from the clock pin with the 5% late
        derate, against 3.2 ns.
      - major
      - FIFO entries are gated in two halves of 16 flops, trunk and spine use clkbuf_16 every 0.8
        to 1 mm on a double rule, and the tree is held to a per-segment budget of about 2.75 ns.
-     - own insertion and skew script on each clock tree, per corner (from the first routed pass);
-       open, since the planned trunk and spine are not built and the tree builder's tree reads
-       over 3.2 ns (runs/route_base_1.rst, runs/signoff_base_2.rst)
+     - own insertion and skew script on each clock tree, per corner (from the first routed pass).
+       The tree builder's tree read over 3.2 ns (runs/route_base_1.rst,
+       runs/signoff_base_2.rst); the planned tree (trunk, spine and branches of clkbuf_16 on a
+       double rule, flow/clock_tree.tcl) reads 3.10 and 0.46 ns at ss_100C_1v60 in base layout
+       12 and 3.10 and 0.47 ns in the narrow outline, with the trunk over its segment budget
+       (0.71 against 0.5 ns) and the total within 3.2 ns (runs/clock_base_1.rst,
+       runs/signoff_narrow_3.rst). The FIFO entries are gated in two halves of 16 flops in
+       the RTL, and each allocator entry's gate is copied for each group of its registers
+       within 200 um (runs/clock_base_1.rst)
    * - DR-14
      - ``rst_n`` is low for one ``clk`` cycle, and the stretched core reset falls between two
        ``pclk`` edges. The APB side never sees it. A counter read waiting across it finds the
