@@ -22,7 +22,7 @@ in ``build/handoff/narrow/``. Each view is read back once by ``scripts/handoff_c
    * - file
      - contents
    * - ``evb.gds``
-     - the signed-off layout, with pins on their drawing layers and metal fill
+     - the layout that sign-off judged, with pins on their drawing layers and metal fill
    * - ``evb.lef``
      - abstract with signal pins, the met5 supply pins ``VDD`` and ``VSS``, and obstructions;
        shapes within 10 um of the edge as drawn, the rest of each layer closed
@@ -31,7 +31,7 @@ in ``build/handoff/narrow/``. Each view is read back once by ``scripts/handoff_c
    * - ``evb_<corner>.lib``, ``evb_<corner>.spef``
      - timing model and parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``evb_func.sdc``, ``evb_shift.sdc``
-     - constraints of each mode, as the block was signed off
+     - constraints of each mode, as sign-off judged the block
    * - ``evb_pins.csv``, ``evb_pins.rst``
      - every port with its edge, order along the edge, layer and position
 
@@ -73,8 +73,8 @@ Pins and budgets
 ----------------
 
 Budgets count from the mean clock arrival at this block's registers, because the neighbours are
-balanced to the same insertion delay (see Clocks). Input minimum delays are 0. The block was
-signed off with each input driven by sky130_fd_sc_hd__buf_4 and each output loading 20 fF. Every
+balanced to the same insertion delay (see Clocks). Input minimum delays are 0. Sign-off judged
+the block with each input driven by sky130_fd_sc_hd__buf_4 and each output loading 20 fF. Every
 port has a buffer at its pin.
 
 .. list-table::
@@ -107,7 +107,7 @@ Clocks
 ``clk`` (80 MHz) enters at the middle of the south edge. The block's tree is built from a root
 at that pin, a spine along the middle band and branches through the memory gaps, with leaves
 below taps and clock gates. ``pclk`` (20 MHz) enters at the east edge and has its own tree. The
-two clocks are asynchronous. Measured on the signed-off layouts, late derate included, over
+two clocks are asynchronous. Measured on the routed layouts that sign-off judged, late derate included, over
 every flop and memory clock pin:
 
 .. list-table::
@@ -140,7 +140,7 @@ every flop and memory clock pin:
    * - narrow
      - ss_100C_1v60
      - 2.68
-     - 3.10, 0.49
+     - 3.10, 0.47
      - 1.05
      - 1.13, 0.06
    * - narrow
@@ -152,12 +152,12 @@ every flop and memory clock pin:
    * - narrow
      - ff_n40C_1v95
      - 0.96
-     - 1.10, 0.20
+     - 1.10, 0.19
      - 0.39
      - 0.42, 0.02
 
 The mean arrivals are sign-off's, over the registers on port paths (runs/signoff_base_7.rst,
-runs/signoff_narrow_2.rst). Insertion is the latest arrival at any flop or memory clock pin, and
+runs/signoff_narrow_3.rst). Insertion is the latest arrival at any flop or memory clock pin, and
 skew the spread, from ``make clock-tree``. The specification holds ``clk`` to 3.2 ns and 0.6 ns
 at every corner.
 
@@ -183,8 +183,8 @@ edges. Sign-off fed the grid at those ends only.
      - 132.8 mW
      - 10.6 mV (0.59%)
    * - narrow
-     - 129.4 mW
-     - 9.1 mV (0.51%)
+     - 129.5 mW
+     - 9.2 mV (0.51%)
 
 The drop assumes 4 mW for each page memory at full rate, the figure that the memory view lacks.
 It is within the specification's 3% per rail, so the chip's own grid keeps the rest of the
@@ -229,7 +229,9 @@ What is an estimate
 Status
 ------
 
-Neither outline is signed off. The base outline reads SIGNOFF OPEN, with only the die goal of
-the outline declared at RTL freeze open. The narrow outline reads SIGNOFF FAIL on one DRC marker
-(a met4 hole of the ECO's routing) and has the same die goal open. Both are listed in
-signoff/pending, and the README says what each view rests on.
+Release 1.0 (commit 83a0b16) is not signed off. Both outlines read SIGNOFF OPEN in their full
+sign-off runs, with only the die goal of the outline declared at RTL freeze open: every check of
+timing, clocks, electrical rules, DRC, LVS, antennas, the frozen pins and logic of the narrow
+outline, and IR drop passes (runs/signoff_base_7.rst, runs/signoff_narrow_3.rst,
+runs/release_1_0.rst). The die goal is listed in signoff/pending, and the README says what each
+view rests on.

@@ -317,6 +317,37 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router), 1 (sign-off, m4.7)
      - 836,313
      - signoff_narrow_2.rst
+   * - narrow outline, ECO with the hole-area rules on base layout 12
+     - ec910e2 (working tree and clean clone, same DEF)
+     - GDS, full sign-off in the clean clone
+     - +1.26 (sign-off)
+     - -
+     - +0.113 (sign-off)
+     - -
+     - 0 (router), 0 (sign-off)
+     - 836,290
+     - signoff_narrow_3.rst
+   * - base layout 12 with the release bars (``--release``)
+     - ec910e2
+     - full sign-off with --release
+     - +1.24 (sign-off)
+     - -
+     - +0.127 (sign-off)
+     - 1,720, routed clean
+     - 0 (sign-off)
+     - 846,776
+     - release_1_0.rst
+   * - clean-clone ``make signoff``, commit 83a0b16 (a first clone of ec910e2 lost its base
+       sign-off to the out-of-memory killer)
+     - 83a0b16
+     - both outlines to GDS, full sign-off (SIGNOFF OPEN, die goal) and own checks
+     - +1.24 base, +1.26 narrow (sign-off)
+     - -
+     - +0.127 base, +0.113 narrow (sign-off)
+     - 1,720 base, routed clean
+     - 0 (sign-off), both outlines
+     - 846,776 base, 836,290 narrow (same DEFs as above)
+     - release_1_0.rst
    * - base a2, a3, slew limit of 1.0 and 0.75 ns (not kept)
      - 84a7f4b
      - detailed placement

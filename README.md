@@ -15,19 +15,26 @@ cluster in the center column, the FIFOs under the north pins, the APB block at t
 
 ## Status
 
-No outline is signed off, and release 1.0 is not declared. The base outline reads **SIGNOFF OPEN**
-in its full sign-off run: every check passes but the die goal of the outline declared at RTL
-freeze, which three floorplans inside it failed to route (runs/outline_declared.rst). The narrow
-outline reads **SIGNOFF FAIL** on one DRC marker and has the same die goal open. The figures below
-come from the flow of commit ed4ba7e (the RTL of commit a3b11c0, frozen), base layout 12 and the
-narrow ECO on it.
+**Release 1.0** is declared at commit 83a0b16: the RTL of commit a3b11c0 (frozen), the base
+layout 12 and the narrow outline's ECO on it. It is **not signed off**. Both outlines read
+**SIGNOFF OPEN** in their full sign-off runs: every check passes but the die goal of the outline
+declared at RTL freeze, which three floorplans inside it failed to route
+(runs/outline_declared.rst). `signoff run --release` allows nothing open, and on the base
+outline it reads SIGNOFF FAIL on that goal alone, with 29 checks passed (runs/release_1_0.rst).
+The figures below come from the flow of commit 83a0b16; the flow scripts of the base outline
+are those of commit ed4ba7e, unchanged since.
 
-The base layout 12 (runs/signoff_base_7.rst) passed 28 checks of its full sign-off, among them
-timing in both modes at every corner, clocks, electrical, DRC, LVS, antennas, crossings,
-equivalence, the RTL match, IR drop and the bench on the netlists. The narrow outline, cut from it
-by the ECO in eco/, passed 28 checks of its own full sign-off, `[frozen]` against the base
-included, and failed DRC on one met4 hole of the ECO's routing (runs/signoff_narrow_2.rst). The
-own checks pass on both layouts, except the routed utilization, which follows from the outline.
+The base layout 12 (runs/signoff_base_7.rst, and the release run in runs/release_1_0.rst)
+passed every check of its full sign-off but the die goal, among them timing in both modes at
+every corner, clocks, electrical, DRC, LVS, antennas, crossings, equivalence, the RTL match, IR
+drop and the bench on the netlists. The narrow outline, cut from it by the ECO in eco/, passed
+every check of its own full sign-off but the die goal, `[frozen]` against the base included;
+the one DRC marker of its previous run (`m4.7`) is closed by giving the router the
+kit's hole-area rules (runs/signoff_narrow_3.rst). The own checks that `make signoff` runs pass
+on both layouts, except the routed utilization, which follows from the outline; the own
+congestion check at placement fails too (below). `make signoff` in a clean clone of commit 83a0b16 rebuilt both
+layouts to the same DEF, byte for byte, and read SIGNOFF OPEN on both with the die goal alone
+open (runs/release_1_0.rst).
 
 ### Base outline
 
@@ -51,24 +58,26 @@ own checks pass on both layouts, except the routed utilization, which follows fr
 | scan shift, four-state reset on the routed netlist | every chain, no unknown control output | 8 chains clean, no unknown output | `make scan-sim`, `make reset-sim` |
 
 Every figure of this table from a layout comes from base layout 12, built with the flow of
-commit ed4ba7e; the bench figures come from the same sign-off run.
+commit ed4ba7e and built again to the same DEF by `make signoff` in a clean clone of commit
+83a0b16; the bench figures come from the same sign-off run.
 
 ### Narrow outline
 
 | target | limit | measured | source |
 |---|---|---|---|
-| frozen logic and north, west and south pins | unchanged from the base | unchanged; 83 east pins moved with the edge | runs/signoff_narrow_2.rst |
-| setup and hold, every mode and corner, routed | not negative | +1.26 ns, +0.120 ns | runs/signoff_narrow_2.rst |
-| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_narrow_2.rst |
-| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.10, 0.49 ns at ss_100C_1v60; 1.69, 0.29 ns at tt_025C_1v80; 1.10, 0.20 ns at ff_n40C_1v95 | `make narrow-checks` |
-| clock slew at tt_025C_1v80 | at most 150 ps | 107.5 ps | runs/signoff_narrow_2.rst |
-| static IR drop | at most 3% per rail | 0.51% (9.1 mV) at 129.4 mW | runs/signoff_narrow_2.rst |
-| DRC, LVS, antennas | clean | LVS and antennas clean; DRC 1 (`m4.7`), **not met** | runs/signoff_narrow_2.rst |
-| die | at most 4.567 mm2 (the declared outline less the strip) | 5.179 mm2 (3.88 x 1.33 mm), **not met** | runs/signoff_narrow_2.rst |
-| routed utilization | 45% to 49% | 31.63%, **not met** | `make narrow-checks` |
+| frozen logic and north, west and south pins | unchanged from the base | unchanged; 83 east pins moved with the edge | runs/signoff_narrow_3.rst |
+| setup and hold, every mode and corner, routed | not negative | +1.26 ns, +0.113 ns | runs/signoff_narrow_3.rst |
+| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_narrow_3.rst |
+| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.10, 0.47 ns at ss_100C_1v60; 1.69, 0.29 ns at tt_025C_1v80; 1.10, 0.19 ns at ff_n40C_1v95 | `make narrow-checks`, runs/signoff_narrow_3.rst |
+| clock slew at tt_025C_1v80 | at most 150 ps | 106.7 ps | runs/signoff_narrow_3.rst |
+| static IR drop | at most 3% per rail | 0.51% (9.2 mV) at 129.5 mW | runs/signoff_narrow_3.rst |
+| DRC, LVS, antennas | clean | clean | runs/signoff_narrow_3.rst |
+| die | at most 4.567 mm2 (the declared outline less the strip) | 5.179 mm2 (3.88 x 1.33 mm), **not met** | runs/signoff_narrow_3.rst |
+| routed utilization | 45% to 49% | 31.62%, **not met** | `make narrow-checks` |
 | scan shift, four-state reset | every chain, no unknown control output | pass | `make narrow-checks` |
 
-The narrow figures come from the ECO of commit ed4ba7e on base layout 12.
+The narrow figures come from the ECO of commit ec910e2 on base layout 12, built again to the same
+DEF in the clean clones of commits ec910e2 and 83a0b16 (runs/release_1_0.rst).
 
 ## What is closed and what is open
 
@@ -78,28 +87,30 @@ synthesis with equivalence, the constraints of both modes, the floorplan with gr
 stitch, placement with its own checks, the planned clock tree (runs/clock_base_1.rst), timing
 repair aimed at sign-off's own reading (runs/route_base_3.rst), routing, the routed ECO stage,
 the `ct.1_b` cause (runs/drc_ct1b.rst), the narrow outline as an ECO with its own sign-off
-configuration and `[frozen]` table, the hand-off views of both outlines, the integration notes,
-and full sign-off runs of both outlines.
+configuration and `[frozen]` table, its `m4.7` marker (runs/signoff_narrow_3.rst), the hand-off
+views of both outlines, the integration notes, full sign-off runs of both outlines, and the
+release bars on the base outline (runs/release_1_0.rst).
 
 Open, each listed in `signoff/pending` with its figure:
 
 - the die goal of the outline declared at RTL freeze: 5.494 mm2 against 4.877 mm2 (base), and
   5.179 mm2 against 4.567 mm2 (narrow). Three floorplans inside the declared die left 33,651 to
   46,244 tracks of global routing overflow at placement, because the allocator cluster needs the
-  996 um column of the base outline (runs/outline_declared.rst);
-- the routed utilization, 28.97% against 40 to 44% (base) and 31.63% against 45 to 49%
+  996 um column of the base outline (runs/outline_declared.rst). This goal alone keeps release
+  1.0 from sign-off;
+- the routed utilization, 28.97% against 40 to 44% (base) and 31.62% against 45 to 49%
   (narrow), which follows from the same outline;
-- one DRC marker in the narrow outline (`m4.7`, a met4 hole of 0.17 um2 that one rerouted net
-  encloses with its own via pad), since the platform's technology LEF gives met4 no minimum
-  enclosed area and the router cannot see the rule (runs/signoff_narrow_2.rst);
 - global routing still ends with overflow (1,720 tracks in layout 12) and the flow still passes
   it to detailed routing, which routes it clean: a lower head-buffer fence and a taller middle
   band cleared most of it on the old tree, but blockages, placement density, the placer's
   routability target and a wider column did not hold it (runs/route_base_3.rst), so the own
   congestion check at placement still fails.
 
-Release 1.0 is not declared, since `signoff run --release` needs SIGNOFF PASS on both
-outlines.
+Weaknesses that pass their checks, listed in runs/release_1_0.rst: the RTL match rests on 20,000
+random cycles, not a proof, for 21 of its 29,556 compare points (the compressor's CRC
+registers); the frozen base flow does not read the hole-area rules that the narrow ECO reads
+(eco/README.rst, section Hole-area rules); timing and power through the page memories are
+estimates on their typical-only view.
 
 ## Running it
 
@@ -107,13 +118,15 @@ outlines.
 lock,design,bench,mutants,coverage`, synthesis, the flow through global placement with its gate
 check, the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early
 checks on the placed layout. `.ci/run` calls it, and from a clean clone with an empty HOME it took
-5.7 minutes on the development machine at commit bec1152.
+6.3 minutes on the development machine at commit b2ee960.
 
-`make signoff` builds the base layout (about 15 minutes on 8 threads), runs the routed ECO on
-sign-off's extraction of it (about 10 minutes), builds the narrow outline's ECO on that layout
-(about 16 minutes on 4 threads), and runs every check of `signoff run` on `signoff/evb.toml` and
-`signoff/evb_narrow.toml` in both modes at every corner (about 40 minutes each), each followed by
-the own checks on the same layout.
+`make signoff` synthesizes and builds the base layout with its routed ECO on sign-off's
+extraction (about 30 minutes on 8 threads), builds the narrow outline's ECO on that layout (16 to
+21 minutes on 4 threads), and runs every check of `signoff run` on `signoff/evb.toml` and
+`signoff/evb_narrow.toml` in both modes at every corner (about 45 minutes each, one after the
+other), each followed by the own checks on the same layout: about two and a half hours in all.
+Run one whole sign-off at a time: two beside each other and the router's runs overran the 47 GB
+of the development machine (runs/release_1_0.rst).
 
 | command | what it does |
 |---|---|
