@@ -317,6 +317,16 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router), 1 (sign-off, m4.7)
      - 836,313
      - signoff_narrow_2.rst
+   * - router's checker with the hole-area rules on the narrow layout of signoff_narrow_2
+     - 37bdefd
+     - check of a routed layout in a window around the marker
+     - -
+     - -
+     - -
+     - -
+     - 0 without the rules, 1 (met4 hole) with them
+     - -
+     - signoff_narrow_3.rst
    * - narrow outline, ECO with the hole-area rules on base layout 12
      - ec910e2 (working tree and clean clone, same DEF)
      - GDS, full sign-off in the clean clone

@@ -59,7 +59,10 @@ open (runs/release_1_0.rst).
 
 Every figure of this table from a layout comes from base layout 12, built with the flow of
 commit ed4ba7e and built again to the same DEF by `make signoff` in a clean clone of commit
-83a0b16; the bench figures come from the same sign-off run.
+83a0b16. The sign-off and bench figures are those of its recorded full sign-off
+(runs/signoff_base_7.rst), which the clean clone's sign-off repeated (runs/release_1_0.rst); the
+figures of `make` targets are the own checks that `make signoff` ran in that clone
+(runs/release_1_0.rst).
 
 ### Narrow outline
 
@@ -77,7 +80,9 @@ commit ed4ba7e and built again to the same DEF by `make signoff` in a clean clon
 | scan shift, four-state reset | every chain, no unknown control output | pass | `make narrow-checks` |
 
 The narrow figures come from the ECO of commit ec910e2 on base layout 12, built again to the same
-DEF in the clean clones of commits ec910e2 and 83a0b16 (runs/release_1_0.rst).
+DEF in the clean clones of commits ec910e2 and 83a0b16. The sign-off figures are those of the
+first clone's narrow sign-off (runs/signoff_narrow_3.rst), which the second clone's repeated with
+SIGNOFF OPEN; the figures of `make narrow-checks` are the second clone's (runs/release_1_0.rst).
 
 ## What is closed and what is open
 
