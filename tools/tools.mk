@@ -24,7 +24,11 @@ export POST_DETAIL_ROUTE_TCL = $(abspath tools/route_eco.tcl)
 export EVB_ECO_SETUP_MARGIN = 1.0
 export EVB_ECO_HOLD_MARGIN = 0.05
 export EVB_ECO_CLOCK_SLEW = 0.15
-LAYOUT_TOOL_SOURCES = tools/tools.mk tools/layout_stage.tcl tools/route_eco.tcl
+LAYOUT_TOOL_SOURCES = tools/tools.mk tools/layout_stage.tcl tools/route_eco.tcl tools/hole_rules.tcl flow/hole_rules.lef
+
+# Hole-area rules that the technology LEF lacks, read before every detailed route
+export EVB_HOLE_RULES_TCL = $(abspath tools/hole_rules.tcl)
+export EVB_HOLE_RULES_LEF = $(abspath flow/hole_rules.lef)
 
 # Views from the PDK
 CELL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
