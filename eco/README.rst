@@ -102,10 +102,10 @@ router warns ``ODB-0180`` (duplicate LAYER ignored) once for each of the three
 layers as it reads the file, since the layers exist already; the rules are
 held all the same, as that check shows.
 
-The frozen base flow does not read the file, since its scripts stay as they
-were frozen. Its layouts are clean of these rules at sign-off (runs/signoff_base_7.rst),
-but its router can't see them either, so a later base change may meet the same
-marker; reading the file in the base flow's route hooks is then the fix.
+The base flow reads the same file before its detailed routing
+(``flow/detail_route.tcl``) and in its routed ECO (``flow/eco.tcl``), through
+``EVB_HOLE_RULES_TCL``. Layout 12 and the layouts before it were routed without
+it and were clean of these rules at sign-off (runs/signoff_base_7.rst).
 
 What the ECO keeps and redoes
 -----------------------------

@@ -160,7 +160,8 @@ export EVB_ECO_ROUNDS = 3
 # Give the router the cell contacts under met1 pins, which the kit's abstracts
 # leave out. Without them it placed li1-met1 vias 0.125 um beside the SET_B
 # contact of sdfstp cells, and the two cuts merged into an mcon too long for ct.1_b.
-export PRE_DETAIL_ROUTE_TCL = $(abspath $(FLOW_DIR)/pin_contacts.tcl)
+# The same hook reads the deck's hole-area rules of met3 to met5.
+export PRE_DETAIL_ROUTE_TCL = $(abspath $(FLOW_DIR)/detail_route.tcl)
 
 # Fill and GDS
 export USE_FILL = 1

@@ -11,6 +11,7 @@ foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 read_db $::env(ECO_INPUT)
+source $::env(EVB_HOLE_RULES_TCL)
 set ::clock_tree_built 1
 source $::env(EVB_SDC)
 set_propagated_clock [all_clocks]

@@ -20,7 +20,7 @@ LAYOUT_PICTURE_EXE ?= openroad
 LAYOUT_SOURCES = flow/config.mk flow/plan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
 	flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl flow/port_buffers.tcl $(LAYOUT_TOOL_SOURCES)
 LAYOUT_CTS_SOURCES = flow/clock_tree.tcl flow/padding.tcl flow/cts_repair.tcl $(LAYOUT_TOOL_SOURCES)
-LAYOUT_ROUTE_SOURCES = flow/route_layers.tcl flow/antenna.tcl flow/pin_contacts.tcl $(LAYOUT_TOOL_SOURCES)
+LAYOUT_ROUTE_SOURCES = flow/route_layers.tcl flow/antenna.tcl flow/pin_contacts.tcl flow/detail_route.tcl $(LAYOUT_TOOL_SOURCES)
 
 # The stock flow, with the netlist and constraints handed in as its synthesis results
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -146,7 +146,7 @@ $(ECO_SPEF_SLOW): $(LAYOUT_RESULTS)/evb.gds
 	  > $(ECO_PARASITICS).log 2>&1 || { tail -n 20 $(ECO_PARASITICS).log; exit 1; }
 	@test -s $(ECO_SPEF_SLOW) && test -s $(ECO_SPEF_FAST)
 
-$(ECO_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_route.odb $(ECO_SPEF_SLOW) flow/eco.tcl $(LAYOUT_DIR)/settings.tcl
+$(ECO_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_route.odb $(ECO_SPEF_SLOW) flow/eco.tcl $(LAYOUT_DIR)/settings.tcl $(EVB_HOLE_RULES_TCL) flow/hole_rules.lef
 	@mkdir -p $(@D) $(LAYOUT_DIR)/logs/sky130hd/evb/eco
 	@rm -f $(ECO_RESULTS)/6_*
 	LAYOUT_SETTINGS=$(LAYOUT_DIR)/settings.tcl ECO_INPUT=$(LAYOUT_RESULTS)/5_route.odb ECO_OUTPUT=$@.new \
