@@ -266,7 +266,7 @@ clock-tree:
 	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(LAYOUT_SRAM_LEF) \
 	    $(LAYOUT_CHECK_EXE) -exit -no_init -threads $(LAYOUT_CORES) scripts/clock_tree.tcl \
 	    > $(LAYOUT_DIR)/clock_tree_$$corner.log 2>&1 || failed="$$failed $$corner"; \
-	  grep -E '^(clock|  farthest|  nearest|PASS|FAIL)' $(LAYOUT_DIR)/clock_tree_$$corner.log \
+	  grep -E '^(clock|  farthest|  nearest|  segment|PASS|FAIL)' $(LAYOUT_DIR)/clock_tree_$$corner.log \
 	    || tail -n 5 $(LAYOUT_DIR)/clock_tree_$$corner.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "clock-tree: FAILED at$$failed" >&2; exit 1; fi

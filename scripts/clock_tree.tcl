@@ -101,6 +101,34 @@ proc tree_depth {pin} {
     return $depth
 }
 
+# Clock cells ahead of a sink, from the port down, as their output pins
+proc clock_path {pin} {
+    set path {}
+    set net [get_nets -of_objects $pin]
+    while {[llength $path] < 64} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] == 0} {
+            break
+        }
+        set driver [lindex $driver 0]
+        set path [linsert $path 0 $driver]
+        set clock_input ""
+        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            if {[sta::is_clock $input]} {
+                set clock_input $input
+            }
+        }
+        if {$clock_input eq ""} {
+            break
+        }
+        set net [get_nets -quiet -of_objects $clock_input]
+        if {[llength $net] == 0} {
+            break
+        }
+    }
+    return $path
+}
+
 set failed 0
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -132,6 +160,23 @@ foreach clock [all_clocks] {
         $name $corner [llength $arrivals] $farthest $skew]
     puts [format "  farthest %.3f ns  %s" $farthest $farthest_pin]
     puts [format "  nearest  %.3f ns  %s" $nearest $nearest_pin]
+
+    # Split the farthest sink's insertion delay by stage: each segment runs
+    # from one clock cell's output to the next, wire included
+    set previous 0.0
+    foreach stage [concat [clock_path [get_pins $farthest_pin]] [list [get_pins $farthest_pin]]] {
+        set late [late_arrival $stage $clock]
+        if {$late eq ""} {
+            puts "FAIL clock_tree: $corner $name no arrival at [get_full_name $stage]"
+            set failed 1
+            break
+        }
+        set late [expr {$late - $rise}]
+        set cell [get_cells -of_objects $stage]
+        puts [format "  segment %6.3f ns to %6.3f ns  %-28s %s" [expr {$late - $previous}] $late \
+            [get_property $cell ref_name] [get_full_name $stage]]
+        set previous $late
+    }
     if {$unread > 0} {
         puts "FAIL clock_tree: $corner $name has $unread sinks without an arrival"
         set failed 1
