@@ -222,6 +222,24 @@ checks: $(LAYOUT_DIR)/settings.tcl
 	if [ -n "$$failed" ]; then echo "checks: FAILED:$$failed (logs in $(LAYOUT_DIR))" >&2; exit 1; fi; \
 	echo "checks: all PASS"
 
+# Causes of the congestion check's overflow on the latest placed DEF: overflow
+# and usage by region and layer, nets by class, the grid's tracks, and a map.
+# Tables and map go beside the DEF, or into CLASSES_DIR.
+CLASSES_DEF ?= $(LAYOUT_PLACED)
+CLASSES_DIR ?= $(patsubst %/,%,$(dir $(CLASSES_DEF)))
+CLASSES_MOUTH_WIDTH ?= 100
+CLASSES_STEM = $(CLASSES_DIR)/$(basename $(notdir $(CLASSES_DEF)))
+.PHONY: congestion-classes
+congestion-classes: $(LAYOUT_DIR)/settings.tcl
+	@test -f $(CLASSES_DEF) || { echo "congestion-classes: no placed DEF $(CLASSES_DEF)" >&2; exit 1; }
+	@mkdir -p $(CLASSES_DIR)
+	@echo "congestion-classes: $(CLASSES_DEF), log in $(CLASSES_STEM).classes.log"
+	@LAYOUT_DEF=$(CLASSES_DEF) CLASSES_DIR=$(CLASSES_DIR) CLASSES_MOUTH_WIDTH=$(CLASSES_MOUTH_WIDTH) \
+	  $(LAYOUT_CHECK) scripts/congestion_classes.tcl > $(CLASSES_STEM).classes.log 2>&1; status=$$?; \
+	  sed -n '/^classes: global route/,$$p' $(CLASSES_STEM).classes.log; \
+	  if [ $$status -ne 0 ]; then grep '^FAIL\|^Error' $(CLASSES_STEM).classes.log >&2; exit 1; fi
+	python3 scripts/congestion_map.py $(CLASSES_STEM) $(CLASSES_STEM).congestion.png
+
 # Floorplan and scan targets alone, as CI holds the placed design to them
 check-floorplan: $(LAYOUT_DIR)/settings.tcl
 	@test -f $(LAYOUT_PLACED) || { echo "check-floorplan: no placed DEF in $(LAYOUT_RESULTS)" >&2; exit 1; }

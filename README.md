@@ -143,6 +143,7 @@ of the development machine (runs/release_1_0.rst).
 | `make eco` | the routed ECO on sign-off's parasitics, the layout that sign-off judges |
 | `make narrow` | the narrow outline, an ECO on the base layout (eco/README.rst) |
 | `make checks`, `make check-floorplan` | own utilization, density, congestion and floorplan checks at placement |
+| `make congestion-classes` | the congestion check's global route taken apart by region, layer and class of net, with the grid's tracks and a map (runs/congestion_cause.rst) |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain and the four-state reset run on the routed netlist |
 | `make clock-tree`, `make utilization-routed` | insertion delay and skew per corner, and the routed utilization |
 | `make narrow-checks` | the own checks on the narrow layout |
