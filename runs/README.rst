@@ -408,3 +408,13 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router, layout 9)
      - 922,100
      - signoff_narrow_2.rst
+   * - overflow by region, layer and class of net: base layout 12, the 42% baseline, placement A
+     - d1fd37b
+     - detailed placement, congestion check's global route
+     - -
+     - -
+     - -
+     - 2,075, 64,093, 53,736 at 5 rounds
+     - -
+     - -
+     - congestion_cause.rst
