@@ -603,7 +603,7 @@ proc net_class {name} {
     if {![info exists ::root_class($root)]} {
         set ::root_class($root) [root_class $root]
     }
-    set ::class_of($name) [list $::root_class($root) [expr {$root ne $net}]]
+    set ::class_of($name) [list $::root_class($root) [expr {$root ne $net}] [$root getName]]
     return $::class_of($name)
 }
 
@@ -915,5 +915,12 @@ dict for {index place} [dict get $plan macros] {
     puts $channel [format "%d,%.2f,%.2f,%.2f,%.2f" $index $x $y [expr {$x + $macro_width}] [expr {$y + $macro_height}]]
 }
 close $channel
-puts "\nclasses: tables in $stem.{overflow,regions,classes,grid,gcells,memories}.csv"
+set channel [open "$stem.nets.csv" w]
+puts $channel "net,class,behind_repair,original_net,crossings"
+dict for {name edges} $crossed {
+    lassign [net_class $name] class behind root
+    puts $channel "\"$name\",$class,$behind,\"$root\",[llength $edges]"
+}
+close $channel
+puts "\nclasses: tables in $stem.{overflow,regions,classes,grid,gcells,memories,nets}.csv"
 exit 0
