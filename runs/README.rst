@@ -409,7 +409,7 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 922,100
      - signoff_narrow_2.rst
    * - overflow by region, layer and class of net: base layout 12, the 42% baseline, placement A
-     - d1fd37b
+     - 0c560ca
      - detailed placement, congestion check's global route
      - -
      - -

@@ -4,7 +4,7 @@ Causes of global routing overflow at placement
 The own congestion check routes a placed DEF globally with five rip-up rounds and sums the
 overflow per band. ``make congestion-classes`` runs the same global route and takes its result
 apart: overflow, tracks and demand by region and layer, the nets on every overflowing gcell edge
-by class, and the tracks that the power grid takes from each layer. It was run at commit d1fd37b
+by class, and the tracks that the power grid takes from each layer. It was run at commit 0c560ca
 on three placements after detailed placement and its repair, each read in place from the folder
 where it had been placed.
 
@@ -17,7 +17,8 @@ pa      placement A     3,794.08 x 1,256.64       727.72  183.42 / 176.86 / 63.2
 ======  ==============  ===================  ===========  =======================  ========
 
 The overflow is the router's own total from its final report. Each run wrote its tables, its
-routes and its map into its own folder under ``build/exp/RUN/classes``. The commands were::
+routes, its list of nets (``3_place.nets.csv``) and its map into its own folder under
+``build/exp/RUN/classes``. The commands were::
 
   make congestion-classes LAYOUT_DIR=build/exp/base12 LAYOUT_CORES=4 \
       CLASSES_DEF=/var/cache/merseburg-evb/build/layout/base/results/sky130hd/evb/base/3_place.def \
@@ -32,7 +33,8 @@ routes and its map into its own folder under ``build/exp/RUN/classes``. The comm
       CLASSES_DIR=build/exp/pa/classes
 
 The outline settings rebuild the ``settings.tcl`` of each folder, and each matched the one beside
-its DEF. The global route took 43 s (base12), 93 s (b42) and 103 s (pa).
+its DEF. The global route took 35 s (base12), 79 s (b42) and 91 s (pa). A first run of each at
+commit d1fd37b, before the list of nets was added, gave the same tables and maps byte for byte.
 
 How the tables are made
 -----------------------
@@ -287,10 +289,13 @@ make: the floorplan DEF of b42, whose cells are not placed (``FAIL: 56122 instan
 placed``), and ``CLASSES_MOUTH_WIDTH=wide`` on b42's placed DEF (``FAIL: mouth width 'wide' is not
 a positive number of um``).
 
-Not checked: the class rules were not compared net by net against the netlist, beyond the
-crossing totals above. The share of demand can read slightly below zero where nearly no net runs,
-because the route without nets blocks a few more tracks around pins than the full route. The flow's later stages
-route with other settings and are not part of this measurement.
+Two nets of each of 15 classes in base12 were traced from driver to loads and read by eye, and
+each matched the rule of its class. The capture registers of the read data belong to no unit, so
+their nets take the unit of their loads (the sequencer). Not checked: the other nets were not
+compared one by one against the netlist, beyond the crossing totals above. The share of demand can
+read slightly below zero where nearly no net runs, because the route without nets blocks a few
+more tracks around pins than the full route. The flow's later stages route with other settings and
+are not part of this measurement.
 
 Summary
 -------
