@@ -15,9 +15,12 @@ global_route -allow_congestion -congestion_iterations $::env(EVB_CONGESTION_ITER
 set route_log [sta::redirect_string_end]
 puts "congestion: global route in [expr {[clock seconds] - $start}] s, overflow map in $report"
 
-# Print the router's own summary by layer
-set summary [regexp -inline {Final congestion report:.*?\nTotal +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ / +[0-9]+ / +[0-9]+} $route_log]
+# Print the router's own summary by layer. The first quantifier of a Tcl
+# expression sets the greed of all others, so the last number is held to a
+# word end, or the total would be cut to its first digit.
+set summary [regexp -inline {Final congestion report:.*?\nTotal +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ / +[0-9]+ / +[0-9]+\M} $route_log]
 puts [lindex $summary 0]
+set router_total [lindex [split [lindex $summary 0]] end]
 
 # Regions to sum over: the bands, the column, and the rows of memories
 lassign [dict get $plan core] core_lx core_ly core_ux core_uy
@@ -47,8 +50,10 @@ if {[file exists $report]} {
 }
 set pattern {violation type: ([A-Za-z]+) congestion\s+srcs:[^\n]*\n\s*comment: capacity:[0-9]+ usage:[0-9]+ overflow:([0-9]+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
 set gcells 0
+set listed 0
 foreach {all direction excess lx ly ux uy} [regexp -all -inline $pattern $text] {
     incr gcells
+    incr listed $excess
     set cx [expr {($lx + $ux) / 2}]
     set cy [expr {($ly + $uy) / 2}]
     dict for {name box} $regions {
@@ -62,6 +67,7 @@ foreach {all direction excess lx ly ux uy} [regexp -all -inline $pattern $text] 
 
 # Report and judge: no overflow in a band or the column
 puts "congestion: $gcells gcell edges over capacity"
+puts "congestion: the map lists $listed of the router's $router_total tracks of overflow; the regions sum the map"
 puts [format "%-14s %-10s %9s %6s" region direction overflow gcells]
 set limit $::env(EVB_CONGESTION_OVERFLOW_MAX)
 foreach name [dict keys $regions] {
