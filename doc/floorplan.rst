@@ -135,6 +135,19 @@ Rows are cut 4 um around each memory (``EVB_MACRO_HALO``), and soft placement
 blockages fill the pair gaps beside the memories, so that the placer does not
 pack the channels that the address pins and met4 straps need.
 
+Two settings give other arrangements for trials, and their defaults give the
+plan above. With ``EVB_TOPOLOGY = west`` the two rows stand as one block
+against the keep-out, with 40 um gaps between all neighbours, and the west end
+of the core takes the place of the center column. The column groups are then
+spread evenly from the west core edge to the keep-out. With
+``EVB_READ_FACING = middle`` each row is mirrored about x, so that the read
+data and read clocks face the middle band and the write ports face the outer
+bands. The hooks, the pins and the own checks all
+take the memories, column and bands from ``flow/plan.tcl``. The planned clock
+tree does not: it takes the widest gap of the north row as the column, which
+is wrong for the west block. The record *Memory arrangements at 42%
+utilization* compares the arrangements and band heights in the 42% outline.
+
 Regions
 -------
 
@@ -325,10 +338,11 @@ the routed design judge that layout.
        rounds
    * - ``check_floorplan.tcl``
      - memory positions, orientations and keep-out; top edges on the 6.9 um
-       grid; pin sides, layers and north order; met1 to met5 for routing and
-       met1, met4 and met5 for the grid; fences; no core logic in the
-       keep-out; eight chains within one clock each; a buffered ``scan_en``
-       after repair
+       grid; read and write data pins facing the bands of the arrangement;
+       memory clock pins open to free core; pin sides, layers and north
+       order; met1 to met5 for routing and met1, met4 and met5 for the
+       grid; fences; no core logic in the keep-out; eight chains within one
+       clock each; a buffered ``scan_en`` after repair
 
 Results
 -------

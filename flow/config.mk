@@ -34,7 +34,12 @@ export DIE_AREA := 0 0 $(shell awk 'BEGIN {printf "%.2f %.2f", $(CORE_WIDTH) + 2
 export CORE_AREA := $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN {printf "%.2f %.2f", $(CORE_WIDTH) + $(CORE_MARGIN_X), $(CORE_HEIGHT) + $(CORE_MARGIN_Y)}')
 export EVB_NARROW_STRIP = $(NARROW_STRIP)
 
-# Macro rows, bands and keep-out
+# Macro rows, bands and keep-out. The topology places the two rows of four
+# around a center column (column) or as one block against the keep-out with
+# the cluster's column at the west edge (west). The read ports face the outer
+# bands (outer) or the middle band (middle); the write ports face the other way.
+export EVB_TOPOLOGY = column
+export EVB_READ_FACING = outer
 export EVB_PAIR_GAP = 40
 # Rows between the west core edge and the west pair, wide enough for taps, so
 # that antenna diodes can stand beside the read pins of memories 0 and 1

@@ -12,9 +12,10 @@ dict for {index place} [dict get $plan macros] {
     puts "page memory $index: [plan_name $inst] at ($x, $y) $orient"
 }
 
-# Report the bands and the center column
+# Report the bands and the column
 lassign [dict get $plan column] column_lx column_ly column_ux column_uy
-puts [format "center column %.2f um wide" [expr {$column_ux - $column_lx}]]
+puts [format "topology %s, read ports facing the %s bands, column %.2f um wide" [dict get $plan topology] \
+    [dict get $plan read_facing] [expr {$column_ux - $column_lx}]]
 foreach band {north_band middle_band south_band} {
     lassign [dict get $plan $band] lx ly ux uy
     puts [format "%s %.2f um high" $band [expr {$uy - $ly}]]

@@ -44,14 +44,25 @@ proc evb_plan {} {
     set offset [plan_setting EVB_MACRO_TOP_OFFSET]
 
     set base_ux $core_ux
-
-    # West pair behind a channel of tapped rows at the west core edge
-    set x0 [expr {$core_lx + [plan_snap [plan_setting EVB_WEST_CHANNEL] $site_width up]}]
-    set x2 [expr {$x0 + [plan_snap [expr {$width + $gap}] $site_width up]}]
+    set topology [plan_setting EVB_TOPOLOGY]
+    if {$topology ni {column west}} {
+        error "floorplan topology $topology is not column or west"
+    }
+    set read_facing [plan_setting EVB_READ_FACING]
 
     # East pair against the keep-out
     set x6 [expr {$core_lx + [plan_snap [expr {$base_ux - $keepout - $width - $core_lx}] $site_width down]}]
     set x4 [expr {$core_lx + [plan_snap [expr {$x6 - $width - $gap - $core_lx}] $site_width down]}]
+
+    # West pair behind a channel of tapped rows at the west core edge, or
+    # beside the east pair, which leaves the whole west end to the cluster
+    if {$topology eq "west"} {
+        set x2 [expr {$core_lx + [plan_snap [expr {$x4 - $width - $gap - $core_lx}] $site_width down]}]
+        set x0 [expr {$core_lx + [plan_snap [expr {$x2 - $width - $gap - $core_lx}] $site_width down]}]
+    } else {
+        set x0 [expr {$core_lx + [plan_snap [plan_setting EVB_WEST_CHANNEL] $site_width up]}]
+        set x2 [expr {$x0 + [plan_snap [expr {$width + $gap}] $site_width up]}]
+    }
 
     # North row top edge on the routing grid, north band at least its target
     set north_top [expr {[plan_snap [expr {$core_uy - [plan_setting EVB_BAND_NORTH] - $offset}] $pitch down] + $offset}]
@@ -61,29 +72,66 @@ proc evb_plan {} {
     set south_top [expr {[plan_snap [expr {$north_y - [plan_setting EVB_BAND_MIDDLE] - $offset}] $pitch down] + $offset}]
     set south_y [expr {$south_top - $height}]
 
+    # Orientations. With the read ports facing the outer bands, the write lanes
+    # run in the middle band and the read data in the outer bands. With the
+    # read ports facing the middle band, the read data and the memories' read
+    # clocks come to the middle band, and each write lane runs along its own
+    # outer band.
+    switch $read_facing {
+        outer {
+            set orients {0 MY 2 R0 4 MY 6 R0 1 R180 3 MX 5 R180 7 MX}
+            set read_bands {north_band south_band}
+            set write_bands {middle_band middle_band}
+        }
+        middle {
+            set orients {0 R180 2 MX 4 R180 6 MX 1 MY 3 R0 5 MY 7 R0}
+            set read_bands {middle_band middle_band}
+            set write_bands {north_band south_band}
+        }
+        default {
+            error "read ports facing $read_facing, not outer or middle"
+        }
+    }
     set macros [dict create]
-    foreach {index x north orient} [list \
-            0 $x0 1 MY  2 $x2 1 R0  4 $x4 1 MY  6 $x6 1 R0 \
-            1 $x0 0 R180  3 $x2 0 MX  5 $x4 0 R180  7 $x6 0 MX] {
+    foreach {index x north} [list 0 $x0 1  2 $x2 1  4 $x4 1  6 $x6 1  1 $x0 0  3 $x2 0  5 $x4 0  7 $x6 0] {
         set y [expr {$north ? $north_y : $south_y}]
-        dict set macros $index [list $x $y $orient]
+        dict set macros $index [list $x $y [dict get $orients $index]]
     }
 
-    set column_lx [expr {$x2 + $width}]
-    set column_ux $x4
+    # The cluster's column: between the pairs, or the west end
+    if {$topology eq "west"} {
+        set column_lx $core_lx
+        set column_ux $x0
+    } else {
+        set column_lx [expr {$x2 + $width}]
+        set column_ux $x4
+    }
 
-    # Column groups: four over each macro pair
+    # Column groups: four over each macro pair, or eight evenly from the west
+    # core edge to the keep-out
     set groups {}
-    set west_pitch [expr {($column_lx - $core_lx) / 4.0}]
-    set east_pitch [expr {($x6 + $width - $column_ux) / 4.0}]
-    for {set g 0} {$g < 4} {incr g} {
-        lappend groups [expr {$core_lx + ($g + 0.5) * $west_pitch}]
-    }
-    for {set g 0} {$g < 4} {incr g} {
-        lappend groups [expr {$column_ux + ($g + 0.5) * $east_pitch}]
+    if {$topology eq "west"} {
+        set west_pitch [expr {($x6 + $width - $core_lx) / 8.0}]
+        set east_pitch $west_pitch
+        for {set g 0} {$g < 8} {incr g} {
+            lappend groups [expr {$core_lx + ($g + 0.5) * $west_pitch}]
+        }
+    } else {
+        set west_pitch [expr {($column_lx - $core_lx) / 4.0}]
+        set east_pitch [expr {($x6 + $width - $column_ux) / 4.0}]
+        for {set g 0} {$g < 4} {incr g} {
+            lappend groups [expr {$core_lx + ($g + 0.5) * $west_pitch}]
+        }
+        for {set g 0} {$g < 4} {incr g} {
+            lappend groups [expr {$column_ux + ($g + 0.5) * $east_pitch}]
+        }
     }
 
     return [dict create \
+        topology $topology \
+        read_facing $read_facing \
+        read_bands $read_bands \
+        write_bands $write_bands \
         die [list $die_lx $die_ly $die_ux $die_uy] \
         core [list $core_lx $core_ly $core_ux $core_uy] \
         base_ux $base_ux \
@@ -96,6 +144,7 @@ proc evb_plan {} {
         north_band [list $core_lx $north_top $core_ux $core_uy] \
         group_x $groups \
         group_pitch [expr {min($west_pitch, $east_pitch)}] \
+        gap_pairs [expr {$topology eq "west" ? {0 2 2 4 4 6 1 3 3 5 5 7} : {0 2 4 6 1 3 5 7}}] \
         keepout [list [expr {$base_ux - $keepout}] $core_ly $core_ux $core_uy]]
 }
 

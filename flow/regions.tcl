@@ -24,8 +24,8 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Keep the placer out of the gaps between the memories of a pair
-foreach {west east} {0 2 4 6 1 3 5 7} {
+# Keep the placer out of the gaps between neighbouring memories
+foreach {west east} [dict get $plan gap_pairs] {
     lassign [plan_box [[plan_macro $west] getBBox]] wlx wly wux wuy
     lassign [plan_box [[plan_macro $east] getBBox]] elx ely eux euy
     create_blockage -region [list $wux $wly $elx $wuy] -soft
@@ -88,9 +88,10 @@ for {set g 0} {$g < 8} {incr g} {
     make_fence fifo$g [list $box] $insts
 }
 
-# Fence the arbiter head buffers at the top of the center column, between the FIFOs
-# of groups 3 and 4. Left free, they follow their FIFOs along the north band, and the
-# grant loop then crosses the die twice in a cycle.
+# Fence the arbiter head buffers at the top of the cluster's column, which lies
+# between the FIFOs of groups 3 and 4 unless the column is the west end. Left
+# free, they follow their FIFOs along the north band, and the grant loop then
+# crosses the die twice in a cycle.
 # Only their registers: with the logic around them the fence grows into a block
 # on which all FIFO wiring converges.
 set heads [dict get [plan_units [dict create heads {u_arbiter.g_head}] 0] heads]

@@ -48,6 +48,68 @@ dict for {index place} [dict get $plan macros] {
     check [expr {abs($steps - round($steps)) * $pitch < $tolerance}] [format "%s top edge %.2f um is %s um above a multiple of %s um" $name $uy $offset $pitch]
 }
 
+# Read and write data ports of each memory facing the bands of the topology
+puts "checking the topology [dict get $plan topology], read ports facing the [dict get $plan read_facing] bands"
+foreach index {0 1 2 3 4 5 6 7} {
+    if {[catch {plan_macro $index} inst]} {
+        continue
+    }
+    set row [expr {$index % 2}]
+    foreach {port bands} {dout1 read_bands din0 write_bands} {
+        set band [lindex [dict get $plan $bands] $row]
+        lassign [dict get $plan $band] band_lx band_ly band_ux band_uy
+        set count 0
+        set facing 0
+        foreach iterm [$inst getITerms] {
+            if {![string match "$port\\\[*" [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set y [expr {$y / double($dbu)}]
+            incr count
+            if {$y >= $band_ly - 1.1 && $y <= $band_uy + 1.1} {
+                incr facing
+            }
+        }
+        check [expr {$count == 32 && $facing == $count}] "[plan_name $inst] $port pins facing the $band ($facing of $count)"
+    }
+}
+
+# Clock pins of each memory open to free core, 3 um out from the edge they sit on
+set memory_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend memory_boxes [plan_box [$inst getBBox]]
+    }
+}
+foreach index {0 1 2 3 4 5 6 7} {
+    if {[catch {plan_macro $index} inst]} {
+        continue
+    }
+    lassign [plan_box [$inst getBBox]] lx ly ux uy
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            check 0 "[plan_name $inst] $pin present"
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        set edges [list [list [expr {$x - $lx}] [expr {$lx - 3}] $y west] [list [expr {$ux - $x}] [expr {$ux + 3}] $y east] \
+                       [list [expr {$y - $ly}] $x [expr {$ly - 3}] south] [list [expr {$uy - $y}] $x [expr {$uy + 3}] north]]
+        lassign [lindex [lsort -real -index 0 $edges] 0] distance out_x out_y edge
+        set open [expr {$out_x > $core_lx && $out_x < $core_ux && $out_y > $core_ly && $out_y < $core_uy}]
+        foreach box $memory_boxes {
+            lassign $box blx bly bux buy
+            if {$out_x > $blx && $out_x < $bux && $out_y > $bly && $out_y < $buy} {
+                set open 0
+            }
+        }
+        check $open [format "%s %s on its %s edge at (%.2f, %.2f) open to free core" [plan_name $inst] $pin $edge $x $y]
+    }
+}
+
 # Pins on their sides
 proc pin_side {bterm} {
     global die_lx die_ly die_ux die_uy

@@ -23,6 +23,8 @@ puts [lindex $summary 0]
 set router_total [lindex [split [lindex $summary 0]] end]
 
 # Regions to sum over: the bands, the column, and the rows of memories
+puts "congestion: topology [dict get $plan topology], read ports facing the [dict get $plan read_facing] bands"
+set column_name [expr {[dict get $plan topology] eq "west" ? "west_column" : "center_column"}]
 lassign [dict get $plan core] core_lx core_ly core_ux core_uy
 lassign [dict get $plan south_band] a b c south_top
 lassign [dict get $plan north_band] a north_bottom c d
@@ -31,7 +33,7 @@ set regions [dict create \
     north_band [dict get $plan north_band] \
     middle_band [dict get $plan middle_band] \
     south_band [dict get $plan south_band] \
-    center_column [dict get $plan column] \
+    $column_name [dict get $plan column] \
     north_row [list $core_lx $middle_top $core_ux $north_bottom] \
     south_row [list $core_lx $south_top $core_ux $middle_bottom]]
 foreach name [dict keys $regions] {
@@ -75,7 +77,7 @@ foreach name [dict keys $regions] {
         puts [format "%-14s %-10s %9d %6d" $name [string tolower $direction] $overflow($name,$direction) $hot($name,$direction)]
     }
 }
-foreach name {north_band middle_band south_band center_column} {
+foreach name [list north_band middle_band south_band $column_name] {
     set total [expr {$overflow($name,Horizontal) + $overflow($name,Vertical)}]
     check [expr {$total <= $limit}] "$name overflow $total at most $limit"
 }

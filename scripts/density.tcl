@@ -7,13 +7,14 @@ set plan [evb_plan]
 lassign [dict get $plan core] core_lx core_ly core_ux core_uy
 lassign [dict get $plan column] column_lx column_ly column_ux column_uy
 
-# Regions: the bands, the center column, the cluster beside it and the fences
+# Regions: the bands, the column, the cluster beside it and the fences
 set reach [expr {[dict get $plan group_pitch]}]
+set column_name [expr {[dict get $plan topology] eq "west" ? "west_column" : "center_column"}]
 set regions [dict create \
     north_band [list [dict get $plan north_band]] \
     middle_band [list [dict get $plan middle_band]] \
     south_band [list [dict get $plan south_band]] \
-    center_column [list [dict get $plan column]] \
+    $column_name [list [dict get $plan column]] \
     cluster [concat [list [dict get $plan column]] \
         [lmap band {north_band middle_band south_band} {
             lassign [dict get $plan $band] lx ly ux uy
