@@ -408,3 +408,13 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router, layout 9)
      - 922,100
      - signoff_narrow_2.rst
+   * - memory arrangements in the 42% outline, b42 and topo1 to topo4
+     - ea0794a (b42: 5f5b98c)
+     - detailed placement, own checks
+     - +0.81, +1.81, +0.82, +0.69, +1.29 (router)
+     - -
+     - -
+     - 64,093, 34,188, 41,134, 107,780, 115,123 at 5 rounds
+     - -
+     - 832,226, 829,263, 816,090, 836,078, 837,751
+     - topology_1.rst
