@@ -280,3 +280,21 @@ utilization-routed: $(LAYOUT_DIR)/settings.tcl
 	@LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def UTILIZATION_BAND="$(UTILIZATION_ROUTED_BAND)" $(LAYOUT_CHECK) scripts/utilization.tcl \
 	  > $(LAYOUT_DIR)/utilization_routed.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)|_pct|_um2|cell_count' $(LAYOUT_DIR)/utilization_routed.log; exit $$status
+
+# Worst paths of the page-allocation loop on a placed database, at the slow
+# corner with the placement repair's timing setup
+LOOP_DB ?= $(LAYOUT_RESULTS)/3_place.odb
+LOOP_SDC ?= $(LAYOUT_RESULTS)/3_place.sdc
+LOOP_SETTINGS ?= $(LAYOUT_DIR)/settings.tcl
+LOOP_LOG ?= $(LAYOUT_DIR)/loop_timing.log
+
+.PHONY: loop-timing
+loop-timing:
+	@for file in $(LOOP_DB) $(LOOP_SDC) $(LOOP_SETTINGS); do \
+	  test -f $$file || { echo "loop-timing: $$file is missing" >&2; exit 1; }; \
+	done
+	@mkdir -p $(dir $(LOOP_LOG))
+	@LAYOUT_SETTINGS=$(LOOP_SETTINGS) LAYOUT_DB=$(LOOP_DB) LAYOUT_SDC=$(LOOP_SDC) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_CORES) scripts/loop_timing.tcl > $(LOOP_LOG) 2>&1 || \
+	  { tail -n 20 $(LOOP_LOG); exit 1; }
+	@grep -E '^loop' $(LOOP_LOG)
