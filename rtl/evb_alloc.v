@@ -115,17 +115,20 @@ module evb_alloc (
     wire [63:0]  all_started;
     wire [447:0] all_tail;
     wire [319:0] all_fill;
-    wire [447:0] all_successor;
     wire [415:0] all_count;
     wire [31:0]  all_lag;
     wire [159:0] all_margin;
     wire [31:0]  all_truncated;
     wire [31:0]  all_overflow;
-    wire [63:0]  all_full;
-    wire [63:0]  all_at_end;
     wire [63:0]  all_need;
     wire [31:0]  all_at_limit;
     wire [31:0]  all_near_limit;
+
+    // Write positions that each entry forms from its own fields, for the data reads
+    wire [447:0] all_base;
+    wire [447:0] all_next;
+    wire [255:0] all_index;
+    wire [63:0]  all_fetch;
 
     // Flag every entry at and next to the limit one cycle ahead, so that the decision reads
     // registers. The limit is registered here first, because it comes from the far edge of
@@ -147,7 +150,8 @@ module evb_alloc (
         end
     end
 
-    // Read both requests' entries through their slot matches
+    // Read both requests' entries through their slot matches. The counts stay in the
+    // entries, and the data reads take the write positions that each entry has formed.
     wire [4:0]   slot_r [0:1];
     wire [1:0]   need_r [0:1];
     wire [1:0]   at_limit_r;
@@ -158,13 +162,10 @@ module evb_alloc (
     wire [4:0]   margin_data_r [0:1];
     wire [1:0]   has_page_r;
     wire [6:0]   last_r [0:1];
-    wire [1:0]   full_r [0:1];
-    wire [1:0]   at_end_r [0:1];
-    wire [12:0]  count_r [0:1];
-    wire [9:0]   fill_r [0:1];
-    wire [13:0]  next_r [0:1];
     wire [13:0]  base_r [0:1];
-    wire [1:0]   next_is_last_r [0:1];
+    wire [13:0]  next_r [0:1];
+    wire [7:0]   index_r [0:1];
+    wire [1:0]   fetch_r [0:1];
 
     generate
         for (p = 0; p < 2; p = p + 1) begin : g_request
@@ -176,15 +177,11 @@ module evb_alloc (
             reg         lag;
             reg  [4:0]  margin;
             reg         has_page;
-            reg  [6:0]  head;
             reg  [6:0]  last;
-            reg  [1:0]  started;
-            reg  [1:0]  full;
-            reg  [1:0]  at_end;
-            reg  [13:0] tail;
-            reg  [9:0]  fill;
-            reg  [13:0] successor;
-            reg  [12:0] count;
+            reg  [13:0] base;
+            reg  [13:0] next;
+            reg  [7:0]  index;
+            reg  [1:0]  fetch;
             reg         lag_data;
             reg  [4:0]  margin_data;
 
@@ -195,40 +192,32 @@ module evb_alloc (
                 near_limit = 1'b0;
                 lag = 1'b0;
                 margin = 5'd0;
-                count = 13'd0;
                 for (i = 0; i < 32; i = i + 1) begin
                     need = need | (all_need[2 * i +: 2] & {2{decide_match[32 * p + i]}});
                     at_limit = at_limit | (all_at_limit[i] & decide_match[32 * p + i]);
                     near_limit = near_limit | (all_near_limit[i] & decide_match[32 * p + i]);
                     lag = lag | (all_lag[i] & decide_match[32 * p + i]);
                     margin = margin | (all_margin[5 * i +: 5] & {5{decide_match[32 * p + i]}});
-                    count = count | (all_count[13 * i +: 13] & {13{decide_match[32 * p + i]}});
                 end
             end
 
-            // Read the page fields, and the lag once more for the lane choice of the data
+            // Read the write positions, and the lag once more for the lane choice of the data
             always @* begin
                 has_page = 1'b0;
-                head = 7'd0;
                 last = 7'd0;
-                started = 2'b00;
-                full = 2'b00;
-                at_end = 2'b00;
-                tail = 14'd0;
-                fill = 10'd0;
-                successor = 14'd0;
+                base = 14'd0;
+                next = 14'd0;
+                index = 8'd0;
+                fetch = 2'b00;
                 lag_data = 1'b0;
                 margin_data = 5'd0;
                 for (j = 0; j < 32; j = j + 1) begin
                     has_page = has_page | (all_has_page[j] & data_match[32 * p + j]);
-                    head = head | (all_head[7 * j +: 7] & {7{data_match[32 * p + j]}});
                     last = last | (all_last[7 * j +: 7] & {7{data_match[32 * p + j]}});
-                    started = started | (all_started[2 * j +: 2] & {2{data_match[32 * p + j]}});
-                    full = full | (all_full[2 * j +: 2] & {2{data_match[32 * p + j]}});
-                    at_end = at_end | (all_at_end[2 * j +: 2] & {2{data_match[32 * p + j]}});
-                    tail = tail | (all_tail[14 * j +: 14] & {14{data_match[32 * p + j]}});
-                    fill = fill | (all_fill[10 * j +: 10] & {10{data_match[32 * p + j]}});
-                    successor = successor | (all_successor[14 * j +: 14] & {14{data_match[32 * p + j]}});
+                    base = base | (all_base[14 * j +: 14] & {14{data_match[32 * p + j]}});
+                    next = next | (all_next[14 * j +: 14] & {14{data_match[32 * p + j]}});
+                    index = index | (all_index[8 * j +: 8] & {8{data_match[32 * p + j]}});
+                    fetch = fetch | (all_fetch[2 * j +: 2] & {2{data_match[32 * p + j]}});
                     lag_data = lag_data | (all_lag[j] & steer_match[32 * p + j]);
                     margin_data = margin_data | (all_margin[5 * j +: 5] & {5{steer_match[32 * p + j]}});
                 end
@@ -240,23 +229,14 @@ module evb_alloc (
             assign near_limit_r[p] = near_limit;
             assign lag_r[p] = lag;
             assign margin_r[p] = margin;
-            assign has_page_r[p] = has_page;
-            assign last_r[p] = last;
-            assign full_r[p] = full;
-            assign at_end_r[p] = at_end;
-            assign count_r[p] = count;
             assign lag_data_r[p] = lag_data;
             assign margin_data_r[p] = margin_data;
-            assign fill_r[p] = fill;
-
-            // Form each half's write page for the commands: the tail page while it has room,
-            // else the next page of the chain
-            assign next_r[p][6:0] = started[0] ? successor[6:0] : head;
-            assign next_r[p][13:7] = started[1] ? successor[13:7] : head;
-            assign base_r[p][6:0] = full[0] ? next_r[p][6:0] : tail[6:0];
-            assign base_r[p][13:7] = full[1] ? next_r[p][13:7] : tail[13:7];
-            assign next_is_last_r[p][0] = (next_r[p][6:0] == last);
-            assign next_is_last_r[p][1] = (next_r[p][13:7] == last);
+            assign has_page_r[p] = has_page;
+            assign last_r[p] = last;
+            assign base_r[p] = base;
+            assign next_r[p] = next;
+            assign index_r[p] = index;
+            assign fetch_r[p] = fetch;
         end
     endgenerate
 
@@ -406,54 +386,15 @@ module evb_alloc (
     wire [1:0]   got_half [0:1];
     wire [1:0]   truncate_r;
     wire [1:0]   overflow_r;
-    wire [12:0]  update_count [0:1];
-    wire [1:0]   update_at_limit;
-    wire [1:0]   update_near_limit;
-    wire [1:0]   update_lag;
-    wire [4:0]   update_margin [0:1];
 
     assign accept_half[0] = {swap & accept_s[1][1], ~swap & accept_s[0][0]};
     assign accept_half[1] = {~swap & accept_s[0][1], swap & accept_s[1][0]};
     assign got_half[0] = {swap & got_s[1][1], ~swap & got_s[0][0]};
     assign got_half[1] = {~swap & got_s[0][1], swap & got_s[1][0]};
-
-    generate
-        for (p = 0; p < 2; p = p + 1) begin : g_update
-            localparam integer Q = 1 - p;
-            wire        accept_own = |accept_half[p];
-            wire        accept_other = same & (|accept_half[Q]);
-            wire        lane = swap ^ (p == 1);
-
-            assign truncate_r[p] = swap ? truncate_s[1][Q] : truncate_s[0][p];
-            assign overflow_r[p] = swap ? overflow_s[1][Q] : overflow_s[0][p];
-
-            // Add the accepted hits, with both sums formed before the decision
-            wire [12:0] count_one = count_r[p] + 13'd1;
-            wire [12:0] count_two = count_r[p] + 13'd2;
-            assign update_count[p] = (accept_own & accept_other) ? count_two : ((accept_own | accept_other) ? count_one : count_r[p]);
-
-            // Compare the counts that this cycle can leave with the limit
-            wire [13:0] count_wide = {1'b0, count_r[p]};
-            wire [13:0] limit_wide = {1'b0, limit};
-            wire [3:0]  reaches;
-            assign reaches[0] = (count_wide >= limit_wide);
-            assign reaches[1] = (count_wide + 14'd1 >= limit_wide);
-            assign reaches[2] = (count_wide + 14'd2 >= limit_wide);
-            assign reaches[3] = (count_wide + 14'd3 >= limit_wide);
-            assign update_at_limit[p] = (accept_own & accept_other) ? reaches[2] : ((accept_own | accept_other) ? reaches[1] : reaches[0]);
-            assign update_near_limit[p] = (accept_own & accept_other) ? reaches[3] : ((accept_own | accept_other) ? reaches[2] : reaches[1]);
-
-            // Track the lagging half and its margin
-            wire        single = accept_own ^ accept_other;
-            wire        single_lane = accept_own ? lane : ~lane;
-            wire        on_lag = (single_lane == lag_r[p]);
-            wire        margin_zero = (margin_r[p] == 5'd0);
-            wire [4:0]  margin_down = margin_zero ? 5'd1 : margin_r[p] - 5'd1;
-            wire [4:0]  margin_up = (margin_r[p] == 5'd31) ? margin_r[p] : margin_r[p] + 5'd1;
-            assign update_lag[p] = (single & on_lag & margin_zero) ? ~lag_r[p] : lag_r[p];
-            assign update_margin[p] = ~single ? margin_r[p] : (on_lag ? margin_down : margin_up);
-        end
-    endgenerate
+    assign truncate_r[0] = swap ? truncate_s[1][1] : truncate_s[0][0];
+    assign truncate_r[1] = swap ? truncate_s[1][0] : truncate_s[0][1];
+    assign overflow_r[0] = swap ? overflow_s[1][1] : overflow_s[0][0];
+    assign overflow_r[1] = swap ? overflow_s[1][0] : overflow_s[0][1];
 
     // Lane results for the write commands, the fetches and the link writes
     wire         source0 = swap_data;
@@ -466,10 +407,7 @@ module evb_alloc (
     wire [6:0]   write_page_l [0:1];
     wire [3:0]   write_index_l [0:1];
     wire [6:0]   next_page_l [0:1];
-    wire [1:0]   full_l = {full_r[source1][1], full_r[source0][0]};
-    wire [1:0]   at_end_l = {at_end_r[source1][1], at_end_r[source0][0]};
-    wire [1:0]   next_is_last_l = {next_is_last_r[source1][1], next_is_last_r[source0][0]};
-    wire [1:0]   move_l = accept_l & full_l & ~at_end_l;
+    wire [1:0]   fetch_l = {fetch_r[source1][1], fetch_r[source0][0]};
 
     assign slot_l[0] = slot_r[source0];
     assign slot_l[1] = slot_r[source1];
@@ -481,8 +419,8 @@ module evb_alloc (
     assign next_page_l[1] = next_r[source1][13:7];
     assign write_page_l[0] = got_l[0] ? new_page_l[0] : base_r[source0][6:0];
     assign write_page_l[1] = got_l[1] ? new_page_l[1] : base_r[source1][13:7];
-    assign write_index_l[0] = full_l[0] ? 4'd0 : fill_r[source0][3:0];
-    assign write_index_l[1] = full_l[1] ? 4'd0 : fill_r[source1][8:5];
+    assign write_index_l[0] = index_r[source0][3:0];
+    assign write_index_l[1] = index_r[source1][7:4];
 
     // Fetch the successor of a half that moved to an inner page. A half moves at most once
     // every 16 of its hits, so the fetched value lands long before it is used, and the link
@@ -496,7 +434,7 @@ module evb_alloc (
         if (!rst_n) begin
             fetch_valid <= 2'b00;
         end else begin
-            fetch_valid <= move_l & ~next_is_last_l;
+            fetch_valid <= accept_l & fetch_l;
         end
     end
 
@@ -511,8 +449,9 @@ module evb_alloc (
     assign fetched[0] = link[fetch_page[0]];
     assign fetched[1] = link[fetch_page[1]];
 
-    // Bunch table, one clock gate per entry. Each entry forms its own next state from the
-    // per-request results, so that no update waits for a second read of the table.
+    // Bunch table, with one clock gate for the control fields and one for the page fields of
+    // each entry. Each entry forms its own next state, count and limit flags included, from
+    // the per-request results, so that no update waits for a second read of the table.
     generate
         for (e = 0; e < 32; e = e + 1) begin : g_entry
             localparam [4:0] INDEX = e;
@@ -522,9 +461,10 @@ module evb_alloc (
             wire       fetch_own0 = fetch_valid[0] & (fetch_slot[0] == INDEX);
             wire       fetch_own1 = fetch_valid[1] & (fetch_slot[1] == INDEX);
             wire       clear = free_slot_valid & (free_slot == INDEX);
-            wire       enable = from_loop | fetch_own0 | fetch_own1 | clear;
-            wire       source = ~from_first;
-            wire       gated_clock;
+            wire       control_enable = from_loop | clear;
+            wire       page_enable = from_loop | fetch_own0 | fetch_own1;
+            wire       control_clock;
+            wire       page_clock;
 
             reg        has_page;
             reg  [6:0] head;
@@ -542,11 +482,18 @@ module evb_alloc (
             reg        at_limit;
             reg        near_limit;
 
-            evb_clock_gate u_clock_gate (
+            evb_clock_gate u_control_gate (
                 .clk     (clk),
-                .enable  (enable),
+                .enable  (control_enable),
                 .scan_en (scan_en),
-                .gclk    (gated_clock)
+                .gclk    (control_clock)
+            );
+
+            evb_clock_gate u_page_gate (
+                .clk     (clk),
+                .enable  (page_enable),
+                .scan_en (scan_en),
+                .gclk    (page_clock)
             );
 
             // Flags for the decision
@@ -560,19 +507,46 @@ module evb_alloc (
             wire       grow = |got;
             wire       dropped = (from_first & truncate_r[0]) | (from_second & truncate_r[1]);
             wire       lost = (from_first & overflow_r[0]) | (from_second & overflow_r[1]);
+            wire       both = &accepted;
+            wire       single = ^accepted;
 
-            // Form each half's next page, its write page while it has room, and its next fill
+            // Form each half's next page, its write page and index, and its next fill
             wire [13:0] next = {started[1] ? successor[13:7] : head, started[0] ? successor[6:0] : head};
             wire [13:0] base = {full[1] ? next[13:7] : tail[13:7], full[0] ? next[6:0] : tail[6:0]};
             wire [1:0] next_is_last = {next[13:7] == last, next[6:0] == last};
+            wire [7:0] index = {full[1] ? 4'd0 : fill[8:5], full[0] ? 4'd0 : fill[3:0]};
             wire [9:0] fill_next = {full[1] ? 5'd1 : fill[9:5] + 5'd1, full[0] ? 5'd1 : fill[4:0] + 5'd1};
 
             // Advance each half to its new page, and see whether it then stands on the last page
             wire [1:0] on_last = (accepted & moves & next_is_last) | (~(accepted & moves) & at_last);
             wire [1:0] at_last_next = grow ? got : on_last;
 
+            // Add the accepted hits, with both sums formed before the decision
+            wire [12:0] count_one = count + 13'd1;
+            wire [12:0] count_two = count + 13'd2;
+            wire [12:0] count_next = both ? count_two : (single ? count_one : count);
+
+            // Compare the counts that this cycle can leave with the limit. The count reaches
+            // the limit after k more hits when count - limit >= -k.
+            wire [13:0] distance = {1'b0, count} - {1'b0, limit};
+            wire [3:0] reaches;
+            assign reaches[0] = ~distance[13];
+            assign reaches[1] = ~distance[13] | (&distance);
+            assign reaches[2] = ~distance[13] | (&distance[13:1]);
+            assign reaches[3] = ~distance[13] | (&distance[13:2] & (|distance[1:0]));
+            wire       at_limit_next = both ? reaches[2] : (single ? reaches[1] : reaches[0]);
+            wire       near_limit_next = both ? reaches[3] : (single ? reaches[2] : reaches[1]);
+
+            // Track the lagging half and its margin. A single hit lands on the half that it set.
+            wire       on_lag = (accepted[1] == lag);
+            wire       margin_zero = (margin == 5'd0);
+            wire [4:0] margin_down = margin_zero ? 5'd1 : margin - 5'd1;
+            wire [4:0] margin_up = (margin == 5'd31) ? margin : margin + 5'd1;
+            wire       lag_next = (single & on_lag & margin_zero) ? ~lag : lag;
+            wire [4:0] margin_next = single ? (on_lag ? margin_down : margin_up) : margin;
+
             // Control fields, cleared when the sequencer frees the slot
-            always @(posedge gated_clock or negedge rst_n) begin
+            always @(posedge control_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     has_page <= 1'b0;
                     started <= 2'b00;
@@ -586,9 +560,9 @@ module evb_alloc (
                     has_page <= has_page | grow;
                     started <= started | accepted;
                     at_last <= at_last_next;
-                    count <= update_count[source];
-                    lag <= update_lag[source];
-                    margin <= update_margin[source];
+                    count <= count_next;
+                    lag <= lag_next;
+                    margin <= margin_next;
                     truncated <= truncated | dropped;
                     overflow <= overflow | lost;
                 end else if (clear) begin
@@ -609,21 +583,21 @@ module evb_alloc (
                     at_limit <= 1'b0;
                     near_limit <= 1'b0;
                 end else if (from_loop) begin
-                    at_limit <= update_at_limit[source];
-                    near_limit <= update_near_limit[source];
+                    at_limit <= at_limit_next;
+                    near_limit <= near_limit_next;
                 end else if (clear) begin
                     at_limit <= limit_zero;
                     near_limit <= limit_zero | (limit_less_one == 13'd0);
                 end else begin
-                    at_limit <= (count >= limit);
-                    near_limit <= limit_zero | (count >= limit_less_one);
+                    at_limit <= reaches[0];
+                    near_limit <= reaches[1];
                 end
             end
 
             // Page fields, meaningful only while has_page and started say so. Lane 0's page
             // is the lowest free one, and lane 1 takes the highest unless it shares lane 0's,
             // so a half that only sees the chain grow links to the other half's page.
-            always @(posedge gated_clock) begin
+            always @(posedge page_clock) begin
                 if (!has_page && got[0]) begin
                     head <= lowest;
                 end else if (!has_page && got[1]) begin
@@ -677,17 +651,18 @@ module evb_alloc (
             assign all_started[2 * e +: 2] = started;
             assign all_tail[14 * e +: 14] = tail;
             assign all_fill[10 * e +: 10] = fill;
-            assign all_successor[14 * e +: 14] = successor;
             assign all_count[13 * e +: 13] = count;
             assign all_lag[e] = lag;
             assign all_margin[5 * e +: 5] = margin;
             assign all_truncated[e] = truncated;
             assign all_overflow[e] = overflow;
-            assign all_full[2 * e +: 2] = full;
-            assign all_at_end[2 * e +: 2] = at_end;
             assign all_need[2 * e +: 2] = full & at_end;
             assign all_at_limit[e] = at_limit;
             assign all_near_limit[e] = near_limit;
+            assign all_base[14 * e +: 14] = base;
+            assign all_next[14 * e +: 14] = next;
+            assign all_index[8 * e +: 8] = index;
+            assign all_fetch[2 * e +: 2] = moves & ~next_is_last;
         end
     endgenerate
 
