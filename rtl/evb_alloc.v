@@ -150,14 +150,15 @@ module evb_alloc (
         end
     end
 
-    // Read both requests' entries through their slot matches. The counts stay in the
-    // entries, and the data reads take the write positions that each entry has formed.
+    // Read both requests' entries through their slot matches. The data reads take the write
+    // positions that each entry forms from its own fields.
     wire [4:0]   slot_r [0:1];
     wire [1:0]   need_r [0:1];
     wire [1:0]   at_limit_r;
     wire [1:0]   near_limit_r;
     wire [1:0]   lag_r;
     wire [4:0]   margin_r [0:1];
+    wire [12:0]  count_r [0:1];
     wire [1:0]   lag_data_r;
     wire [4:0]   margin_data_r [0:1];
     wire [1:0]   has_page_r;
@@ -176,6 +177,7 @@ module evb_alloc (
             reg         near_limit;
             reg         lag;
             reg  [4:0]  margin;
+            reg  [12:0] count;
             reg         has_page;
             reg  [6:0]  last;
             reg  [13:0] base;
@@ -192,12 +194,14 @@ module evb_alloc (
                 near_limit = 1'b0;
                 lag = 1'b0;
                 margin = 5'd0;
+                count = 13'd0;
                 for (i = 0; i < 32; i = i + 1) begin
                     need = need | (all_need[2 * i +: 2] & {2{decide_match[32 * p + i]}});
                     at_limit = at_limit | (all_at_limit[i] & decide_match[32 * p + i]);
                     near_limit = near_limit | (all_near_limit[i] & decide_match[32 * p + i]);
                     lag = lag | (all_lag[i] & decide_match[32 * p + i]);
                     margin = margin | (all_margin[5 * i +: 5] & {5{decide_match[32 * p + i]}});
+                    count = count | (all_count[13 * i +: 13] & {13{decide_match[32 * p + i]}});
                 end
             end
 
@@ -229,6 +233,7 @@ module evb_alloc (
             assign near_limit_r[p] = near_limit;
             assign lag_r[p] = lag;
             assign margin_r[p] = margin;
+            assign count_r[p] = count;
             assign lag_data_r[p] = lag_data;
             assign margin_data_r[p] = margin_data;
             assign has_page_r[p] = has_page;
@@ -386,15 +391,54 @@ module evb_alloc (
     wire [1:0]   got_half [0:1];
     wire [1:0]   truncate_r;
     wire [1:0]   overflow_r;
+    wire [12:0]  update_count [0:1];
+    wire [1:0]   update_at_limit;
+    wire [1:0]   update_near_limit;
+    wire [1:0]   update_lag;
+    wire [4:0]   update_margin [0:1];
 
     assign accept_half[0] = {swap & accept_s[1][1], ~swap & accept_s[0][0]};
     assign accept_half[1] = {~swap & accept_s[0][1], swap & accept_s[1][0]};
     assign got_half[0] = {swap & got_s[1][1], ~swap & got_s[0][0]};
     assign got_half[1] = {~swap & got_s[0][1], swap & got_s[1][0]};
-    assign truncate_r[0] = swap ? truncate_s[1][1] : truncate_s[0][0];
-    assign truncate_r[1] = swap ? truncate_s[1][0] : truncate_s[0][1];
-    assign overflow_r[0] = swap ? overflow_s[1][1] : overflow_s[0][0];
-    assign overflow_r[1] = swap ? overflow_s[1][0] : overflow_s[0][1];
+
+    generate
+        for (p = 0; p < 2; p = p + 1) begin : g_update
+            localparam integer Q = 1 - p;
+            wire        accept_own = |accept_half[p];
+            wire        accept_other = same & (|accept_half[Q]);
+            wire        lane = swap ^ (p == 1);
+
+            assign truncate_r[p] = swap ? truncate_s[1][Q] : truncate_s[0][p];
+            assign overflow_r[p] = swap ? overflow_s[1][Q] : overflow_s[0][p];
+
+            // Add the accepted hits, with both sums formed before the decision
+            wire [12:0] count_one = count_r[p] + 13'd1;
+            wire [12:0] count_two = count_r[p] + 13'd2;
+            assign update_count[p] = (accept_own & accept_other) ? count_two : ((accept_own | accept_other) ? count_one : count_r[p]);
+
+            // Compare the counts that this cycle can leave with the limit
+            wire [13:0] count_wide = {1'b0, count_r[p]};
+            wire [13:0] limit_wide = {1'b0, limit};
+            wire [3:0]  reaches;
+            assign reaches[0] = (count_wide >= limit_wide);
+            assign reaches[1] = (count_wide + 14'd1 >= limit_wide);
+            assign reaches[2] = (count_wide + 14'd2 >= limit_wide);
+            assign reaches[3] = (count_wide + 14'd3 >= limit_wide);
+            assign update_at_limit[p] = (accept_own & accept_other) ? reaches[2] : ((accept_own | accept_other) ? reaches[1] : reaches[0]);
+            assign update_near_limit[p] = (accept_own & accept_other) ? reaches[3] : ((accept_own | accept_other) ? reaches[2] : reaches[1]);
+
+            // Track the lagging half and its margin
+            wire        single = accept_own ^ accept_other;
+            wire        single_lane = accept_own ? lane : ~lane;
+            wire        on_lag = (single_lane == lag_r[p]);
+            wire        margin_zero = (margin_r[p] == 5'd0);
+            wire [4:0]  margin_down = margin_zero ? 5'd1 : margin_r[p] - 5'd1;
+            wire [4:0]  margin_up = (margin_r[p] == 5'd31) ? margin_r[p] : margin_r[p] + 5'd1;
+            assign update_lag[p] = (single & on_lag & margin_zero) ? ~lag_r[p] : lag_r[p];
+            assign update_margin[p] = ~single ? margin_r[p] : (on_lag ? margin_down : margin_up);
+        end
+    endgenerate
 
     // Lane results for the write commands, the fetches and the link writes
     wire         source0 = swap_data;
@@ -450,8 +494,8 @@ module evb_alloc (
     assign fetched[1] = link[fetch_page[1]];
 
     // Bunch table, with one clock gate for the control fields and one for the page fields of
-    // each entry. Each entry forms its own next state, count and limit flags included, from
-    // the per-request results, so that no update waits for a second read of the table.
+    // each entry. Each entry forms its own next state from the per-request results, so that
+    // no update waits for a second read of the table.
     generate
         for (e = 0; e < 32; e = e + 1) begin : g_entry
             localparam [4:0] INDEX = e;
@@ -463,6 +507,7 @@ module evb_alloc (
             wire       clear = free_slot_valid & (free_slot == INDEX);
             wire       control_enable = from_loop | clear;
             wire       page_enable = from_loop | fetch_own0 | fetch_own1;
+            wire       source = ~from_first;
             wire       control_clock;
             wire       page_clock;
 
@@ -507,8 +552,6 @@ module evb_alloc (
             wire       grow = |got;
             wire       dropped = (from_first & truncate_r[0]) | (from_second & truncate_r[1]);
             wire       lost = (from_first & overflow_r[0]) | (from_second & overflow_r[1]);
-            wire       both = &accepted;
-            wire       single = ^accepted;
 
             // Form each half's next page, its write page and index, and its next fill
             wire [13:0] next = {started[1] ? successor[13:7] : head, started[0] ? successor[6:0] : head};
@@ -520,30 +563,6 @@ module evb_alloc (
             // Advance each half to its new page, and see whether it then stands on the last page
             wire [1:0] on_last = (accepted & moves & next_is_last) | (~(accepted & moves) & at_last);
             wire [1:0] at_last_next = grow ? got : on_last;
-
-            // Add the accepted hits, with both sums formed before the decision
-            wire [12:0] count_one = count + 13'd1;
-            wire [12:0] count_two = count + 13'd2;
-            wire [12:0] count_next = both ? count_two : (single ? count_one : count);
-
-            // Compare the counts that this cycle can leave with the limit. The count reaches
-            // the limit after k more hits when count - limit >= -k.
-            wire [13:0] distance = {1'b0, count} - {1'b0, limit};
-            wire [3:0] reaches;
-            assign reaches[0] = ~distance[13];
-            assign reaches[1] = ~distance[13] | (&distance);
-            assign reaches[2] = ~distance[13] | (&distance[13:1]);
-            assign reaches[3] = ~distance[13] | (&distance[13:2] & (|distance[1:0]));
-            wire       at_limit_next = both ? reaches[2] : (single ? reaches[1] : reaches[0]);
-            wire       near_limit_next = both ? reaches[3] : (single ? reaches[2] : reaches[1]);
-
-            // Track the lagging half and its margin. A single hit lands on the half that it set.
-            wire       on_lag = (accepted[1] == lag);
-            wire       margin_zero = (margin == 5'd0);
-            wire [4:0] margin_down = margin_zero ? 5'd1 : margin - 5'd1;
-            wire [4:0] margin_up = (margin == 5'd31) ? margin : margin + 5'd1;
-            wire       lag_next = (single & on_lag & margin_zero) ? ~lag : lag;
-            wire [4:0] margin_next = single ? (on_lag ? margin_down : margin_up) : margin;
 
             // Control fields, cleared when the sequencer frees the slot
             always @(posedge control_clock or negedge rst_n) begin
@@ -560,9 +579,9 @@ module evb_alloc (
                     has_page <= has_page | grow;
                     started <= started | accepted;
                     at_last <= at_last_next;
-                    count <= count_next;
-                    lag <= lag_next;
-                    margin <= margin_next;
+                    count <= update_count[source];
+                    lag <= update_lag[source];
+                    margin <= update_margin[source];
                     truncated <= truncated | dropped;
                     overflow <= overflow | lost;
                 end else if (clear) begin
@@ -583,14 +602,14 @@ module evb_alloc (
                     at_limit <= 1'b0;
                     near_limit <= 1'b0;
                 end else if (from_loop) begin
-                    at_limit <= at_limit_next;
-                    near_limit <= near_limit_next;
+                    at_limit <= update_at_limit[source];
+                    near_limit <= update_near_limit[source];
                 end else if (clear) begin
                     at_limit <= limit_zero;
                     near_limit <= limit_zero | (limit_less_one == 13'd0);
                 end else begin
-                    at_limit <= reaches[0];
-                    near_limit <= reaches[1];
+                    at_limit <= (count >= limit);
+                    near_limit <= limit_zero | (count >= limit_less_one);
                 end
             end
 
