@@ -298,3 +298,20 @@ loop-timing:
 	  $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_CORES) scripts/loop_timing.tcl > $(LOOP_LOG) 2>&1 || \
 	  { tail -n 20 $(LOOP_LOG); exit 1; }
 	@grep -E '^loop' $(LOOP_LOG)
+
+# Routing overflow per region from the whole gcell grid of the congestion
+# check's global route, whose own report lists at most 20,000 gcell edges
+CONGESTION_MAP_DEF ?= $(LAYOUT_PLACED)
+CONGESTION_MAP_SETTINGS ?= $(LAYOUT_DIR)/settings.tcl
+CONGESTION_MAP_LOG ?= $(LAYOUT_DIR)/congestion_map.log
+
+.PHONY: congestion-map
+congestion-map:
+	@for file in $(CONGESTION_MAP_DEF) $(CONGESTION_MAP_SETTINGS); do \
+	  test -f $$file || { echo "congestion-map: $$file is missing" >&2; exit 1; }; \
+	done
+	@mkdir -p $(dir $(CONGESTION_MAP_LOG))
+	@LAYOUT_SETTINGS=$(CONGESTION_MAP_SETTINGS) LAYOUT_DEF=$(CONGESTION_MAP_DEF) \
+	  $(LAYOUT_CHECK_EXE) -exit -no_init -threads $(LAYOUT_CORES) scripts/congestion_map.tcl > $(CONGESTION_MAP_LOG) 2>&1 || \
+	  { tail -n 20 $(CONGESTION_MAP_LOG); exit 1; }
+	@grep -E '^(congestion_map|region|[a-z_]+ +[0-9]+ +[0-9]+)' $(CONGESTION_MAP_LOG)
