@@ -124,8 +124,9 @@ routed pass; each was first run as a test on the design as it then stood.
        12 and 3.10 and 0.47 ns in the narrow outline, with the trunk over its segment budget
        (0.71 against 0.5 ns) and the total within 3.2 ns (runs/clock_base_1.rst,
        runs/signoff_narrow_3.rst). The FIFO entries are gated in two halves of 16 flops in
-       the RTL, and each allocator entry's gate is copied for each group of its registers
-       within 200 um (runs/clock_base_1.rst)
+       the RTL, each allocator entry has one gate for its control fields and one for its page
+       fields, and the layout copies each gate for each group of its registers within 200 um
+       (runs/clock_base_1.rst)
    * - DR-14
      - ``rst_n`` is low for one ``clk`` cycle, and the stretched core reset falls between two
        ``pclk`` edges. The APB side never sees it. A counter read waiting across it finds the

@@ -6,7 +6,7 @@ periphery below the end-of-column logic of the pixel matrix, beside the link blo
 words from the eight column groups, stores them in SRAM pages by bunch, and sends each bunch to
 the link block as one frame of 64-bit words once every enabled column group has closed it. It is
 built in sky130 (sky130_fd_sc_hd) at 80 MHz, twice the bunch-crossing rate, with eight
-sky130_sram_2kbyte_1rw1r_32x512_8 macros and 55,878 standard cells at a FIFO depth of 4, as one
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and 55,240 standard cells at a FIFO depth of 4, as one
 flat level named ``evb``.
 
 What you see at the ports and registers is stated in the interface document (doc/interface.rst).
@@ -32,7 +32,8 @@ Data flow
      - head buffers, slot IDs, rotate pointer, idle counters, flag tables
    * - ``evb_alloc``
      - bunch table, page link table, free-page map, lane choice, two writes a cycle, truncation
-     - 32 entries, 128 x 7 link flops, 128 map flops; entries clock gated
+     - 32 entries, 128 x 7 link flops, 128 map flops; each entry's control and page fields clock
+       gated apart
    * - ``evb_join``
      - per-group slot pointers, bunch-ID alignment, EOB tokens, completion in slot order
      - 8 pointers, slot IDs
@@ -60,8 +61,8 @@ crossing check find them by module.
 Size
 ----
 
-At ``FIFO_DEPTH`` = 4 the synthesized netlist holds 55,878 standard cells with 518,539 um2, besides
-the eight macros (2.276 mm2). Of these cells 9,659 are flops and 80 are clock gates, 32 in the
+At ``FIFO_DEPTH`` = 4 the synthesized netlist holds 55,240 standard cells with 518,059 um2, besides
+the eight macros (2.276 mm2). Of these cells 9,659 are flops and 112 are clock gates, 64 in the
 allocator and six in each FIFO. A register or clock gate belongs to the unit in its instance name.
 A cell without a name of its own belongs to the unit whose registers its output cone reaches first,
 so a FIFO's read multiplexer counts with the arbiter's head buffers that it feeds, and the output
@@ -76,64 +77,64 @@ register at the west edge is counted apart from the compressor.
      - area (um2)
      - share of area
    * - ``evb_alloc``
-     - 27,907
+     - 27,990
      - 3,953
-     - 241,762
-     - 46.6%
+     - 243,455
+     - 47.0%
    * - ``evb_arbiter``
-     - 9,896
+     - 9,551
      - 1,679
-     - 87,869
-     - 16.9%
+     - 85,907
+     - 16.6%
    * - ``evb_sequencer``
-     - 8,513
+     - 8,304
      - 1,248
-     - 79,038
-     - 15.2%
+     - 80,074
+     - 15.5%
    * - ``evb_compressor`` without the output register
-     - 5,258
+     - 5,136
      - 622
-     - 47,531
-     - 9.2%
-   * - ``evb_ingress`` (8), 141 to 149 cells each
-     - 1,152
+     - 46,278
+     - 8.9%
+   * - ``evb_ingress`` (8), 142 to 145 cells each
+     - 1,154
      - 848
-     - 20,268
+     - 20,252
      - 3.9%
    * - ``evb_apb_regs``
-     - 1,445
+     - 1,416
      - 518
-     - 19,002
+     - 19,003
      - 3.7%
    * - ``evb_join``
-     - 1,150
+     - 1,141
      - 452
-     - 14,583
+     - 14,630
      - 2.8%
    * - ``evb_page_ram`` (8), capture flops and memory controls
      - 274
      - 256
-     - 5,193
+     - 5,195
      - 1.0%
    * - output register
-     - 214
+     - 206
      - 65
-     - 2,583
+     - 2,556
      - 0.5%
    * - ``evb_bunch_counter``
-     - 50
+     - 51
      - 13
-     - 517
+     - 532
      - 0.1%
    * - ``evb_reset_sync`` (2), the ``hold_hits`` register with its logic, scan output ties
-     - 19
+     - 17
      - 5
-     - 194
-     - 0.04%
+     - 176
+     - 0.03%
    * - total
-     - 55,878
+     - 55,240
      - 9,659
-     - 518,539
+     - 518,059
      - 100%
 
 The layout flow adds scan twins, buffers, the clock tree and taps to these cells, so the routed
@@ -150,7 +151,11 @@ its slot j (0 to 15) lies in macro 2(j mod 4)+k at beat j/4. The 128 pages hold 
 words in each macro.
 
 A bunch entry holds, for each lane, its tail page and fill (0 to 16), and for the bunch its head
-page, the last page of its chain, the hit count, the bunch ID, the flags and which half lags. A
+page, the last page of its chain, the hit count, the bunch ID, the flags and which half lags.
+Each entry also forms, for each lane, the page and word that its next hit would be written to,
+the next page of its chain and whether a move there needs a link fetch. The allocator reads
+these 46 bits for each request, not the 59 bits of raw page fields, and the hit count, margin and
+flags (the control fields) and the page fields of an entry have a clock gate each. A
 lane whose half of its tail page is full moves to the next page of the chain, or at the end of the
 chain takes a free page, links it and makes it the last. Two lanes of one bunch that both need a
 page at the chain end share one page. Lanes of different bunches that both allocate take the lowest
@@ -533,12 +538,12 @@ quarter of the slew for the routed wires.
 A clock gate stands at tap level, fed by a branch, and drives one leaf level.
 A sky130_fd_sc_hd__sdlclkp_4 reaches 150 ps at the typical corner with about
 47 fF, and a FIFO half entry of 16 flops loads it with 60 to 80 fF, so the
-gate cannot drive its flops directly. The registers of an allocator entry
-spread over up to 465 by 1,060 um of the column. The layout therefore copies
-an entry's gate for each group of its registers within 200 um (at least 8
-registers a group), about 160 copies in all, and each copy stands among its
-group. A split of the entry's clock gate in the RTL by field group (hit count,
-margin and flags, chain pointers) would give the same tree without copies.
+gate cannot drive its flops directly. An allocator entry has one gate for its
+control fields (hit count, margin and flags) and one for its page fields (chain
+pointers, tails and fills), and the registers of either can still spread over
+the column. The layout therefore copies a gate for each group of its registers
+within 200 um (at least 8 registers a group), and each copy stands among its
+group. With one gate an entry, base layout 12 held about 160 copies.
 
 Gated branches are balanced against free ones, and the memory clock pins
 against the flops, after the leaves are built. Delay buffers
