@@ -408,3 +408,23 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router, layout 9)
      - 922,100
      - signoff_narrow_2.rst
+   * - 42% outline, allocator entries forming their own counts, limit flags and lags (rtl1)
+     - bcb31c2
+     - detailed placement, own checks
+     - +1.33 (router)
+     - 0
+     - -
+     - 73,329 at 5 rounds, against 64,093 unchanged
+     - -
+     - 848,604
+     - rtl_table_split.rst
+   * - 42% outline, entry-formed data reads and split entry gates (rtl2)
+     - b390c12
+     - detailed placement, own checks
+     - +1.02 (router)
+     - 0
+     - -
+     - 56,916 at 5 rounds, against 64,093 unchanged
+     - -
+     - 826,524
+     - rtl_table_split.rst
