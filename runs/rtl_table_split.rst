@@ -181,9 +181,9 @@ Clock gates
 -----------
 
 The clock tree script copies a gate for each group of its registers within 200 um, with at least
-8 registers a group. ``scripts/gate_spread.py`` applies the same halving rule to the placed
-registers of each allocator gate. It gives 151 copies on b42, near the 160 or so that base
-layout 12 held in its wider column.
+8 registers a group. ``scripts/gate_spread.py`` applies the same halving rule to the placed cell
+origins of each allocator gate's registers. It gives 151 copies on b42, near the 160 or so that
+base layout 12 held in its wider column.
 
 .. list-table::
    :header-rows: 1
