@@ -228,7 +228,8 @@ newly missed is the hold case of an entry's control fields (``evb_alloc.v``, lin
 control gate no longer opens for, since it opens only for a loop update or a clear. The
 synthesized netlist and the placed netlist of rtl2 (``3_3_place_gp.v``) are equivalent to the RTL,
 and so is the synthesized netlist of rtl1. Sign-off's early checks (``lock``, ``constrained``,
-``exceptions``, ``sdc``, ``placement``) pass on rtl2's global placement.
+``exceptions``, ``sdc``, ``placement``) pass on rtl2's global placement. ``make ci`` at
+``LAYOUT_CORES=4``, which places the base outline, passes all its steps on rtl2.
 
 Commands
 --------
@@ -265,8 +266,7 @@ Not run
 
 The clock tree, routing and sign-off's layout checks were not run on either design, so the gate
 copies above are the rule's count on the placed registers, not the tree's, and the routed
-utilization is not known. ``make ci`` places the base outline, and that placement was not run.
-Each design was placed once in the 42% outline.
+utilization is not known. Each design was placed once in the 42% outline.
 
 A proof that rtl2's netlist equals the unchanged RTL was tried as well. The registers are the
 same, but the reads differ where a slot decode holds more than one match, which no run from reset
