@@ -270,4 +270,6 @@ utilization is not known. Each design was placed once in the 42% outline.
 
 A proof that rtl2's netlist equals the unchanged RTL was tried as well. The registers are the
 same, but the reads differ where a slot decode holds more than one match, which no run from reset
-reaches, and the proof from reset ended without an answer after 1,140 s.
+reaches. Two proofs from reset, the second with the unreset registers chosen after reset, ran
+out of their budgets after 1,140 and 1,160 s without an answer. Neither found a run in which the
+two differ at a port.
