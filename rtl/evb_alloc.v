@@ -115,17 +115,20 @@ module evb_alloc (
     wire [63:0]  all_started;
     wire [447:0] all_tail;
     wire [319:0] all_fill;
-    wire [447:0] all_successor;
     wire [415:0] all_count;
     wire [31:0]  all_lag;
     wire [159:0] all_margin;
     wire [31:0]  all_truncated;
     wire [31:0]  all_overflow;
-    wire [63:0]  all_full;
-    wire [63:0]  all_at_end;
     wire [63:0]  all_need;
     wire [31:0]  all_at_limit;
     wire [31:0]  all_near_limit;
+
+    // Write positions that each entry forms from its own fields, for the data reads
+    wire [447:0] all_base;
+    wire [447:0] all_next;
+    wire [255:0] all_index;
+    wire [63:0]  all_fetch;
 
     // Flag every entry at and next to the limit one cycle ahead, so that the decision reads
     // registers. The limit is registered here first, because it comes from the far edge of
@@ -147,24 +150,23 @@ module evb_alloc (
         end
     end
 
-    // Read both requests' entries through their slot matches
+    // Read both requests' entries through their slot matches. The data reads take the write
+    // positions that each entry forms from its own fields.
     wire [4:0]   slot_r [0:1];
     wire [1:0]   need_r [0:1];
     wire [1:0]   at_limit_r;
     wire [1:0]   near_limit_r;
     wire [1:0]   lag_r;
     wire [4:0]   margin_r [0:1];
+    wire [12:0]  count_r [0:1];
     wire [1:0]   lag_data_r;
     wire [4:0]   margin_data_r [0:1];
     wire [1:0]   has_page_r;
     wire [6:0]   last_r [0:1];
-    wire [1:0]   full_r [0:1];
-    wire [1:0]   at_end_r [0:1];
-    wire [12:0]  count_r [0:1];
-    wire [9:0]   fill_r [0:1];
-    wire [13:0]  next_r [0:1];
     wire [13:0]  base_r [0:1];
-    wire [1:0]   next_is_last_r [0:1];
+    wire [13:0]  next_r [0:1];
+    wire [7:0]   index_r [0:1];
+    wire [1:0]   fetch_r [0:1];
 
     generate
         for (p = 0; p < 2; p = p + 1) begin : g_request
@@ -175,16 +177,13 @@ module evb_alloc (
             reg         near_limit;
             reg         lag;
             reg  [4:0]  margin;
-            reg         has_page;
-            reg  [6:0]  head;
-            reg  [6:0]  last;
-            reg  [1:0]  started;
-            reg  [1:0]  full;
-            reg  [1:0]  at_end;
-            reg  [13:0] tail;
-            reg  [9:0]  fill;
-            reg  [13:0] successor;
             reg  [12:0] count;
+            reg         has_page;
+            reg  [6:0]  last;
+            reg  [13:0] base;
+            reg  [13:0] next;
+            reg  [7:0]  index;
+            reg  [1:0]  fetch;
             reg         lag_data;
             reg  [4:0]  margin_data;
 
@@ -206,29 +205,23 @@ module evb_alloc (
                 end
             end
 
-            // Read the page fields, and the lag once more for the lane choice of the data
+            // Read the write positions, and the lag once more for the lane choice of the data
             always @* begin
                 has_page = 1'b0;
-                head = 7'd0;
                 last = 7'd0;
-                started = 2'b00;
-                full = 2'b00;
-                at_end = 2'b00;
-                tail = 14'd0;
-                fill = 10'd0;
-                successor = 14'd0;
+                base = 14'd0;
+                next = 14'd0;
+                index = 8'd0;
+                fetch = 2'b00;
                 lag_data = 1'b0;
                 margin_data = 5'd0;
                 for (j = 0; j < 32; j = j + 1) begin
                     has_page = has_page | (all_has_page[j] & data_match[32 * p + j]);
-                    head = head | (all_head[7 * j +: 7] & {7{data_match[32 * p + j]}});
                     last = last | (all_last[7 * j +: 7] & {7{data_match[32 * p + j]}});
-                    started = started | (all_started[2 * j +: 2] & {2{data_match[32 * p + j]}});
-                    full = full | (all_full[2 * j +: 2] & {2{data_match[32 * p + j]}});
-                    at_end = at_end | (all_at_end[2 * j +: 2] & {2{data_match[32 * p + j]}});
-                    tail = tail | (all_tail[14 * j +: 14] & {14{data_match[32 * p + j]}});
-                    fill = fill | (all_fill[10 * j +: 10] & {10{data_match[32 * p + j]}});
-                    successor = successor | (all_successor[14 * j +: 14] & {14{data_match[32 * p + j]}});
+                    base = base | (all_base[14 * j +: 14] & {14{data_match[32 * p + j]}});
+                    next = next | (all_next[14 * j +: 14] & {14{data_match[32 * p + j]}});
+                    index = index | (all_index[8 * j +: 8] & {8{data_match[32 * p + j]}});
+                    fetch = fetch | (all_fetch[2 * j +: 2] & {2{data_match[32 * p + j]}});
                     lag_data = lag_data | (all_lag[j] & steer_match[32 * p + j]);
                     margin_data = margin_data | (all_margin[5 * j +: 5] & {5{steer_match[32 * p + j]}});
                 end
@@ -240,23 +233,15 @@ module evb_alloc (
             assign near_limit_r[p] = near_limit;
             assign lag_r[p] = lag;
             assign margin_r[p] = margin;
-            assign has_page_r[p] = has_page;
-            assign last_r[p] = last;
-            assign full_r[p] = full;
-            assign at_end_r[p] = at_end;
             assign count_r[p] = count;
             assign lag_data_r[p] = lag_data;
             assign margin_data_r[p] = margin_data;
-            assign fill_r[p] = fill;
-
-            // Form each half's write page for the commands: the tail page while it has room,
-            // else the next page of the chain
-            assign next_r[p][6:0] = started[0] ? successor[6:0] : head;
-            assign next_r[p][13:7] = started[1] ? successor[13:7] : head;
-            assign base_r[p][6:0] = full[0] ? next_r[p][6:0] : tail[6:0];
-            assign base_r[p][13:7] = full[1] ? next_r[p][13:7] : tail[13:7];
-            assign next_is_last_r[p][0] = (next_r[p][6:0] == last);
-            assign next_is_last_r[p][1] = (next_r[p][13:7] == last);
+            assign has_page_r[p] = has_page;
+            assign last_r[p] = last;
+            assign base_r[p] = base;
+            assign next_r[p] = next;
+            assign index_r[p] = index;
+            assign fetch_r[p] = fetch;
         end
     endgenerate
 
@@ -466,10 +451,7 @@ module evb_alloc (
     wire [6:0]   write_page_l [0:1];
     wire [3:0]   write_index_l [0:1];
     wire [6:0]   next_page_l [0:1];
-    wire [1:0]   full_l = {full_r[source1][1], full_r[source0][0]};
-    wire [1:0]   at_end_l = {at_end_r[source1][1], at_end_r[source0][0]};
-    wire [1:0]   next_is_last_l = {next_is_last_r[source1][1], next_is_last_r[source0][0]};
-    wire [1:0]   move_l = accept_l & full_l & ~at_end_l;
+    wire [1:0]   fetch_l = {fetch_r[source1][1], fetch_r[source0][0]};
 
     assign slot_l[0] = slot_r[source0];
     assign slot_l[1] = slot_r[source1];
@@ -481,8 +463,8 @@ module evb_alloc (
     assign next_page_l[1] = next_r[source1][13:7];
     assign write_page_l[0] = got_l[0] ? new_page_l[0] : base_r[source0][6:0];
     assign write_page_l[1] = got_l[1] ? new_page_l[1] : base_r[source1][13:7];
-    assign write_index_l[0] = full_l[0] ? 4'd0 : fill_r[source0][3:0];
-    assign write_index_l[1] = full_l[1] ? 4'd0 : fill_r[source1][8:5];
+    assign write_index_l[0] = index_r[source0][3:0];
+    assign write_index_l[1] = index_r[source1][7:4];
 
     // Fetch the successor of a half that moved to an inner page. A half moves at most once
     // every 16 of its hits, so the fetched value lands long before it is used, and the link
@@ -496,7 +478,7 @@ module evb_alloc (
         if (!rst_n) begin
             fetch_valid <= 2'b00;
         end else begin
-            fetch_valid <= move_l & ~next_is_last_l;
+            fetch_valid <= accept_l & fetch_l;
         end
     end
 
@@ -511,8 +493,9 @@ module evb_alloc (
     assign fetched[0] = link[fetch_page[0]];
     assign fetched[1] = link[fetch_page[1]];
 
-    // Bunch table, one clock gate per entry. Each entry forms its own next state from the
-    // per-request results, so that no update waits for a second read of the table.
+    // Bunch table, with one clock gate for the control fields and one for the page fields of
+    // each entry. Each entry forms its own next state from the per-request results, so that
+    // no update waits for a second read of the table.
     generate
         for (e = 0; e < 32; e = e + 1) begin : g_entry
             localparam [4:0] INDEX = e;
@@ -522,9 +505,11 @@ module evb_alloc (
             wire       fetch_own0 = fetch_valid[0] & (fetch_slot[0] == INDEX);
             wire       fetch_own1 = fetch_valid[1] & (fetch_slot[1] == INDEX);
             wire       clear = free_slot_valid & (free_slot == INDEX);
-            wire       enable = from_loop | fetch_own0 | fetch_own1 | clear;
+            wire       control_enable = from_loop | clear;
+            wire       page_enable = from_loop | fetch_own0 | fetch_own1;
             wire       source = ~from_first;
-            wire       gated_clock;
+            wire       control_clock;
+            wire       page_clock;
 
             reg        has_page;
             reg  [6:0] head;
@@ -542,11 +527,18 @@ module evb_alloc (
             reg        at_limit;
             reg        near_limit;
 
-            evb_clock_gate u_clock_gate (
+            evb_clock_gate u_control_gate (
                 .clk     (clk),
-                .enable  (enable),
+                .enable  (control_enable),
                 .scan_en (scan_en),
-                .gclk    (gated_clock)
+                .gclk    (control_clock)
+            );
+
+            evb_clock_gate u_page_gate (
+                .clk     (clk),
+                .enable  (page_enable),
+                .scan_en (scan_en),
+                .gclk    (page_clock)
             );
 
             // Flags for the decision
@@ -561,10 +553,11 @@ module evb_alloc (
             wire       dropped = (from_first & truncate_r[0]) | (from_second & truncate_r[1]);
             wire       lost = (from_first & overflow_r[0]) | (from_second & overflow_r[1]);
 
-            // Form each half's next page, its write page while it has room, and its next fill
+            // Form each half's next page, its write page and index, and its next fill
             wire [13:0] next = {started[1] ? successor[13:7] : head, started[0] ? successor[6:0] : head};
             wire [13:0] base = {full[1] ? next[13:7] : tail[13:7], full[0] ? next[6:0] : tail[6:0]};
             wire [1:0] next_is_last = {next[13:7] == last, next[6:0] == last};
+            wire [7:0] index = {full[1] ? 4'd0 : fill[8:5], full[0] ? 4'd0 : fill[3:0]};
             wire [9:0] fill_next = {full[1] ? 5'd1 : fill[9:5] + 5'd1, full[0] ? 5'd1 : fill[4:0] + 5'd1};
 
             // Advance each half to its new page, and see whether it then stands on the last page
@@ -572,7 +565,7 @@ module evb_alloc (
             wire [1:0] at_last_next = grow ? got : on_last;
 
             // Control fields, cleared when the sequencer frees the slot
-            always @(posedge gated_clock or negedge rst_n) begin
+            always @(posedge control_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     has_page <= 1'b0;
                     started <= 2'b00;
@@ -623,7 +616,7 @@ module evb_alloc (
             // Page fields, meaningful only while has_page and started say so. Lane 0's page
             // is the lowest free one, and lane 1 takes the highest unless it shares lane 0's,
             // so a half that only sees the chain grow links to the other half's page.
-            always @(posedge gated_clock) begin
+            always @(posedge page_clock) begin
                 if (!has_page && got[0]) begin
                     head <= lowest;
                 end else if (!has_page && got[1]) begin
@@ -677,17 +670,18 @@ module evb_alloc (
             assign all_started[2 * e +: 2] = started;
             assign all_tail[14 * e +: 14] = tail;
             assign all_fill[10 * e +: 10] = fill;
-            assign all_successor[14 * e +: 14] = successor;
             assign all_count[13 * e +: 13] = count;
             assign all_lag[e] = lag;
             assign all_margin[5 * e +: 5] = margin;
             assign all_truncated[e] = truncated;
             assign all_overflow[e] = overflow;
-            assign all_full[2 * e +: 2] = full;
-            assign all_at_end[2 * e +: 2] = at_end;
             assign all_need[2 * e +: 2] = full & at_end;
             assign all_at_limit[e] = at_limit;
             assign all_near_limit[e] = near_limit;
+            assign all_base[14 * e +: 14] = base;
+            assign all_next[14 * e +: 14] = next;
+            assign all_index[8 * e +: 8] = index;
+            assign all_fetch[2 * e +: 2] = moves & ~next_is_last;
         end
     endgenerate
 
