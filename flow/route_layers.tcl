@@ -2,12 +2,7 @@
 
 source [file join [file dirname [info script]] padding.tcl]
 
-# Reserve less of each layer than the platform does. The bands between the
-# memory rows carry all horizontal wiring across the block, and met1 and met2
-# keep the larger share for pin access.
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3-met5 0.1
+source [file join [file dirname [info script]] route_adjust.tcl]
 
 # Drop the fences. They have placed their units, and the antenna repair and
 # the routed repair must be able to put diodes and buffers beside any pin:

@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] read_layout.tcl]
 set block [ord::get_db_block]
 set plan [evb_plan]
 
-# Route as the flow does, with few rip-up rounds, since only the map is wanted
+# Route as the flow's global routing stage does, with its layer adjustments
+# and its rip-up rounds
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] .. flow route_adjust.tcl]
 set report "$::env(LAYOUT_DEF).congestion.rpt"
 file delete -force $report
 set start [clock seconds]
