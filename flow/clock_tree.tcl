@@ -408,7 +408,7 @@ dict for {zone members} $zones {
     foreach part [clock_split $members $tap_sinks $tap_span] {
         set x [clock_mean [lmap member $part {lindex $member 0}]]
         set y [clock_mean [lmap member $part {lindex $member 1}]]
-        lappend taps [list $x $y $part]
+        lappend taps [list {*}[clock_outside $geometry $x $y 10.0] $part]
     }
 }
 
@@ -445,8 +445,8 @@ while {$merged} {
             continue
         }
         set joined [concat [lindex $taps $best 2] $members]
-        set tap [list [clock_mean [lmap member $joined {lindex $member 0}]] \
-                      [clock_mean [lmap member $joined {lindex $member 1}]] $joined]
+        set tap [list {*}[clock_outside $geometry [clock_mean [lmap member $joined {lindex $member 0}]] \
+                      [clock_mean [lmap member $joined {lindex $member 1}]] 10.0] $joined]
         set taps [lreplace [lreplace $taps $best $best $tap] $index $index]
         set merged 1
         break
