@@ -48,8 +48,13 @@ export EVB_WEST_CHANNEL = 20
 # narrow outline keeps a tapped channel east of the memories for their read address pins.
 export EVB_EAST_KEEPOUT := $(shell awk 'BEGIN {keepout = $(NARROW_STRIP) + 35; printf "%.2f", (keepout > 150 ? keepout : 150)}')
 export EVB_CENTER_COLUMN_MIN = 280
-export EVB_BAND_NORTH = 200
-export EVB_BAND_MIDDLE = 190
+# The memory rows stand at the north and south core edges, and the middle band
+# joins the column into one cross for the cluster. With bands of 200 and 190 um
+# the cluster spilled along the north band, and its wires crossed the north row
+# over the memories, where no track is free (runs/congestion_cause.rst,
+# runs/topology_1.rst).
+export EVB_BAND_NORTH = 110
+export EVB_BAND_MIDDLE = 330
 export EVB_MACRO_HALO = 4
 
 # The memories are placed by hook. Without a zero halo the macro placer that
@@ -86,9 +91,13 @@ export EVB_NORTH_PIN_SPAN = 200
 export EVB_SOUTH_PIN_PITCH = 10
 export EVB_EAST_PIN_PITCH = 8.16
 
-# Power grid
+# Power grid. The met5 straps, fed at the west and east die edges, set the
+# static drop. The met4 straps only carry each rail's current to the nearest
+# met5 strap, so their pitch is four times the met5 pitch, which gives met2 to
+# met4 back the tracks of their straps and via stacks (runs/grid_1.rst). The
+# grid generator adds straps in the channels that the pitch misses.
 export EVB_MET4_WIDTH = 1.6
-export EVB_MET4_PITCH = 27.14
+export EVB_MET4_PITCH = 108.56
 export EVB_MET4_OFFSET = 13.57
 export EVB_MET5_WIDTH = 1.6
 export EVB_MET5_PITCH = 27.2
@@ -101,7 +110,8 @@ export EVB_MET5_OFFSET = 13.6
 export EVB_UTILIZATION_LOW = 20
 export EVB_UTILIZATION_HIGH = 47
 export EVB_DENSITY_MAX = 0.60
-export EVB_CONGESTION_ITERATIONS = 5
+# The congestion check routes with the flow's rip-up rounds
+export EVB_CONGESTION_ITERATIONS = 30
 export EVB_CONGESTION_OVERFLOW_MAX = 0
 
 # Scan
@@ -151,9 +161,8 @@ export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 80
 
-# Routing. Global routing of this floorplan ends with overflow in the bands
-# (runs/route_base_1.rst), so it hands its result to detailed routing anyway.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Routing. Global routing must end without overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export DETAILED_ROUTE_END_ITERATION = 16
 export PRE_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/route_layers.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/antenna.tcl)

@@ -20,7 +20,7 @@ LAYOUT_PICTURE_EXE ?= openroad
 LAYOUT_SOURCES = flow/config.mk flow/plan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
 	flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl flow/port_buffers.tcl $(LAYOUT_TOOL_SOURCES)
 LAYOUT_CTS_SOURCES = flow/clock_tree.tcl flow/padding.tcl flow/cts_repair.tcl $(LAYOUT_TOOL_SOURCES)
-LAYOUT_ROUTE_SOURCES = flow/route_layers.tcl flow/antenna.tcl flow/pin_contacts.tcl flow/detail_route.tcl $(LAYOUT_TOOL_SOURCES)
+LAYOUT_ROUTE_SOURCES = flow/route_layers.tcl flow/route_adjust.tcl flow/antenna.tcl flow/pin_contacts.tcl flow/detail_route.tcl $(LAYOUT_TOOL_SOURCES)
 
 # The stock flow, with the netlist and constraints handed in as its synthesis results
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -29,6 +29,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(LAYOUT_CORES) SRAM_LIB_COPY=$(abspath $(LAYOUT_SRAM_LIB)) SRAM_LEF_COPY=$(abspath $(LAYOUT_SRAM_LEF)) \
 	EVB_SDC=$(abspath $(LAYOUT_SDC)) EVB_PIN_CONTACTS=$(abspath $(LAYOUT_PIN_CONTACTS)) \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
+
+# Floorplan and placement run on a pinned thread count, since the placer's
+# result changes with it and the outline was chosen on placements at four
+# threads (runs/outline_2.rst)
+LAYOUT_PLACE_CORES = 4
+ORFS_PLACE = $(subst NUM_CORES=$(LAYOUT_CORES),NUM_CORES=$(LAYOUT_PLACE_CORES),$(ORFS))
 
 # Stage databases written as DEF for the checks and the picture, and as a
 # netlist where equivalence is proven
@@ -89,18 +95,18 @@ LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(
 # Floorplan: outline, scan swap, pins, memories, regions, taps and grid
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_INPUTS)
 	@rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/2_* $(LAYOUT_RESULTS)/3_*
-	$(ORFS) floorplan
+	$(ORFS_PLACE) floorplan
 	$(call layout_def,$@,$(LAYOUT_RESULTS)/2_floorplan.def)
 
 # Global placement, with the scan chains stitched after a first pass
 $(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb
 	@rm -f $(LAYOUT_RESULTS)/3_*
-	$(ORFS) 3_3_place_gp
+	$(ORFS_PLACE) 3_3_place_gp
 	$(call layout_def,$@,$(LAYOUT_RESULTS)/3_3_place_gp.def,$(LAYOUT_RESULTS)/3_3_place_gp.v)
 
 # Repair and detailed placement
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
-	$(ORFS) place
+	$(ORFS_PLACE) place
 	$(call layout_def,$@,$(LAYOUT_RESULTS)/3_place.def,$(LAYOUT_RESULTS)/3_place.v)
 
 # Clock tree, with timing repaired against the tree
