@@ -244,10 +244,32 @@ module evb #(
 
     assign hold_hits = hold_register;
 
-    // Page memories, even ones on lane 0 and odd ones on lane 1
+    // Read commands, one copy for each stack of memory 2p over memory 2p + 1
     wire [7:0]   read_enable;
     wire [8:0]   read_address;
-    wire [255:0] read_data;
+    wire [7:0]   read_tag;
+    wire [7:0]   read_mask;
+    wire [35:0]  pair_address;
+    wire [31:0]  pair_tag;
+    wire [7:0]   pair_mask;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_read
+            evb_read_port u_read_port (
+                .clk          (clk),
+                .address_next (read_address),
+                .tag_next     (read_tag),
+                .mask_next    (read_mask[2 * i +: 2]),
+                .address      (pair_address[9 * i +: 9]),
+                .tag          (pair_tag[8 * i +: 8]),
+                .mask         (pair_mask[2 * i +: 2])
+            );
+        end
+    endgenerate
+
+    // Page memories, even ones on lane 0 and odd ones on lane 1
+    wire [175:0] read_hits;
+    wire [7:0]   read_error;
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_page
@@ -257,8 +279,11 @@ module evb #(
                 .write_address (write_address[9 * (i % 2) +: 9]),
                 .write_data    (write_data[32 * (i % 2) +: 32]),
                 .read_enable   (read_enable[i]),
-                .read_address  (read_address),
-                .read_data     (read_data[32 * i +: 32])
+                .read_address  (pair_address[9 * (i / 2) +: 9]),
+                .read_tag      (pair_tag[8 * (i / 2) +: 8]),
+                .read_mask     (pair_mask[i]),
+                .read_hits     (read_hits[22 * i +: 22]),
+                .read_error    (read_error[i])
             );
         end
     endgenerate
@@ -301,7 +326,10 @@ module evb #(
         .free_page       (free_page),
         .read_enable     (read_enable),
         .read_address    (read_address),
-        .read_data       (read_data),
+        .read_tag        (read_tag),
+        .read_mask       (read_mask),
+        .read_hits       (read_hits),
+        .read_error      (read_error),
         .seq_valid       (seq_valid),
         .seq_ready       (seq_ready),
         .seq_header      (seq_header),

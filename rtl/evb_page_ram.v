@@ -7,12 +7,16 @@ module evb_page_ram (
     input  wire [31:0] write_data,
     input  wire        read_enable,
     input  wire [8:0]  read_address,
-    output wire [31:0] read_data
+    input  wire [7:0]  read_tag,
+    input  wire        read_mask,
+    output wire [21:0] read_hits,
+    output wire        read_error
 );
 
     wire [31:0] read_word;
     wire [31:0] unused_dout0;
-    reg  [31:0] capture;
+    reg  [21:0] capture_hits;
+    reg         capture_error;
 
     sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
         .clk0   (clk),
@@ -28,9 +32,13 @@ module evb_page_ram (
         .dout1  (read_word)
     );
 
-    // Capture the read word at the rising edge after the falling-edge read
+    // Check parity and bunch tag of the word and mask an unused hit in the half
+    // cycle after the falling-edge read, so that 23 bits leave the memory, not 32
+    wire        word_bad = (^read_word) | (read_word[29:22] != read_tag);
+
     always @(posedge clk) begin
-        capture <= read_word;
+        capture_hits <= read_mask ? read_word[21:0] : 22'd0;
+        capture_error <= read_mask & word_bad;
     end
 
     // Check that a read and a write taken at one edge never share an address
@@ -40,6 +48,7 @@ module evb_page_ram (
         end
     end
 
-    assign read_data = capture;
+    assign read_hits = capture_hits;
+    assign read_error = capture_error;
 
 endmodule
