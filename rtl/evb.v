@@ -244,25 +244,18 @@ module evb #(
 
     assign hold_hits = hold_register;
 
-    // Read commands, one copy for each stack of memory 2p over memory 2p + 1
+    // Read address, one copy for each stack of memory 2p over memory 2p + 1
     wire [7:0]   read_enable;
     wire [8:0]   read_address;
     wire [7:0]   read_tag;
-    wire [7:0]   read_mask;
-    wire [35:0]  pair_address;
-    wire [31:0]  pair_tag;
-    wire [7:0]   pair_mask;
+    wire [35:0]  stack_address;
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_read
-            evb_read_port u_read_port (
+            evb_read_address u_read_address (
                 .clk          (clk),
                 .address_next (read_address),
-                .tag_next     (read_tag),
-                .mask_next    (read_mask[2 * i +: 2]),
-                .address      (pair_address[9 * i +: 9]),
-                .tag          (pair_tag[8 * i +: 8]),
-                .mask         (pair_mask[2 * i +: 2])
+                .address      (stack_address[9 * i +: 9])
             );
         end
     endgenerate
@@ -279,9 +272,8 @@ module evb #(
                 .write_address (write_address[9 * (i % 2) +: 9]),
                 .write_data    (write_data[32 * (i % 2) +: 32]),
                 .read_enable   (read_enable[i]),
-                .read_address  (pair_address[9 * (i / 2) +: 9]),
-                .read_tag      (pair_tag[8 * (i / 2) +: 8]),
-                .read_mask     (pair_mask[i]),
+                .read_address  (stack_address[9 * (i / 2) +: 9]),
+                .read_tag      (read_tag),
                 .read_hits     (read_hits[22 * i +: 22]),
                 .read_error    (read_error[i])
             );
@@ -327,7 +319,6 @@ module evb #(
         .read_enable     (read_enable),
         .read_address    (read_address),
         .read_tag        (read_tag),
-        .read_mask       (read_mask),
         .read_hits       (read_hits),
         .read_error      (read_error),
         .seq_valid       (seq_valid),

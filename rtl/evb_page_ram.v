@@ -8,13 +8,14 @@ module evb_page_ram (
     input  wire        read_enable,
     input  wire [8:0]  read_address,
     input  wire [7:0]  read_tag,
-    input  wire        read_mask,
     output wire [21:0] read_hits,
     output wire        read_error
 );
 
     wire [31:0] read_word;
     wire [31:0] unused_dout0;
+    reg  [7:0]  check_tag;
+    reg         check_valid;
     reg  [21:0] capture_hits;
     reg         capture_error;
 
@@ -32,13 +33,19 @@ module evb_page_ram (
         .dout1  (read_word)
     );
 
-    // Check parity and bunch tag of the word and mask an unused hit in the half
+    // Keep the bunch tag and the enable of the read under way beside the memory
+    always @(posedge clk) begin
+        check_tag <= read_tag;
+        check_valid <= read_enable;
+    end
+
+    // Check parity and bunch tag of the word and mask a word not read in the half
     // cycle after the falling-edge read, so that 23 bits leave the memory, not 32
-    wire        word_bad = (^read_word) | (read_word[29:22] != read_tag);
+    wire        word_bad = (^read_word) | (read_word[29:22] != check_tag);
 
     always @(posedge clk) begin
-        capture_hits <= read_mask ? read_word[21:0] : 22'd0;
-        capture_error <= read_mask & word_bad;
+        capture_hits <= check_valid ? read_word[21:0] : 22'd0;
+        capture_error <= check_valid & word_bad;
     end
 
     // Check that a read and a write taken at one edge never share an address

@@ -33,7 +33,6 @@ module evb_sequencer (
     output wire [7:0]   read_enable,
     output wire [8:0]   read_address,
     output wire [7:0]   read_tag,
-    output wire [7:0]   read_mask,
     input  wire [175:0] read_hits,
     input  wire [7:0]   read_error,
     // frame stream to the compressor
@@ -229,20 +228,8 @@ module evb_sequencer (
         end
     end
 
-    // Tell each memory which word of the beat arrives and its bunch tag; the
-    // memories check and mask their words before the capture
-    wire [3:0]   mask_read0 = count_mask(tag_count0[0]);
-    wire [3:0]   mask_read1 = count_mask(tag_count1[0]);
-    reg  [7:0]   mask_read;
-
-    always @* begin
-        for (i = 0; i < 4; i = i + 1) begin
-            mask_read[2 * i] = mask_read0[i];
-            mask_read[2 * i + 1] = mask_read1[i];
-        end
-    end
-
-    // Split the checked beat into two items
+    // Split the beat into two items. Each memory has checked its word against
+    // the bunch tag and cleared a word that it did not read.
     reg  [87:0]  item_hits [0:1];
     wire [7:0]   word_error = read_error;
 
@@ -414,7 +401,6 @@ module evb_sequencer (
     assign read_enable = enable_command;
     assign read_address = {page, beat};
     assign read_tag = tag_bunch;
-    assign read_mask = mask_read;
     assign seq_valid = out_valid;
     assign seq_header = out_header;
     assign seq_header_word = {out_payload[47:0], 16'd0};
