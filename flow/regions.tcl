@@ -150,3 +150,5 @@ if {$mouth > 0} {
         }
     }
 }
+
+source [file join [file dirname [info script]] read_fences.tcl]
