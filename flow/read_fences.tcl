@@ -82,13 +82,22 @@ dict for {inst owners} $read_owner {
     }
 }
 
-# Fence each memory's capture in a strip along its read data pins, on the
-# band side of the halo, a whole number of rows deep
+# Fence each memory's capture in a strip along the half of its read data pins
+# nearer the center column, on the band side of the halo, a whole number of
+# rows deep. Strips over the whole span sent the checked words farther to the
+# column, and global routing overflowed more at every placement density tried.
+lassign [dict get $plan column] column_lx column_ly column_ux column_uy
+set column_x [expr {($column_lx + $column_ux) / 2}]
 for {set index 0} {$index < 8} {incr index} {
     set macro [plan_macro $index]
     set insts [dict get $read_members $index]
     lassign [plan_box [$macro getBBox]] macro_lx macro_ly macro_ux macro_uy
     lassign [read_pin_span $macro dout1*] lx ly ux uy
+    if {($lx + $ux) / 2 < $column_x} {
+        set lx [expr {($lx + $ux) / 2}]
+    } else {
+        set ux [expr {($lx + $ux) / 2}]
+    }
     set depth [expr {$row_height * ceil([plan_area $insts] / ($read_density * ($ux - $lx) * $row_height))}]
     if {$index % 2 == 0} {
         set bottom [expr {$core_ly + $row_height * ceil(($macro_uy + $halo - $core_ly) / $row_height)}]
@@ -100,10 +109,13 @@ for {set index 0} {$index < 8} {incr index} {
     make_fence capture$index [list $box] $insts
 }
 
-# Fence each stack's read address copy in the middle band, at the corner where
-# the read address pins of both memories meet, so that every copy drives only
-# the pins beside it. Sized at 0.40, such fences read 0.61 to 0.68 after repair
-# while they also held copies of the tag and the word masks, so these take 0.25.
+# Fence each stack's read address copy in the middle band, beside the
+# addr1[8:7] pins of both memories and near the side that holds the rest, so
+# that every copy drives only the pins beside it. The fence starts at those
+# pins and not at the side, so that the copies of the two inner stacks stay out
+# of the middle band's mouths beside the column, where overflow gathers first.
+# Sized at 0.40, such fences read 0.61 to 0.68 after repair while they also held
+# copies of the tag and the word masks, so these take 0.25.
 set read_density 0.25
 lassign [dict get $plan middle_band] band_lx band_ly band_ux band_uy
 for {set stack 0} {$stack < 4} {incr stack} {
@@ -120,9 +132,9 @@ for {set stack 0} {$stack < 4} {incr stack} {
     set width [expr {[plan_area $insts] / ($read_density * $height)}]
     set bottom [expr {$core_ly + $row_height * round((($band_ly + $band_uy - $height) / 2 - $core_ly) / $row_height)}]
     if {$side == $macro_lx} {
-        set box [list $macro_lx $bottom [expr {$macro_lx + $width}] [expr {$bottom + $height}]]
+        set box [list $pin_lx $bottom [expr {$pin_lx + $width}] [expr {$bottom + $height}]]
     } else {
-        set box [list [expr {$macro_ux - $width}] $bottom $macro_ux [expr {$bottom + $height}]]
+        set box [list [expr {$pin_ux - $width}] $bottom $pin_ux [expr {$bottom + $height}]]
     }
     make_fence read$stack [list $box] $insts
 }
