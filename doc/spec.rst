@@ -6,7 +6,7 @@ periphery below the end-of-column logic of the pixel matrix, beside the link blo
 words from the eight column groups, stores them in SRAM pages by bunch, and sends each bunch to
 the link block as one frame of 64-bit words once every enabled column group has closed it. It is
 built in sky130 (sky130_fd_sc_hd) at 80 MHz, twice the bunch-crossing rate, with eight
-sky130_sram_2kbyte_1rw1r_32x512_8 macros and 55,878 standard cells at a FIFO depth of 4, as one
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and 55,156 standard cells at a FIFO depth of 4, as one
 flat level named ``evb``.
 
 What you see at the ports and registers is stated in the interface document (doc/interface.rst).
@@ -37,8 +37,12 @@ Data flow
      - per-group slot pointers, bunch-ID alignment, EOB tokens, completion in slot order
      - 8 pointers, slot IDs
    * - ``evb_page_ram`` (8)
-     - wrapper of one macro, port 0 writes, port 1 reads, read-data capture
-     - macro, capture flops
+     - wrapper of one macro, port 0 writes, port 1 reads, parity and bunch-tag check and capture of
+       the read word
+     - macro, tag and enable copies, 22 hit flops and one error flop
+   * - ``evb_read_address`` (4)
+     - copy of the read address for one stack of two macros (``2p`` over ``2p + 1``)
+     - 9 flops
    * - ``evb_sequencer``
      - walks the oldest complete bunch, reads eight words a beat, frees pages and slots
      - hit queue
@@ -60,8 +64,8 @@ crossing check find them by module.
 Size
 ----
 
-At ``FIFO_DEPTH`` = 4 the synthesized netlist holds 55,878 standard cells with 518,539 um2, besides
-the eight macros (2.276 mm2). Of these cells 9,659 are flops and 80 are clock gates, 32 in the
+At ``FIFO_DEPTH`` = 4 the synthesized netlist holds 55,156 standard cells with 518,406 um2, besides
+the eight macros (2.276 mm2). Of these cells 9,670 are flops and 80 are clock gates, 32 in the
 allocator and six in each FIFO. A register or clock gate belongs to the unit in its instance name.
 A cell without a name of its own belongs to the unit whose registers its output cone reaches first,
 so a FIFO's read multiplexer counts with the arbiter's head buffers that it feeds, and the output
@@ -76,54 +80,59 @@ register at the west edge is counted apart from the compressor.
      - area (um2)
      - share of area
    * - ``evb_alloc``
-     - 27,907
+     - 27,652
      - 3,953
-     - 241,762
-     - 46.6%
+     - 242,080
+     - 46.7%
    * - ``evb_arbiter``
-     - 9,896
+     - 9,445
      - 1,679
-     - 87,869
-     - 16.9%
+     - 85,369
+     - 16.5%
    * - ``evb_sequencer``
-     - 8,513
-     - 1,248
-     - 79,038
-     - 15.2%
+     - 7,997
+     - 1,223
+     - 76,531
+     - 14.8%
    * - ``evb_compressor`` without the output register
-     - 5,258
+     - 5,162
      - 622
-     - 47,531
-     - 9.2%
-   * - ``evb_ingress`` (8), 141 to 149 cells each
-     - 1,152
+     - 46,840
+     - 9.0%
+   * - ``evb_ingress`` (8), 142 to 146 cells each
+     - 1,155
      - 848
-     - 20,268
+     - 20,216
      - 3.9%
    * - ``evb_apb_regs``
-     - 1,445
+     - 1,420
      - 518
-     - 19,002
+     - 19,138
      - 3.7%
    * - ``evb_join``
-     - 1,150
+     - 1,130
      - 452
-     - 14,583
+     - 14,349
      - 2.8%
-   * - ``evb_page_ram`` (8), capture flops and memory controls
-     - 274
+   * - ``evb_page_ram`` (8), read check, capture flops and memory controls
+     - 842
      - 256
-     - 5,193
-     - 1.0%
+     - 9,622
+     - 1.9%
    * - output register
-     - 214
+     - 241
      - 65
-     - 2,583
+     - 2,785
      - 0.5%
+   * - ``evb_read_address`` (4)
+     - 46
+     - 36
+     - 793
+     - 0.2%
    * - ``evb_bunch_counter``
-     - 50
+     - 47
      - 13
-     - 517
+     - 489
      - 0.1%
    * - ``evb_reset_sync`` (2), the ``hold_hits`` register with its logic, scan output ties
      - 19
@@ -131,9 +140,9 @@ register at the west edge is counted apart from the compressor.
      - 194
      - 0.04%
    * - total
-     - 55,878
-     - 9,659
-     - 518,539
+     - 55,156
+     - 9,670
+     - 518,406
      - 100%
 
 The layout flow adds scan twins, buffers, the clock tree and taps to these cells, so the routed
@@ -234,10 +243,16 @@ Readout
 
 The sequencer takes the oldest complete slot, sends its header built from the entry alone, and
 then reads the chain one beat at a time, all eight macros at ``{page, beat}`` on port 1, up to
-eight hits a beat and four beats a page. Read data appears after the falling edge, so each macro's
-``dout1`` is captured by flops beside it on the next rising edge and moves on in the following
-cycle. A page is freed at the edge after its last beat is issued, and the slot at the edge after
-the issue of its last page's last beat.
+eight hits a beat and four beats a page. Each stack of two macros (``2p`` over ``2p + 1``) takes
+the address into its own copy register beside its read address pins, at the same edge at which the
+sequencer registers the read enables. Read data appears after the falling edge. In the half cycle
+that follows, each macro's wrapper checks the word's parity and its bunch tag (bits 29:22) against
+a copy of the beat's tag, and clears the word when the macro was not read. Its flops capture the
+22 hit bits and one error bit on the next rising edge, and these move on to the hit queue and the
+error count in the following cycle. After placement the check left 1.56 ns of the half cycle at
+ss_100C_1v60, with the macro's delay from its typical view (runs/memory_buses_1.rst). A page is
+freed at the edge after its last beat is issued, and the slot at the edge after the issue of its
+last page's last beat.
 The next complete bunch is read ahead into the hit queue while the current frame drains.
 
 The first read of a bunch reaches the macros after its last write. A write reaches the macro pins
@@ -452,7 +467,7 @@ Floorplan
 The macros stand in two rows of four, because eight in one row would need 5.5 mm. The north row
 holds the even macros (lane 0) in R0 and the south row the odd ones (lane 1) in MX, so that both
 rows face their write pins (``din0``) to the middle band where the write lanes run, and their read
-pins (``dout1``) to the outer bands where the capture flops stand. Each row splits into two pairs
+pins (``dout1``) to the outer bands where the read check and capture flops stand. Each row splits into two pairs
 around a center column about 290 um wide, and the two macros of a pair are mirrored (MY) so that
 they share one gap for their address pins. Every orientation keeps met4 vertical, since the macros'
 supply rings are met4 verticals that the met5 straps cross.

@@ -408,3 +408,15 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (router, layout 9)
      - 922,100
      - signoff_narrow_2.rst
+   * - memory buses: read check beside each memory, address copy per stack, 42% outline (bus3;
+       base b42)
+     - 45d68f4
+     - detailed placement, own checks
+     - +1.15 (router; base +0.81)
+     - 0
+     - -
+     - 83,987 at 5 rounds (base 64,093); median 82,460 over placement densities 0.43 to
+       0.47 (base 64,093, address copies alone 138,505)
+     - -
+     - 799,327 (base 797,341)
+     - memory_buses_1.rst
