@@ -7,12 +7,17 @@ module evb_page_ram (
     input  wire [31:0] write_data,
     input  wire        read_enable,
     input  wire [8:0]  read_address,
-    output wire [31:0] read_data
+    input  wire [7:0]  read_tag,
+    output wire [21:0] read_hits,
+    output wire        read_error
 );
 
     wire [31:0] read_word;
     wire [31:0] unused_dout0;
-    reg  [31:0] capture;
+    reg  [7:0]  check_tag;
+    reg         check_valid;
+    reg  [21:0] capture_hits;
+    reg         capture_error;
 
     sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
         .clk0   (clk),
@@ -28,9 +33,19 @@ module evb_page_ram (
         .dout1  (read_word)
     );
 
-    // Capture the read word at the rising edge after the falling-edge read
+    // Keep the bunch tag and the enable of the read under way beside the memory
     always @(posedge clk) begin
-        capture <= read_word;
+        check_tag <= read_tag;
+        check_valid <= read_enable;
+    end
+
+    // Check parity and bunch tag of the word and mask a word not read in the half
+    // cycle after the falling-edge read, so that 23 bits leave the memory, not 32
+    wire        word_bad = (^read_word) | (read_word[29:22] != check_tag);
+
+    always @(posedge clk) begin
+        capture_hits <= check_valid ? read_word[21:0] : 22'd0;
+        capture_error <= check_valid & word_bad;
     end
 
     // Check that a read and a write taken at one edge never share an address
@@ -40,6 +55,7 @@ module evb_page_ram (
         end
     end
 
-    assign read_data = capture;
+    assign read_hits = capture_hits;
+    assign read_error = capture_error;
 
 endmodule
