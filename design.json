@@ -7,7 +7,6 @@
     "rtl/evb_bunch_counter.v",
     "rtl/evb_compressor.v",
     "rtl/evb_apb_regs.v",
-    "rtl/evb_read_address.v",
     "rtl/evb_page_ram.v",
     "rtl/evb_ingress.v",
     "rtl/evb_arbiter.v",

@@ -71,10 +71,10 @@ read address and ``csb1`` on the east edge.
 The north row holds the even memories, which lane 0 writes, and the south row
 the odd ones. The north row faces its write pins south to the middle band,
 where the write lanes run, and its read pins north to the north band, where
-the read check and capture flops stand. The south row is mirrored about x for
-the same reason. In each pair the two memories are mirrored about y against
-each other, so that their write address pins share the 40 um gap between them.
-Memory ``2k`` stands above memory ``2k+1``.
+the capture flops stand. The south row is mirrored about x for the same
+reason. In each pair the two memories are mirrored about y against each other,
+so that their write address pins share the 40 um gap between them. Memory
+``2k`` stands above memory ``2k+1``.
 
 .. list-table:: Memory placement
    :header-rows: 1
@@ -180,33 +180,6 @@ against the density limit of 0.60.
      - ``u_apb_regs``, ``u_apb_reset_sync``
      - the east keep-out over the span of the APB pins and 50 um beyond
        (``EVB_APB_MARGIN``)
-   * - ``capture0`` to ``capture7``
-     - the capture and check registers of ``g_page[i]`` and the logic in
-       front of the capture registers, back to the memory and the check
-       registers
-     - a strip along the half of the memory's ``dout1`` pins nearer the
-       center column, on the band side of its halo, whole rows deep, at 40%
-   * - ``read0`` to ``read3``
-     - ``g_read[p].u_read_address``, the read address copy of memories
-       ``2p`` and ``2p + 1``
-     - the middle band, centered in its height, from the stack's
-       ``addr1[8:7]`` pins away from the side that holds the other read
-       address pins, at 25%
-
-The read fences are written by ``flow/read_fences.tcl``, which the end of
-``flow/regions.tcl`` sources. In every orientation a memory's read address
-pins lie near one of its side edges (``addr1[6:2]`` on the side,
-``addr1[8:7]`` and ``addr1[1:0]`` on the edges that face the middle and the
-outer band), and the two memories of a stack have them on the same side.
-Each copy therefore drives four pins in the middle band within about 105 um,
-ten in the side gap within about 260 um, and four at the outer edges about
-520 um away, where the single register in the sequencer drove all 72 pins,
-up to 2.3 mm away. The copies of the two inner stacks would stand in the
-mouths of the middle band if they were placed against the side, so every
-copy starts at the ``addr1[8:7]`` pins instead. Note that the copy fences
-are sized at 25%, because at 40% the fences of the first trial, which also
-held copies of the tag and the word masks, read 0.61 to 0.68 after repair
-(runs/memory_buses_1.rst).
 
 The allocator, join, sequencer, arbiter and compressor have no fence. A fence
 around the allocator at 55% pushed the rest of the cluster into the bands, and

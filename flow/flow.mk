@@ -18,7 +18,7 @@ LAYOUT_CHECK_EXE ?= openroad
 LAYOUT_PICTURE_EXE ?= openroad
 
 LAYOUT_SOURCES = flow/config.mk flow/plan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
-	flow/regions.tcl flow/read_fences.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl flow/port_buffers.tcl $(LAYOUT_TOOL_SOURCES)
+	flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl flow/port_buffers.tcl $(LAYOUT_TOOL_SOURCES)
 LAYOUT_CTS_SOURCES = flow/clock_tree.tcl flow/padding.tcl flow/cts_repair.tcl $(LAYOUT_TOOL_SOURCES)
 LAYOUT_ROUTE_SOURCES = flow/route_layers.tcl flow/route_adjust.tcl flow/antenna.tcl flow/pin_contacts.tcl flow/detail_route.tcl $(LAYOUT_TOOL_SOURCES)
 

@@ -151,5 +151,3 @@ if {$mouth > 0} {
         }
     }
 }
-
-source [file join [file dirname [info script]] read_fences.tcl]

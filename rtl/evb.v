@@ -244,25 +244,10 @@ module evb #(
 
     assign hold_hits = hold_register;
 
-    // Read address, one copy for each stack of memory 2p over memory 2p + 1
+    // Page memories, even ones on lane 0 and odd ones on lane 1
     wire [7:0]   read_enable;
     wire [8:0]   read_address;
-    wire [7:0]   read_tag;
-    wire [35:0]  stack_address;
-
-    generate
-        for (i = 0; i < 4; i = i + 1) begin : g_read
-            evb_read_address u_read_address (
-                .clk          (clk),
-                .address_next (read_address),
-                .address      (stack_address[9 * i +: 9])
-            );
-        end
-    endgenerate
-
-    // Page memories, even ones on lane 0 and odd ones on lane 1
-    wire [175:0] read_hits;
-    wire [7:0]   read_error;
+    wire [255:0] read_data;
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_page
@@ -272,10 +257,8 @@ module evb #(
                 .write_address (write_address[9 * (i % 2) +: 9]),
                 .write_data    (write_data[32 * (i % 2) +: 32]),
                 .read_enable   (read_enable[i]),
-                .read_address  (stack_address[9 * (i / 2) +: 9]),
-                .read_tag      (read_tag),
-                .read_hits     (read_hits[22 * i +: 22]),
-                .read_error    (read_error[i])
+                .read_address  (read_address),
+                .read_data     (read_data[32 * i +: 32])
             );
         end
     endgenerate
@@ -318,9 +301,7 @@ module evb #(
         .free_page       (free_page),
         .read_enable     (read_enable),
         .read_address    (read_address),
-        .read_tag        (read_tag),
-        .read_hits       (read_hits),
-        .read_error      (read_error),
+        .read_data       (read_data),
         .seq_valid       (seq_valid),
         .seq_ready       (seq_ready),
         .seq_header      (seq_header),

@@ -7,17 +7,12 @@ module evb_page_ram (
     input  wire [31:0] write_data,
     input  wire        read_enable,
     input  wire [8:0]  read_address,
-    input  wire [7:0]  read_tag,
-    output wire [21:0] read_hits,
-    output wire        read_error
+    output wire [31:0] read_data
 );
 
     wire [31:0] read_word;
     wire [31:0] unused_dout0;
-    reg  [7:0]  check_tag;
-    reg         check_valid;
-    reg  [21:0] capture_hits;
-    reg         capture_error;
+    reg  [31:0] capture;
 
     sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
         .clk0   (clk),
@@ -33,19 +28,9 @@ module evb_page_ram (
         .dout1  (read_word)
     );
 
-    // Keep the bunch tag and the enable of the read under way beside the memory
+    // Capture the read word at the rising edge after the falling-edge read
     always @(posedge clk) begin
-        check_tag <= read_tag;
-        check_valid <= read_enable;
-    end
-
-    // Check parity and bunch tag of the word and mask a word not read in the half
-    // cycle after the falling-edge read, so that 23 bits leave the memory, not 32
-    wire        word_bad = (^read_word) | (read_word[29:22] != check_tag);
-
-    always @(posedge clk) begin
-        capture_hits <= check_valid ? read_word[21:0] : 22'd0;
-        capture_error <= check_valid & word_bad;
+        capture <= read_word;
     end
 
     // Check that a read and a write taken at one edge never share an address
@@ -55,7 +40,6 @@ module evb_page_ram (
         end
     end
 
-    assign read_hits = capture_hits;
-    assign read_error = capture_error;
+    assign read_data = capture;
 
 endmodule

@@ -32,9 +32,7 @@ module evb_sequencer (
     // page memory reads
     output wire [7:0]   read_enable,
     output wire [8:0]   read_address,
-    output wire [7:0]   read_tag,
-    input  wire [175:0] read_hits,
-    input  wire [7:0]   read_error,
+    input  wire [255:0] read_data,
     // frame stream to the compressor
     output wire         seq_valid,
     input  wire         seq_ready,
@@ -183,10 +181,11 @@ module evb_sequencer (
         page_released <= page;
     end
 
-    // Register the read enables; each memory stack registers its own address
+    // Register the read command for all eight memories
     wire [3:0]   mask_issue0 = count_mask(beat_count[0]);
     wire [3:0]   mask_issue1 = count_mask(beat_count[1]);
     reg  [7:0]   enable_command;
+    reg  [8:0]   address_command;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -199,12 +198,16 @@ module evb_sequencer (
         end
     end
 
+    always @(posedge clk) begin
+        address_command <= {page, beat};
+    end
+
     // Carry beat tags along the read through the memory and its capture flops
     reg  [2:0]   tag_valid;
     reg  [2:0]   tag_count0 [0:2];
     reg  [2:0]   tag_count1 [0:2];
     reg  [1:0]   tag_last [0:2];
-    reg  [7:0]   tag_bunch;
+    reg  [7:0]   tag_bunch [0:2];
 
     wire [1:0]   last_flags = bunch_done ? ((beat_count[1] != 3'd0) ? 2'b10 : 2'b01) : 2'b00;
 
@@ -220,23 +223,27 @@ module evb_sequencer (
         tag_count0[0] <= beat_count[0];
         tag_count1[0] <= beat_count[1];
         tag_last[0] <= last_flags;
-        tag_bunch <= entry_bunch_id[7:0];
+        tag_bunch[0] <= entry_bunch_id[7:0];
         for (i = 1; i < 3; i = i + 1) begin
             tag_count0[i] <= tag_count0[i - 1];
             tag_count1[i] <= tag_count1[i - 1];
             tag_last[i] <= tag_last[i - 1];
+            tag_bunch[i] <= tag_bunch[i - 1];
         end
     end
 
-    // Split the beat into two items. Each memory has checked its word against
-    // the bunch tag and cleared a word that it did not read.
+    // Split the captured beat into two items and check each stored word
     reg  [87:0]  item_hits [0:1];
-    wire [7:0]   word_error = read_error;
+    reg  [7:0]   word_error;
+    wire [3:0]   mask_arrive0 = count_mask(tag_count0[2]);
+    wire [3:0]   mask_arrive1 = count_mask(tag_count1[2]);
 
     always @* begin
         for (i = 0; i < 4; i = i + 1) begin
-            item_hits[0][22 * i +: 22] = read_hits[44 * i +: 22];
-            item_hits[1][22 * i +: 22] = read_hits[44 * i + 22 +: 22];
+            item_hits[0][22 * i +: 22] = mask_arrive0[i] ? read_data[64 * i +: 22] : 22'd0;
+            item_hits[1][22 * i +: 22] = mask_arrive1[i] ? read_data[64 * i + 32 +: 22] : 22'd0;
+            word_error[2 * i] = mask_arrive0[i] & ((^read_data[64 * i +: 32]) | (read_data[64 * i + 22 +: 8] != tag_bunch[2]));
+            word_error[2 * i + 1] = mask_arrive1[i] & ((^read_data[64 * i + 32 +: 32]) | (read_data[64 * i + 54 +: 8] != tag_bunch[2]));
         end
     end
 
@@ -399,8 +406,7 @@ module evb_sequencer (
     assign free_page_valid = page_release;
     assign free_page = page_released;
     assign read_enable = enable_command;
-    assign read_address = {page, beat};
-    assign read_tag = tag_bunch;
+    assign read_address = address_command;
     assign seq_valid = out_valid;
     assign seq_header = out_header;
     assign seq_header_word = {out_payload[47:0], 16'd0};
