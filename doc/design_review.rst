@@ -6,7 +6,8 @@ ordinary operation, limits, errors and mode changes, and budgets. Each finding b
 failing case, its severity, the fix that the plan and the specification now carry, and the test or
 run that covers it. Bench runs are named as in the verification document (doc/verification.rst).
 Findings DR-14 to DR-19 came from a second reading of the plan by worked cases, after the first
-routed pass; each was first run as a test on the design as it then stood.
+routed pass; each was first run as a test on the design as it then stood. Findings DR-20 to
+DR-24 came from the review of the plan to route the block at 42% utilization.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,55 @@ routed pass; each was first run as a test on the design as it then stood.
        is counted at 62 bits a word; the reference workload still needs 19 words a frame.
      - a receiver in the testbench that watches only the port words, in every run, and the
        cut-frame phase of ``core_reset``; bench self-tests with wrong word types
+   * - DR-20
+     - Layout 12's spine drivers load the clock root with about 194 fF of pins and 120 fF of
+       trunk wire against 270 fF a net. One clkbuf_16 there gives about 0.49 ns of transition
+       and 0.6 ns of delay at ss, or a level more, with 0.10 ns of insertion margin. The segment
+       budget also leaves out the 0.65 ns from the pin to the root's output, and the clock
+       record's segments add up to 3.45 ns against its 3.10 ns total.
+     - major
+     - The tree script groups the spine drivers by load into as many parallel roots as the
+       270 fF bound needs (four in the base outline). The specification's budget counts every
+       stage from the pin, and the own clock check splits the farthest sink's insertion delay
+       by stage, so that the segments add up to the total.
+     - ``make clock-tree`` on each routed layout, with its segment lines; the clock section of
+       runs/signoff_base_8.rst
+   * - DR-21
+     - Reading only the fields that a lane needs puts a second 32:1 read behind the lag read,
+       which decides the lane swap in the same cycle, inside the one-cycle page-allocation loop.
+     - major
+     - Each entry forms its write page, next page, write index and fetch flag for both lanes,
+       and the data read takes those 46 bits in parallel with the lag read. The entry has one
+       clock gate for its control fields and one for its page fields.
+     - the loop's worst slack at ss_100C_1v60 on the placed 42% outline, +1.119 ns before and
+       +1.348 ns after (``make loop-timing``, runs/rtl_table_split.rst); the bench, mutants and
+       equivalence on the new RTL
+   * - DR-22
+     - Attempts measured against layouts at 28.97% and 35.9% utilization would measure the
+       outline, which alone moved overflow by tens of thousands of tracks between them.
+     - major
+     - A baseline of the unchanged design in the 42% outline, judged after detailed placement
+       and repair by the congestion check's global route, and each attempt placed in the same
+       outline against it.
+     - the baseline b42 and its class table (runs/congestion_cause.rst); each attempt's record
+       and the combined ladder (runs/outline_2.rst)
+   * - DR-23
+     - ``addr1[1:0]`` sit on a memory's north edge, ``addr1[8:7]`` on its south edge and
+       ``addr1[6:2]`` on its east edge, so the read address reaches both bands and the side gap
+       in every orientation.
+     - minor
+     - The read address was given a copy of its register for each stack of two memories,
+       fenced at its pins. That cut its repair cells by more than half but nearly doubled the
+       overflow of the 42% outline, so the layout keeps one register, and the class table
+       counts the address in each region.
+     - read_address in the class tables (1,485 of 165,039 crossings of overflowing edges in
+       the baseline, runs/congestion_cause.rst); runs/memory_buses_1.rst
+   * - DR-24
+     - If the narrow die goal were the new base less the strip, the ECO, which cuts exactly the
+       strip, could never fail it, and with today's base it would read 5.179 mm2 against the
+       4.567 mm2 stated.
+     - major
+     - The narrow goal is the smaller of 4.567 mm2 (the declared outline less the strip) and
+       the base die less the strip.
+     - the die goal of the narrow sign-off configuration (``signoff/evb_narrow.toml``), 4,567,018
+       um2

@@ -43,9 +43,20 @@ asked for a core of 4.77 mm2, 3.78 x 1.26 mm at 3:1 (a die of 4.88 mm2), and
 that outline was declared at RTL freeze as the target. Three floorplans inside
 it were placed and none routes: global routing of the placed design left
 33,000 to 46,000 tracks of overflow at 53 to 60% of the resource, against
-1,700 at 36% for the base outline (runs/outline_declared.rst). The cluster
-needs the base outline's column. The base outline is 12% larger in die area
-than the declared one, and its routed utilization stays near 30%.
+1,700 at 36% for the base outline (runs/outline_declared.rst).
+
+A second round placed the design in the 42% outline itself (3,638.60 x
+1,213.12 um of core) and took the cause apart: two thirds of the overflow lay
+over the memories, where the router has no free track, on the wires between
+the cluster and cells that had spilled into the north band
+(runs/congestion_cause.rst). Four attempts acted on it, and three went on
+together: the wide middle band below, a met4 pitch four times as wide, and an
+allocator whose entries form their own write positions. Together they took
+the 42% outline from 64,093 to 11,032 tracks, but no outline smaller than the
+base one routed without overflow: 5.21 mm2 was 72 tracks short at the
+middle band's mouth east of the column (runs/outline_2.rst). The base outline
+therefore stays, with about 29% routed utilization. Its die (5.494 mm2)
+misses the declared one by 13%, which signoff/pending lists.
 
 The narrow outline is not a variant of this flow. It is an ECO on the routed
 base database (``eco/``), which cuts a strip from the east edge equal to a
@@ -128,8 +139,13 @@ between the pairs (846 um at the present width).
 
 The top edge of each row lies 0.8 um above a multiple of 6.9 um, the global
 routing grid, which routed well on this kit. The north row is placed first so
-that the north band keeps at least 200 um, then the south row so that the
-middle band keeps at least 170 um, and the south band takes the rest.
+that the north band keeps at least 110 um, then the south row so that the
+middle band keeps at least 330 um, and the south band takes the rest (114, 336
+and 29 um in the base outline). The rows so stand near the north and south
+core edges, and the middle band joins the center column into one cross for the
+cluster. With a north band of 200 um and a middle band of 170 um the cluster
+spilled along the north band, and its wires to the column crossed the north
+memory row, where only the pair gaps leave tracks (runs/topology_1.rst).
 
 Rows are cut 4 um around each memory (``EVB_MACRO_HALO``), and soft placement
 blockages fill the pair gaps beside the memories, so that the placer does not
@@ -232,9 +248,14 @@ east edge.
 Power grid
 ----------
 
-Cells use met1 rails. Straps run on met4 (vertical, 1.6 um wide at a pitch of
-27.14 um) over the logic and through the channels, and on met5 (horizontal,
-1.6 um at 27.2 um) over everything, memories included. A macro grid connects
+Cells use met1 rails. Straps run on met4 (vertical, 1.6 um wide, a VDD and a
+VSS strap in each pitch of 108.56 um) over the logic, and on met5 (horizontal,
+1.6 um at 27.2 um) over everything, memories included. The grid generator adds
+a strap pair in each channel between memories that the met4 pitch misses (the
+west channel and the pair gaps). The met5 straps set the static drop; the met4
+straps only carry each rail's current to the nearest met5 strap, so their
+pitch was widened from 27.14 um to give met2 to met4 back the tracks of the
+straps and their via stacks (runs/grid_1.rst). A macro grid connects
 each memory's met4 ring (``vccd1``, ``vssd1``) to the met5 straps that cross
 it. The met5 straps run to the die edge and are the block's supply pins, and
 the grid is fed at their ends on the west and east edges. Print those points
@@ -334,8 +355,9 @@ the routed design judge that layout.
      - at most 0.60 in each band, the center column, the cluster (the column
        and the bands one group pitch to each side) and each fence
    * - ``congestion.tcl``
-     - no overflow in a band or the column after a global route of five
-       rounds
+     - no overflow in a band or the column after a global route with the
+       flow's layer adjustments (``flow/route_adjust.tcl``) and its 30 rounds;
+       runs before layout 13 used five rounds and the platform's adjustment
    * - ``check_floorplan.tcl``
      - memory positions, orientations and keep-out; top edges on the 6.9 um
        grid; read and write data pins facing the bands of the arrangement;
@@ -349,7 +371,8 @@ Results
 
 The first routed pass and its floorplan experiments are in
 runs/route_base_1.rst, and the sign-off runs in runs/signoff_base_1.rst and
-runs/signoff_base_2.rst.
+the records after it. The present floorplan and its outline ladder are in
+runs/outline_2.rst, and the sections below keep the first placement runs.
 
 The figures below come from the first placement runs (runs/place_base_1.rst), on
 the netlist of commit 4213e24 (8,383 flops, all swapped to scan) with the

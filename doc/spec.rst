@@ -447,9 +447,11 @@ in the narrow one.
      - 46.7%
 
 The first routed pass measured the cell area, and the outline above was declared from it at RTL
-freeze. No floorplan inside it routes (runs/outline_declared.rst), so the base outline is
-4,120.32 x 1,333.44 um (5.494 mm2), with the core of 4,100.08 x 1,311.68 um that doc/floorplan.rst
-derives, and its routed utilization falls short of the band. Both stay open.
+freeze. No floorplan inside it routes (runs/outline_declared.rst), and none of a ladder from the
+42% outline (4.52 mm2 of die) to 5.21 mm2 routes without overflow after the attempts of
+runs/outline_2.rst, so the base outline is 4,120.32 x 1,333.44 um (5.494 mm2), with the core of
+4,100.08 x 1,311.68 um that doc/floorplan.rst derives, and its routed utilization falls short of
+the band. Both stay open.
 
 Floorplan
 ---------
@@ -469,8 +471,10 @@ FIFOs stand in the north band under their pins. The output register sits at the 
 APB block at the east edge. The plan gave the bands about 110 um north, 80 um in the middle and
 60 um south, from about 171 nets of lane buses, north-row read data and FIFO wiring across the
 column's west edge against about 186 tracks of a 75 um band. The cluster's own wiring needs far
-more, and the base outline has bands of 200, 190 and 88 um around a column of 996 um
-(doc/floorplan.rst, runs/route_base_3.rst).
+more. Its wires must not cross a memory row, where the router has no free track, so the rows
+stand near the north and south core edges and the middle band joins the column into one cross:
+the base outline has bands of 114, 336 and 29 um around a column of 996 um (doc/floorplan.rst,
+runs/topology_1.rst, runs/outline_2.rst).
 
 No macro and no timing-critical logic lies within 150 um of the east edge, and the north, west and
 south pins lie inside the narrow outline from the start, so that the strip can be given up without
@@ -482,7 +486,11 @@ Power grid
 Cells use the met1 rails. Straps run on met4 (vertical, between the macros) and met5 (horizontal,
 over everything), and the met5 straps join each macro's met4 ring. The grid is fed at the met5
 strap ends on the west and east edges. Static drop must stay within 3% of the supply on each rail,
-with 4 mW for each macro.
+with 4 mW for each macro. Nearly all of the drop lies along the met5 straps from the die edges to
+the middle of the block, so their pitch (27.2 um) is set by the budget. The met4 straps carry each
+rail's current over at most half their pitch to a met5 strap, which at 108.56 um costs under
+0.1 mV, so their pitch is four times the met5 pitch and leaves met2 to met4 their tracks
+(runs/grid_1.rst).
 
 Clock tree
 ----------

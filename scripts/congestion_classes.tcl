@@ -106,6 +106,7 @@ proc region_at {x y} {
 
 # Route globally as the congestion check does, and keep each net's route
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] .. flow route_adjust.tcl]
 set report "$stem.congestion.rpt"
 file delete -force $report
 set start [clock seconds]

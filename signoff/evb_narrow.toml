@@ -82,8 +82,9 @@ keep = ["logic", "pins"]
 except = ["pclk", "presetn", "psel", "penable", "pwrite", "pready", "pslverr", "paddr*", "pwdata*", "prdata*"]
 reason = "the east pins move west with the east edge by the strip's width, in their order, at their y and on their layer"
 
-# Narrow die: the outline declared at RTL freeze less the strip, a tenth of
-# the free area of the base core (236.44 x 1311.04 um)
+# Narrow die: the smaller of the outline declared at RTL freeze less the strip,
+# a tenth of the free area of the base core (236.44 x 1311.04 um), and the base
+# die less the strip (5,178,920 um2), so that the cut alone never meets it
 [[goal]]
 figure = "die_area_um2"
 max = 4567018
