@@ -115,7 +115,13 @@ the strip in its place and every wire of a net that did not change. It redoes
 only what the cut calls for:
 
 - Rows, taps, pins and the grid at the new edge, because they ended at the old
-  one.
+  one. The base grid's met4 straps stand 54.28 um apart, and none lies in the
+  31 um channel between the east memories and the new edge, so the rows there
+  at the memories' height would lose their supply. The ECO therefore copies the
+  westmost full-height VDD and VSS straps of the strip, with their via stacks,
+  into the channel (at a third and two thirds of its width), and the nets whose
+  wires cross them are routed again. A strap that the grid generator ended on
+  a strap in the strip is cut at the new core edge.
 - Placement of the cells that stood in the strip (the APB block and the east
   ends of the bands), and global and detailed routing of their nets and of the
   nets whose pins moved.

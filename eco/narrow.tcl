@@ -378,6 +378,58 @@ proc narrow_stage_outline {} {
     }
     puts "narrow: moved $moved_pins east pins west by [narrow_um $strip] um"
 
+    # A met4 strap pair for the channel east of the memories. The base grid's
+    # met4 pitch leaves the channel's rows at the memories' height without a
+    # strap once the strip is gone, so the westmost full-height strap of each
+    # supply in the strip is copied into the channel with its via stacks.
+    set channel_lx [expr {$macro_ux + $halo}]
+    set channel_width [expr {$new_core_ux - $channel_lx}]
+    set index 0
+    foreach name {VDD VSS} {
+        incr index
+        set net [$block findNet $name]
+        set source ""
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "met4" || [$box getWireShapeType] ne "STRIPE"} {
+                    continue
+                }
+                if {[$box xMin] >= $new_core_ux && [$box dy] >= 0.99 * ($core_uy - $core_ly)} {
+                    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+                    if {$source eq "" || $center < [lindex $source 1]} {
+                        set source [list $swire $center]
+                    }
+                }
+            }
+        }
+        if {$source eq ""} {
+            error "narrow: no full-height met4 strap of $name in the strip to copy into the channel"
+        }
+        lassign $source swire center
+        set target [expr {$channel_lx + 10 * round($index * $channel_width / 3.0 / 10)}]
+        set shift [expr {$target - $center}]
+        set copied 0
+        foreach box [$swire getWires] {
+            if {([$box xMin] + [$box xMax]) / 2 != $center} {
+                continue
+            }
+            if {[$box isVia]} {
+                lassign [$box getViaXY] x y
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                odb::dbSBox_create $swire $via [expr {$x + $shift}] $y [$box getWireShapeType]
+            } else {
+                odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+                    [expr {[$box xMax] + $shift}] [$box yMax] [$box getWireShapeType]
+            }
+            incr copied
+        }
+        odb::dbIntProperty_create $block narrow_strap_$name $target
+        puts "narrow: $name strap copied from [narrow_um $center] um into the channel at [narrow_um $target] um, $copied shapes"
+    }
+
     # Supply wires: rails and straps end at the new edges, and what lies in
     # the strip goes
     foreach net [$block getNets] {
@@ -404,6 +456,10 @@ proc narrow_stage_outline {} {
                     set end $new_die_ux
                 } elseif {$ux == $core_ux} {
                     set end $new_core_ux
+                } elseif {[$box getWireShapeType] eq "STRIPE"} {
+                    # A strap that the grid generator ended on a strap in the strip
+                    set end $new_core_ux
+                    puts "narrow: a [[$box getTechLayer] getName] strap of [$net getName] at [narrow_um $ly] um ended at [narrow_um $ux] um, now at the new core edge"
                 } else {
                     error "narrow: a [[$box getTechLayer] getName] wire of [$net getName] ends at [narrow_um $ux] um, inside the strip"
                 }
@@ -577,6 +633,27 @@ proc narrow_stage_place {} {
             }
         }
     }
+
+    # Wires that cross the channel straps' via stacks, which sit on every
+    # rail, are routed again
+    set crossing 0
+    foreach name {VDD VSS} {
+        set x [[odb::dbIntProperty_find $block narrow_strap_$name] getValue]
+        set lx [expr {$x - 2 * [$block getDbUnitsPerMicron]}]
+        set ux [expr {$x + 2 * [$block getDbUnitsPerMicron]}]
+        foreach net [$block getNets] {
+            set wire [$net getWire]
+            if {$wire eq "NULL" || [dict exists $nets $net]} {
+                continue
+            }
+            set box [$wire getBBox]
+            if {$box ne "NULL" && [$box xMin] < $ux && [$box xMax] > $lx} {
+                dict set nets $net 1
+                incr crossing
+            }
+        }
+    }
+    puts "narrow: $crossing nets cross the channel straps"
     narrow_unroute $nets
 
     # Global routes of the changed nets
