@@ -349,7 +349,15 @@ proc narrow_stage_outline {} {
             set changed 0
             foreach box [$bpin getBoxes] {
                 lassign [narrow_rect $box] lx ly ux uy
-                if {$ux > $new_die_ux} {
+                set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+                if {$supply && $ux > $new_core_ux && $ux <= $new_die_ux} {
+                    # A supply pin on a strap that the grid cut at the new core edge
+                    set changed 1
+                    if {$lx >= $new_core_ux} {
+                        continue
+                    }
+                    set ux $new_core_ux
+                } elseif {$ux > $new_die_ux} {
                     if {$ux != $die_ux} {
                         error "narrow: pin [$bterm getName] ends at [narrow_um $ux] um, inside the strip"
                     }
