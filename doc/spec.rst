@@ -516,26 +516,36 @@ would crowd the cell pins.
 
 Insertion delay is at most 3.2 ns and skew at most 0.6 ns to every flop and
 macro clock pin at every corner, late derate included. The farthest sinks are
-group 0's FIFO entries in the north-west corner, so the tree is budgeted per
-segment at the slow corner.
+the FIFO entries of the groups farthest from the column, so the tree is
+budgeted per stage at the slow corner, from the pin on. Each segment runs from
+one clock cell's output to the next one's, wire included, so the segments add
+up to the insertion delay, and the own clock check prints them for the
+farthest sink.
 
 .. list-table::
    :header-rows: 1
 
    * - segment
      - ns
-   * - trunk, 0.6 mm, and the spine drivers at its top
-     - 0.5
-   * - spine to the west pair's gap, 1.0 mm
-     - 0.7
-   * - up the gap and along the north band, 0.6 mm and 0.6 mm
-     - 0.75
-   * - clock gate driving its leaf buffer
-     - 0.5
-   * - leaf buffer
-     - 0.35
-   * - total
-     - 2.8, about 2.95 with the 5% derate
+   * - pin to the roots' outputs, four clkbuf_16 in parallel, each net at most 270 fF
+     - 0.65
+   * - trunk up the column, about 0.6 mm, to a spine driver at the middle band
+     - 0.65
+   * - spine driver along the middle band to a branch buffer, up to 1.0 mm
+     - 0.65
+   * - branch up or down a pair gap and along a band to a clock gate or tap, up to
+       0.8 mm, the gate's delay included
+     - 0.55
+   * - clock gate or tap to its leaf buffer
+     - 0.40
+   * - leaf buffer to the register
+     - 0.30
+   * - total, 5% late derate included
+     - 3.20
+
+The budget holds no margin of its own, so the balance delays (below) must not
+lie on the farthest sink's path. In base layout 13 that path reads 0.62, 0.62,
+0.65, 0.58, 0.37 and 0.28 ns, 3.11 ns in all (runs/signoff_base_8.rst).
 
 A tap serves at most 100 sinks within 200 um (width plus height). Leaf
 clusters hold at most 24 sinks within 80 um. A clkbuf_16 reaches the 150 ps
