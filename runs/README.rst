@@ -460,3 +460,26 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - -
      - 799,327 (base 797,341)
      - memory_buses_1.rst
+   * - grid: met4 pitch 108.56 um, grid rebuilt on the placements of b42 and base layout 12;
+       g1, b42 placed again with it
+     - 44438c2
+     - detailed placement, congestion check's global route
+     - -
+     - -
+     - -
+     - 56,500 (b42: 63,624 with the grid rebuilt at the old pitch); 1,341 for layout 12 (2,075),
+       15 at 30 rounds; g1 118,357
+     - -
+     - -
+     - grid_1.rst
+   * - attempts combined, outline ladder from 4.52 to 5.494 mm2 of die (t42 to u55)
+     - dea6f49
+     - detailed placement, own checks
+     - -
+     - -
+     - -
+     - 27,128 (t42) to 429 (u55) at 5 rounds; at the flow's settings 2,516 (5.04 mm2), 72
+       (5.21 mm2), 0 (5.494 mm2)
+     - -
+     - -
+     - outline_2.rst

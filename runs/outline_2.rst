@@ -197,3 +197,63 @@ added ``PLACE_DENSITY=0.60``.
 
 Not run on these placements: clock tree, routing and sign-off, except u55, which the flow took on
 as layout 13 (runs/signoff_base_8.rst).
+
+The combined design under the present check
+-------------------------------------------
+
+``make congestion-classes`` (with the check's present settings, at commit ef896e4) took the
+baseline b42, the combined u42 and u55 (layout 13's placement) apart by region and class.
+Overflow in tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - b42
+     - u42
+     - u55
+   * - north row (over the north memories, with the gaps)
+     - 22,261
+     - 1,929
+     - 0
+   * - south row
+     - 19,444
+     - 1,803
+     - 0
+   * - middle band, with its mouths west and east of the column
+     - 6,016 (175, 478)
+     - 247 (0, 354)
+     - 0
+   * - north band (mouths 70, 2,800 in b42; 63, 216 in u42)
+     - 2,688
+     - 5
+     - 0
+   * - south band
+     - 1,125
+     - 84
+     - 0
+   * - center column
+     - 4,784
+     - 39
+     - 0
+   * - total
+     - 60,790
+     - 4,806
+     - 0
+
+The classes with the most crossings of overflowing edges, b42 then u42: arbiter 37,060 and 1,901,
+bunch table entries 24,333 and 2,122, the table's read multiplexers 17,377 and 1,191, FIFO to
+arbiter 15,623 and 1,495, sequencer 13,739 and 1,050, memory write buses 12,965 and 803, clock
+(the ideal clock's nets at placement) 6,187 and 1,033, read data 3,778 and 591. Under the flow's
+settings the attempts together took the 42% outline from 60,790 to 4,806 tracks (92%). What is
+left lies along the column's east edge and over memories 4 and 5 beside it, on the cluster's
+wires between the column and the east half of the middle band:
+
+.. figure:: images/congestion_u42.png
+
+   u42, the attempts combined in the 42% outline: overflow (orange to red) along the column's
+   east edge and over memories 4 and 5.
+
+.. figure:: images/congestion_b42_flow.png
+
+   b42, the unchanged design in the same outline, under the same check.
