@@ -483,3 +483,13 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - -
      - -
      - outline_2.rst
+   * - base layout 13: wide middle band, met4 at 108.56 um, entry-formed table reads, full sign-off
+     - 79f1a82
+     - full sign-off, SIGNOFF OPEN (die goal)
+     - +1.60
+     - 0
+     - +0.128
+     - 0 at placement; 84 over the adjusted capacity after the flow's global routing
+     - 0
+     - 853,371
+     - signoff_base_8.rst
