@@ -121,22 +121,22 @@ every flop and memory clock pin:
      - ``pclk`` insertion, skew (ns)
    * - base
      - ss_100C_1v60
-     - 2.69
-     - 3.10, 0.46
-     - 1.32
-     - 1.42, 0.04
+     - 2.58
+     - 3.11, 0.58
+     - 1.61
+     - 1.71, 0.03
    * - base
      - tt_025C_1v80
-     - 1.47
-     - 1.69, 0.27
-     - 0.74
-     - 0.79, 0.02
+     - 1.42
+     - 1.72, 0.31
+     - 0.90
+     - 0.95, 0.02
    * - base
      - ff_n40C_1v95
-     - 0.97
-     - 1.11, 0.19
-     - 0.50
-     - 0.53, 0.01
+     - 0.95
+     - 1.15, 0.23
+     - 0.60
+     - 0.64, 0.02
    * - narrow
      - ss_100C_1v60
      - 2.68
@@ -156,8 +156,8 @@ every flop and memory clock pin:
      - 0.39
      - 0.42, 0.02
 
-The mean arrivals are sign-off's, over the registers on port paths (runs/signoff_base_7.rst,
-runs/signoff_narrow_3.rst). Insertion is the latest arrival at any flop or memory clock pin, and
+The mean arrivals are sign-off's, over the registers on port paths (runs/signoff_base_8.rst,
+runs/signoff_narrow_4.rst). Insertion is the latest arrival at any flop or memory clock pin, and
 skew the spread, from ``make clock-tree``. The specification holds ``clk`` to 3.2 ns and 0.6 ns
 at every corner.
 
@@ -168,8 +168,8 @@ Supplies and grid
 -----------------
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.8 V, which also feeds the memories'
-``vccd1`` and ``vssd1``. Cells use met1 rails, and the grid runs on met4 (vertical) and met5
-(horizontal, 1.6 um at a pitch of 27.2 um, over the whole core). The met5 straps end at the west
+``vccd1`` and ``vssd1``. Cells use met1 rails, and the grid runs on met4 (vertical, a strap pair
+in each 108.56 um) and met5 (horizontal, 1.6 um at a pitch of 27.2 um, over the whole core). The met5 straps end at the west
 and east die edges, and those ends are the supply pins: connect the chip's grid to them on both
 edges. Sign-off fed the grid at those ends only.
 
@@ -180,8 +180,8 @@ edges. Sign-off fed the grid at those ends only.
      - power on the sustained workload
      - static drop, worst rail
    * - base
-     - 132.8 mW
-     - 10.6 mV (0.59%)
+     - 132.3 mW
+     - 12.0 mV (0.67%)
    * - narrow
      - 129.5 mW
      - 9.2 mV (0.51%)

@@ -519,6 +519,13 @@ pages), the same checks read 1,094 of 1,095 lines (99.9%) and 508 of 510 branche
 the same line and branches left open, and 29 of 30 and 20 of 20 mutants caught, in 69 s and
 286 s. The draw moved with the changed text, so mutant 4 above is no longer drawn.
 
+On the RTL whose allocator entries form their own write positions (commit b390c12), base layout
+13's sign-off read 1,081 of 1,082 lines (99.9%) and 495 of 498 branches (99.4%), and 29 of 30 and
+20 of 20 mutants caught. The new open branch is the hold case of an entry's control fields
+(``rtl/evb_alloc.v`` line 587): their clock gate now opens only for an update or a clear, so the
+case cannot be reached. The survivor of that draw is the mutant at ``rtl/evb_sequencer.v`` line
+246 that the next paragraph explains.
+
 Mutant 7 of that draw survives and is equivalent at the ports. It holds the parity of the odd
 word of each read pair at 0 in ``word_error`` (``rtl/evb_sequencer.v`` line 246), so a parity
 fault in those words would not be counted in ``CHECK_ERRORS``. The allocator writes every stored
