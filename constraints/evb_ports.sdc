@@ -48,8 +48,13 @@ proc chain_clock {port} {
                     return [get_name $clock]
                 }
             }
+            # An output left open, such as that of an antenna load buffer, leads nowhere
             foreach other [get_pins -quiet -of_objects $cell -filter $onward] {
-                lappend next {*}[get_nets -quiet -of_objects $other]
+                foreach net [get_nets -quiet -of_objects $other] {
+                    if {$net ni {NULL {}}} {
+                        lappend next $net
+                    }
+                }
             }
         }
         set nets $next
