@@ -139,22 +139,22 @@ every flop and memory clock pin:
      - 0.64, 0.02
    * - narrow
      - ss_100C_1v60
-     - 2.68
-     - 3.10, 0.47
-     - 1.05
-     - 1.13, 0.06
+     - 2.58
+     - 3.11, 0.57
+     - 1.36
+     - 1.46, 0.06
    * - narrow
      - tt_025C_1v80
-     - 1.46
-     - 1.69, 0.29
-     - 0.59
-     - 0.63, 0.03
+     - 1.42
+     - 1.72, 0.31
+     - 0.75
+     - 0.80, 0.03
    * - narrow
      - ff_n40C_1v95
-     - 0.96
-     - 1.10, 0.19
-     - 0.39
-     - 0.42, 0.02
+     - 0.95
+     - 1.15, 0.23
+     - 0.50
+     - 0.54, 0.02
 
 The mean arrivals are sign-off's, over the registers on port paths (runs/signoff_base_8.rst,
 runs/signoff_narrow_4.rst). Insertion is the latest arrival at any flop or memory clock pin, and
@@ -183,8 +183,8 @@ edges. Sign-off fed the grid at those ends only.
      - 132.3 mW
      - 12.0 mV (0.67%)
    * - narrow
-     - 129.5 mW
-     - 9.2 mV (0.51%)
+     - 132.2 mW
+     - 10.8 mV (0.60%)
 
 The drop assumes 4 mW for each page memory at full rate, the figure that the memory view lacks.
 It is within the specification's 3% per rail, so the chip's own grid keeps the rest of the

@@ -493,3 +493,24 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0
      - 853,371
      - signoff_base_8.rst
+   * - narrow outline, ECO on base layout 13 with the strap pair copied into the channel; first
+       full sign-off (constraint reader's missing net at a scan port, mended in 3cbfcdf)
+     - c2268f3
+     - full sign-off with --record, SIGNOFF FAIL (sdc; die goal open)
+     - +1.59
+     - 0
+     - +0.126
+     - -
+     - 0
+     - 854,142
+     - signoff_narrow_4.rst
+   * - narrow outline, ECO on base layout 13, same layout at the mended constraints
+     - 3cbfcdf
+     - full sign-off with --record, SIGNOFF OPEN (die goal)
+     - +1.59
+     - 0
+     - +0.126
+     - -
+     - 0
+     - 854,142
+     - signoff_narrow_4.rst
