@@ -239,4 +239,5 @@ DR-24 came from the review of the plan to route the block at 42% utilization.
      - The narrow goal is the smaller of 4.567 mm2 (the declared outline less the strip) and
        the base die less the strip.
      - the die goal of the narrow sign-off configuration (``signoff/evb_narrow.toml``), 4,567,018
-       um2
+       um2; the narrow full sign-off on base layout 13 reads it failed, open in signoff/pending
+       (5.179 mm2, runs/signoff_narrow_4.rst)

@@ -229,9 +229,11 @@ What is an estimate
 Status
 ------
 
-Release 1.0 (commit 83a0b16) is not signed off. Both outlines read SIGNOFF OPEN in their full
-sign-off runs, with only the die goal of the outline declared at RTL freeze open: every check of
-timing, clocks, electrical rules, DRC, LVS, antennas, the frozen pins and logic of the narrow
-outline, and IR drop passes (runs/signoff_base_7.rst, runs/signoff_narrow_3.rst,
-runs/release_1_0.rst). The die goal is listed in signoff/pending, and the README says what each
-view rests on.
+Release 1.1 (the design, constraints and flow of commit 3cbfcdf: base layout 13 and the narrow
+ECO on it) is not signed off. Both outlines read SIGNOFF OPEN in their full sign-off runs, with
+only the die goal of the outline declared at RTL freeze open: every check of timing, clocks,
+electrical rules, DRC, LVS, antennas, the frozen pins and logic of the narrow outline, and IR drop
+passes (runs/signoff_base_8.rst, runs/signoff_narrow_4.rst, runs/release_1_1.rst). The die goal
+and the routed utilization (29.18% base, 32.26% narrow) are listed in signoff/pending, and the
+README says what each view rests on. Release 1.0 (commit 83a0b16, base layout 12) stays as it
+was declared.

@@ -514,3 +514,14 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0
      - 854,142
      - signoff_narrow_4.rst
+   * - clean clone of 3cbfcdf: both layouts rebuilt, ``make signoff`` with its base half (narrow
+       half stopped)
+     - 3cbfcdf
+     - both outlines to GDS (same DEFs); base full sign-off, SIGNOFF OPEN (die goal), own checks
+     - +1.60 (sign-off)
+     - 0
+     - +0.128 (sign-off)
+     - 0 at placement
+     - 0 (sign-off)
+     - 853,371
+     - release_1_1.rst

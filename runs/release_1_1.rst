@@ -1,0 +1,71 @@
+Release 1.1: the clean-checkout sign-off and the release bars
+=============================================================
+
+Release 1.1 is the RTL whose allocator entries form their own write positions (commit b390c12,
+runs/rtl_table_split.rst) built by the flow and constraints of commit 3cbfcdf: base layout 13
+(runs/signoff_base_8.rst) and the narrow outline's ECO on it (runs/signoff_narrow_4.rst). It is
+**not signed off**. Both outlines read SIGNOFF OPEN with the die goal of the outline declared at
+RTL freeze open, and the own routed utilization checks fail in both outlines (29.18% base, 32.26%
+narrow), since no outline smaller than the base one routed without overflow (runs/outline_2.rst).
+``signoff run --release`` allows nothing open, so it fails on the die goal. Release 1.0 stays as
+it was declared (runs/release_1_0.rst).
+
+The development machine has 15 cores of an Intel Xeon at 2.0 GHz and 47 GB of memory. The times
+below were measured on it.
+
+Clean-checkout ``make signoff``, commit 3cbfcdf
+-----------------------------------------------
+
+A fresh clone of commit 3cbfcdf under ``/var/cache``, with an empty build folder and only
+``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and ``TMPDIR`` set and an empty HOME:
+
+- ``make eco`` and then ``make narrow`` (08:03 to 08:30 UTC, 26 minutes, beside the working tree's
+  narrow sign-off) built synthesis, the base layout, its routed ECO and the narrow ECO. Both
+  ``6_final.def`` files have the SHA-256 of the working tree's: ``a548793a...`` for the base,
+  the layout that runs/signoff_base_8.rst signed off (its ``3_place.def`` is ``c89bfebe...``),
+  and ``0d2b463b...`` for the narrow one, the layout of runs/signoff_narrow_4.rst.
+- ``make signoff`` in the same clone (09:31 UTC) found both layouts up to date and started the
+  base sign-off. It took 74 minutes, its ``drc`` check ending 69 minutes in:
+
+  ::
+
+    PASS  slack        42 of 42 items passed, 688 s
+    PASS  clocks       16 of 16 items passed, 1043 s
+    PASS  sdc          23 of 23 items passed, 1047 s
+    PASS  ir           2 of 2 items passed, 1339 s
+    PASS  rtl          7 of 7 items passed, 1609 s
+    PASS  lvs          10 of 10 items passed, 2446 s
+    PASS  drc          3 of 3 items passed, 4169 s
+    OPEN  goals        4 of 5 items passed, 0 s
+          fail die_area_um2: 5.4942e+06 (at most 4.877e+06) [open: ...]
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF OPEN evb (not signed off): 28 passed; open: goals; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
+  Its figures equal those of runs/signoff_base_8.rst, which read the same ``6_final.def`` with
+  the constraints before commit 3cbfcdf: setup +1.600 ns, hold +0.128 ns, clock skew 0.548 ns
+  and port skew 0.384 ns, clock slew 119.5 ps, 132.3 mW and 0.67% (12.0 mV) of static drop,
+  853,371 um2 of cells, 5.80 m of wire, 29 of 30 and 20 of 20 mutants, 99.9% of lines and 99.4%
+  of branches; the ``record`` check found every figure within its tolerance of runs/signoff.csv.
+  Its ``rtl`` check leaves 19 of 29,556 compare points (the compressor's CRC registers) to
+  20,000 random cycles.
+- The base own checks then ran: scan shift through all eight chains and the four-state reset
+  pass; the clock tree passes at every corner with the figures of runs/signoff_base_8.rst
+  (``clk`` 3.112 and 0.575 ns at ss_100C_1v60, 1.717 and 0.311 ns at tt_025C_1v80, 1.154 and
+  0.225 ns at ff_n40C_1v95; ``pclk`` 1.712 and 0.033 ns at ss_100C_1v60); the routed
+  utilization reads 29.18% against 40 to 44% and fails, open in signoff/pending.
+- The clone's narrow sign-off was stopped as it started (10:46 UTC), so that a base
+  ``--release`` run could run alone: the machine notes ask for one whole sign-off at a time, and
+  these sign-offs took 66 to 75 minutes each. That ``--release`` run was lost with the machine
+  before it ended, and left no report. The
+  narrow layout that the clone built is the working tree's to the byte, and its full sign-off at
+  the same commit is runs/signoff_narrow_4.rst (SIGNOFF OPEN, die goal only). ``make signoff``
+  has therefore not been run to its end in a clean clone of this release; its base half has.
+
+In a clone outside the development folder the ``lock`` check has no locked copy to compare and
+reads N/A; in the working tree it passes (runs/signoff_narrow_4.rst).
+
+Release bars
+------------
+
+Not yet run on release 1.1: ``signoff run --release`` on either outline.

@@ -10,31 +10,32 @@ cuts from it.
 
 ![Routed base outline](doc/images/layout_base_routed.png)
 
-The routed base layout 12 with its clock tree drawn: two rows of four SRAMs, the allocator
-cluster in the center column, the FIFOs under the north pins, the APB block at the east edge.
+The routed base layout 13 with its clock tree drawn: two rows of four SRAMs at the north and south
+core edges, the allocator cluster in the center column and the wide middle band, the FIFOs under
+the north pins, the APB block at the east edge.
 
 ## Status
 
-**Release 1.0** is declared at commit 83a0b16: the RTL of commit a3b11c0 (frozen), the base
-layout 12 and the narrow outline's ECO on it. It is **not signed off**. Both outlines read
-**SIGNOFF OPEN** in their full sign-off runs: every check passes but the die goal of the outline
-declared at RTL freeze, which three floorplans inside it failed to route
-(runs/outline_declared.rst). `signoff run --release` allows nothing open, and on the base
-outline it reads SIGNOFF FAIL on that goal alone, with 29 checks passed (runs/release_1_0.rst).
-The figures below come from the flow of commit 83a0b16; the flow scripts of the base outline
-are those of commit ed4ba7e, unchanged since.
+**Release 1.1** is declared at commit 3cbfcdf, **not signed off**: the RTL of commit b390c12,
+and **base layout 13** and the narrow outline's ECO on it, built by the flow and constraints of
+that commit (runs/release_1_1.rst). Both layouts read **SIGNOFF OPEN** in their full sign-off
+runs, with the die goal of the outline declared at RTL freeze open and every other check passed
+(runs/signoff_base_8.rst, runs/signoff_narrow_4.rst, and the base again in a clean clone of
+commit 3cbfcdf). `signoff run --release` has not yet been run on release 1.1; it allows nothing
+open, so it can only fail on the open die goal (runs/release_1_1.rst). The own routed
+utilization checks fail in both outlines.
 
-The base layout 12 (runs/signoff_base_7.rst, and the release run in runs/release_1_0.rst)
-passed every check of its full sign-off but the die goal, among them timing in both modes at
-every corner, clocks, electrical, DRC, LVS, antennas, crossings, equivalence, the RTL match, IR
-drop and the bench on the netlists. The narrow outline, cut from it by the ECO in eco/, passed
-every check of its own full sign-off but the die goal, `[frozen]` against the base included;
-the one DRC marker of its previous run (`m4.7`) is closed by giving the router the
-kit's hole-area rules (runs/signoff_narrow_3.rst). The own checks that `make signoff` runs pass
-on both layouts, except the routed utilization, which follows from the outline; the own
-congestion check at placement fails too (below). `make signoff` in a clean clone of commit 83a0b16 rebuilt both
-layouts to the same DEF, byte for byte, and read SIGNOFF OPEN on both with the die goal alone
-open (runs/release_1_0.rst).
+Layout 13 follows a study of the block at the specification's 42% utilization
+(runs/congestion_cause.rst, runs/outline_2.rst): the memory rows now stand at the north and south
+core edges around a wide middle band, the met4 straps stand four times as far apart, and the
+allocator's entries form their own write positions. Global routing of the placed layout now ends
+without overflow, and the flow no longer passes overflow on to detailed routing. No outline
+smaller than the base one routed without overflow, so the die and the routed utilization stay as
+in release 1.0.
+
+**Release 1.0** was declared at commit 83a0b16 (the RTL of commit a3b11c0, base layout 12 and the
+narrow ECO on it), not signed off, with the die goal as its one miss (runs/release_1_0.rst). It
+stays as it was declared.
 
 ### Base outline
 
@@ -45,77 +46,81 @@ open (runs/release_1_0.rst).
 | latency, last EOB in to header out | at most 11 cycles | 9 | bench run `latency` |
 | store capacity before the first overflow | at least 4,032 hits | 4,096; hits wait with 3,978 stored behind a complete bunch | bench runs `capacity`, `backlog` |
 | mutants caught, overall and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
-| coverage, lines and branches | at least 90% each | 99.9%, 99.6% | sign-off `coverage` |
-| synthesized cells | at most 70,000 | 55,878 at FIFO depth 4 | sign-off `size`, doc/spec.rst |
-| setup and hold, every mode and corner, routed | not negative | +1.24 ns, +0.127 ns | runs/signoff_base_7.rst |
-| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_base_7.rst |
-| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.10, 0.46 ns at ss_100C_1v60; 1.69, 0.27 ns at tt_025C_1v80; 1.11, 0.19 ns at ff_n40C_1v95 | `make clock-tree`, runs/signoff_base_7.rst |
-| clock slew at tt_025C_1v80 | at most 150 ps | 108.1 ps | runs/signoff_base_7.rst |
-| static IR drop | at most 3% per rail | 0.59% (10.6 mV) at 132.8 mW | runs/signoff_base_7.rst |
-| DRC, LVS, antennas | clean | clean | runs/signoff_base_7.rst |
-| die, declared at RTL freeze | at most 4.877 mm2, about 3:1 | 5.494 mm2 (4.12 x 1.33 mm, 3.09:1), **not met** | runs/outline_declared.rst |
-| routed utilization | 40% to 44% | 28.97%, **not met** | `make utilization-routed` |
+| coverage, lines and branches | at least 90% each | 99.9%, 99.4% | sign-off `coverage` |
+| synthesized cells | at most 70,000 | 55,240 at FIFO depth 4 | sign-off `size`, doc/spec.rst |
+| setup and hold, every mode and corner, routed | not negative | +1.60 ns, +0.128 ns | runs/signoff_base_8.rst |
+| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_base_8.rst |
+| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.11, 0.58 ns at ss_100C_1v60; 1.72, 0.31 ns at tt_025C_1v80; 1.15, 0.23 ns at ff_n40C_1v95 | `make clock-tree`, runs/signoff_base_8.rst |
+| clock slew at tt_025C_1v80 | at most 150 ps | 119.5 ps | runs/signoff_base_8.rst |
+| static IR drop | at most 3% per rail | 0.67% (12.0 mV) at 132.3 mW | runs/signoff_base_8.rst |
+| DRC, LVS, antennas | clean | clean | runs/signoff_base_8.rst |
+| global routing overflow at placement | none | none | `make checks`, runs/signoff_base_8.rst |
+| die, declared at RTL freeze | at most 4.877 mm2, about 3:1 | 5.494 mm2 (4.12 x 1.33 mm, 3.09:1), **not met** | runs/outline_2.rst |
+| routed utilization | 40% to 44% | 29.18%, **not met** | `make utilization-routed` |
 | scan shift, four-state reset on the routed netlist | every chain, no unknown control output | 8 chains clean, no unknown output | `make scan-sim`, `make reset-sim` |
 
-Every figure of this table from a layout comes from base layout 12, built with the flow of
-commit ed4ba7e and built again to the same DEF by `make signoff` in a clean clone of commit
-83a0b16. The sign-off and bench figures are those of its recorded full sign-off
-(runs/signoff_base_7.rst), which the clean clone's sign-off repeated (runs/release_1_0.rst); the
-figures of `make` targets are the own checks that `make signoff` ran in that clone
-(runs/release_1_0.rst).
+Every figure of this table comes from base layout 13, built with the flow of commit 79f1a82 and
+again, to the same `6_final.def`, by that of commit 3cbfcdf in the working tree and in a clean
+clone: the sign-off and bench figures from its recorded full sign-off (runs/signoff_base_8.rst),
+which the clean clone's sign-off of commit 3cbfcdf repeated, and those of `make` targets from the
+own checks on the same layout (runs/release_1_1.rst).
 
 ### Narrow outline
 
 | target | limit | measured | source |
 |---|---|---|---|
-| frozen logic and north, west and south pins | unchanged from the base | unchanged; 83 east pins moved with the edge | runs/signoff_narrow_3.rst |
-| setup and hold, every mode and corner, routed | not negative | +1.26 ns, +0.113 ns | runs/signoff_narrow_3.rst |
-| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_narrow_3.rst |
-| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.10, 0.47 ns at ss_100C_1v60; 1.69, 0.29 ns at tt_025C_1v80; 1.10, 0.19 ns at ff_n40C_1v95 | `make narrow-checks`, runs/signoff_narrow_3.rst |
-| clock slew at tt_025C_1v80 | at most 150 ps | 106.7 ps | runs/signoff_narrow_3.rst |
-| static IR drop | at most 3% per rail | 0.51% (9.2 mV) at 129.5 mW | runs/signoff_narrow_3.rst |
-| DRC, LVS, antennas | clean | clean | runs/signoff_narrow_3.rst |
-| die | at most 4.567 mm2 (the declared outline less the strip) | 5.179 mm2 (3.88 x 1.33 mm), **not met** | runs/signoff_narrow_3.rst |
-| routed utilization | 45% to 49% | 31.62%, **not met** | `make narrow-checks` |
-| scan shift, four-state reset | every chain, no unknown control output | pass | `make narrow-checks` |
+| frozen logic and north, west and south pins | unchanged from the base | unchanged; 83 east pins moved with the edge | runs/signoff_narrow_4.rst |
+| setup and hold, every mode and corner, routed | not negative | +1.59 ns, +0.126 ns | runs/signoff_narrow_4.rst |
+| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_narrow_4.rst |
+| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.11, 0.57 ns at ss_100C_1v60; 1.72, 0.31 ns at tt_025C_1v80; 1.15, 0.23 ns at ff_n40C_1v95 | `make narrow-checks`, runs/signoff_narrow_4.rst |
+| clock slew at tt_025C_1v80 | at most 150 ps | 119.5 ps | runs/signoff_narrow_4.rst |
+| static IR drop | at most 3% per rail | 0.60% (10.8 mV) at 132.2 mW | runs/signoff_narrow_4.rst |
+| DRC, LVS, antennas | clean | clean | runs/signoff_narrow_4.rst |
+| die | at most 4.567 mm2 (the declared outline less the strip) | 5.179 mm2 (3.88 x 1.33 mm), **not met** | runs/signoff_narrow_4.rst |
+| routed utilization | 45% to 49% | 32.26%, **not met** | `make narrow-checks` |
+| scan shift, four-state reset | every chain, no unknown control output | 8 chains clean, no unknown output | `make narrow-checks` |
 
-The narrow figures come from the ECO of commit ec910e2 on base layout 12, built again to the same
-DEF in the clean clones of commits ec910e2 and 83a0b16. The sign-off figures are those of the
-first clone's narrow sign-off (runs/signoff_narrow_3.rst), which the second clone's repeated with
-SIGNOFF OPEN; the figures of `make narrow-checks` are the second clone's (runs/release_1_0.rst).
+The narrow figures come from the ECO on base layout 13 in the working tree at commit 3cbfcdf, whose
+`6_final.def` a clean clone of the same commit built to the same SHA-256: the sign-off figures
+from its recorded full sign-off and those of `make narrow-checks` from the own checks on the same
+layout (runs/signoff_narrow_4.rst).
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table with both reviews, the RTL of every
-unit at full size, the twelve-run testbench (coverage and mutants in CI), the protocol models,
-synthesis with equivalence, the constraints of both modes, the floorplan with grid, scan swap and
-stitch, placement with its own checks, the planned clock tree (runs/clock_base_1.rst), timing
-repair aimed at sign-off's own reading (runs/route_base_3.rst), routing, the routed ECO stage,
-the `ct.1_b` cause (runs/drc_ct1b.rst), the narrow outline as an ECO with its own sign-off
-configuration and `[frozen]` table, its `m4.7` marker (runs/signoff_narrow_3.rst), the hand-off
-views of both outlines, the integration notes, full sign-off runs of both outlines, and the
-release bars on the base outline (runs/release_1_0.rst).
+Closed: the specification and interface, the review table with its three reviews, the RTL of
+every unit at full size, the twelve-run testbench (locked; coverage and mutants in CI), the
+protocol models, synthesis with equivalence, the constraints of both modes, the floorplan with
+grid, scan swap and stitch, placement with its own checks, congestion included, the planned clock
+tree with its budget per stage, timing repair aimed at sign-off's own reading, routing with the
+kit's hole-area rules and without overflow passed on, the routed ECO stage, the narrow outline as
+an ECO with its own sign-off configuration and `[frozen]` table, the hand-off views of both
+outlines, the integration notes, full sign-off runs of both outlines, the study of the 42%
+outline with its four attempts (runs/congestion_cause.rst, runs/grid_1.rst,
+runs/memory_buses_1.rst, runs/rtl_table_split.rst, runs/topology_1.rst, runs/outline_2.rst),
+both layouts rebuilt to the byte in a clean clone with the base sign-off repeated there, and
+releases 1.0 and 1.1 as declared.
 
 Open, each listed in `signoff/pending` with its figure:
 
 - the die goal of the outline declared at RTL freeze: 5.494 mm2 against 4.877 mm2 (base), and
-  5.179 mm2 against 4.567 mm2 (narrow). Three floorplans inside the declared die left 33,651 to
-  46,244 tracks of global routing overflow at placement, because the allocator cluster needs the
-  996 um column of the base outline (runs/outline_declared.rst). This goal alone keeps release
-  1.0 from sign-off;
-- the routed utilization, 28.97% against 40 to 44% (base) and 31.62% against 45 to 49%
-  (narrow), which follows from the same outline;
-- global routing still ends with overflow (1,720 tracks in layout 12) and the flow still passes
-  it to detailed routing, which routes it clean: a lower head-buffer fence and a taller middle
-  band cleared most of it on the old tree, but blockages, placement density, the placer's
-  routability target and a wider column did not hold it (runs/route_base_3.rst), so the own
-  congestion check at placement still fails.
+  5.179 mm2 against 4.567 mm2 (narrow). With the three attempts that helped, the 42% outline
+  (4.52 mm2 of die) still left 4,806 tracks of overflow at placement, 5.21 mm2 left 72 at the
+  middle band's mouth east of the column, and only the base outline routed without overflow
+  (runs/outline_2.rst);
+- the routed utilization, 29.18% against 40 to 44% (base) and 32.26% against 45 to 49%
+  (narrow), which follows from the same outline.
 
-Weaknesses that pass their checks, listed in runs/release_1_0.rst: the RTL match rests on 20,000
-random cycles, not a proof, for 21 of its 29,556 compare points (the compressor's CRC
-registers); the frozen base flow does not read the hole-area rules that the narrow ECO reads
-(eco/README.rst, section Hole-area rules); timing and power through the page memories are
-estimates on their typical-only view.
+Not yet done: `signoff run --release` on either outline, and the narrow half of `make signoff`
+in a clean clone of release 1.1; the clone built the narrow layout to the byte of the working
+tree's, whose full sign-off at the same commit is runs/signoff_narrow_4.rst (runs/release_1_1.rst).
+
+Weaknesses that pass their checks: the clock skew of layout 13 keeps 0.025 ns of margin at
+ss_100C_1v60 by the own check (0.575 against 0.6 ns; narrow 0.574) and its insertion delay 0.088
+ns; the RTL match rests on 20,000 random cycles, not a proof, for 17 to 21 of its 29,556 compare
+points by run (the compressor's CRC registers); the flow's global routing ends with 84 tracks over
+its adjusted capacity, all on gcell edges with free tracks; timing and power through the page
+memories are estimates on their typical-only view; a placement's overflow moves by up to a factor
+of two with small changes of its inputs, so the outline ladder rests on one placement a rung.
 
 ## Running it
 
@@ -123,15 +128,18 @@ estimates on their typical-only view.
 lock,design,bench,mutants,coverage`, synthesis, the flow through global placement with its gate
 check, the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early
 checks on the placed layout. `.ci/run` calls it, and from a clean clone with an empty HOME it took
-6.3 minutes on the development machine at commit b2ee960.
+8.5 minutes at commit 3cbfcdf, with a sign-off run beside it.
 
 `make signoff` synthesizes and builds the base layout with its routed ECO on sign-off's
-extraction (about 30 minutes on 8 threads), builds the narrow outline's ECO on that layout (16 to
-21 minutes on 4 threads), and runs every check of `signoff run` on `signoff/evb.toml` and
-`signoff/evb_narrow.toml` in both modes at every corner (about 45 minutes each, one after the
-other), each followed by the own checks on the same layout: about two and a half hours in all.
-Run one whole sign-off at a time: two beside each other and the router's runs overran the 47 GB
-of the development machine (runs/release_1_0.rst).
+extraction (20 minutes on 8 threads), builds the narrow outline's ECO on that layout (4 to 5
+minutes on 4 threads), and runs every check of `signoff run` on `signoff/evb.toml` and
+`signoff/evb_narrow.toml` in both modes at every corner, one after the other, each followed by
+the own checks on the same layout. The sign-offs of layout 13 at commits c2268f3 and 3cbfcdf took
+66 to 75 minutes each, their DRC check ending last (43 minutes for the run of
+runs/signoff_base_8.rst), so the whole pass takes about three hours. These times were measured on
+the development machine, 15 cores of an Intel Xeon at 2.0 GHz with 47 GB
+(runs/signoff_narrow_4.rst, runs/release_1_1.rst). Run one whole sign-off at a time: two beside
+each other and the router's runs overran the 47 GB (runs/release_1_0.rst).
 
 | command | what it does |
 |---|---|
