@@ -525,3 +525,23 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (sign-off)
      - 853,371
      - release_1_1.rst
+   * - base layout 13 with the release bars (``--release``), layout rebuilt at 15c3a38
+     - 15c3a38
+     - full sign-off with --release, SIGNOFF FAIL (die goal)
+     - +1.60
+     - 0
+     - +0.128
+     - 0 at placement
+     - 0
+     - 853,371
+     - release_1_1.rst
+   * - narrow ECO on base layout 13 with the release bars (``--release``)
+     - 15c3a38
+     - full sign-off with --release, SIGNOFF FAIL (die goal)
+     - +1.59
+     - 0
+     - +0.126
+     - -
+     - 0
+     - 854,142
+     - release_1_1.rst

@@ -7,8 +7,8 @@ runs/rtl_table_split.rst) built by the flow and constraints of commit 3cbfcdf: b
 **not signed off**. Both outlines read SIGNOFF OPEN with the die goal of the outline declared at
 RTL freeze open, and the own routed utilization checks fail in both outlines (29.18% base, 32.26%
 narrow), since no outline smaller than the base one routed without overflow (runs/outline_2.rst).
-``signoff run --release`` allows nothing open, so it fails on the die goal. Release 1.0 stays as
-it was declared (runs/release_1_0.rst).
+``signoff run --release``, which allows nothing open, fails on both outlines on the die goal
+alone (Release bars, below). Release 1.0 stays as it was declared (runs/release_1_0.rst).
 
 The development machine has 15 cores of an Intel Xeon at 2.0 GHz and 47 GB of memory. The times
 below were measured on it.
@@ -68,4 +68,68 @@ reads N/A; in the working tree it passes (runs/signoff_narrow_4.rst).
 Release bars
 ------------
 
-Not yet run on release 1.1: ``signoff run --release`` on either outline.
+Both runs read the layouts of the working tree, rebuilt from commit 15c3a38 (whose flow,
+constraints and RTL are those of commit 3cbfcdf; it changed only records) after the build folder
+had been lost with the machine: ``make eco`` and ``make narrow`` (11:13 to 11:37 UTC) gave
+``6_final.def`` files with the SHA-256 ``a548793a...`` (base) and ``0d2b463b...`` (narrow), the
+layouts of runs/signoff_base_8.rst and runs/signoff_narrow_4.rst. Each run had the machine to
+itself.
+
+``signoff run signoff/evb.toml --release`` on the base outline, 11:38 to 12:22 UTC (44 minutes):
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 386 s
+  PASS  clocks       16 of 16 items passed, 692 s
+  PASS  sdc          23 of 23 items passed, 789 s
+  PASS  routing      6 of 6 items passed, 904 s
+  PASS  ir           2 of 2 items passed, 984 s
+  PASS  rtl          7 of 7 items passed, 1019 s
+  PASS  lvs          10 of 10 items passed, 1620 s
+  PASS  drc          3 of 3 items passed, 2622 s
+  FAIL  goals        4 of 5 items passed, 0 s
+        fail die_area_um2: 5.4942e+06 (at most 4.877e+06) [open: ...]
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF FAIL evb (not signed off): 29 passed; failed: goals; not applicable: frozen,
+  rebuilt, levels, faults
+
+``signoff run signoff/evb_narrow.toml --release`` on the narrow outline, 12:34 to 13:19 UTC (45
+minutes):
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 350 s
+  PASS  clocks       16 of 16 items passed, 607 s
+  PASS  sdc          23 of 23 items passed, 609 s
+  PASS  frozen       3 of 3 items passed, 699 s
+  PASS  ir           2 of 2 items passed, 908 s
+  PASS  routing      6 of 6 items passed, 984 s
+  PASS  rtl          7 of 7 items passed, 1144 s
+  PASS  lvs          10 of 10 items passed, 1686 s
+  PASS  drc          3 of 3 items passed, 2659 s
+  FAIL  goals        4 of 6 items passed, 0 s
+        fail die_area_um2: 5.1789e+06 (at most 4.877e+06) [open: ...]
+        fail die_area_um2: 5.1789e+06 (at most 4.567e+06) [open: ...]
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF FAIL evb_narrow (not signed off): 30 passed; failed: goals; not applicable: rebuilt,
+  levels, faults
+
+Every other check passes in both runs, as in the full runs (design, size, bench, structure,
+coverage, crossings, antenna, grid, macros, mutants, equiv, placement, gatesim, parasitics,
+electrical, corners, power, constrained and exceptions as well). Under ``--release`` the open die
+goal counts as a failure, since the release bars allow nothing open; it is the one failed item in
+each outline, the narrow configuration checking its die against both the declared outline and
+its own goal. The project lists no ``[[fault]]`` of its own, so the release adds no fault run.
+The figures equal those of the full runs: base setup +1.600 ns and hold +0.128 ns, 132.34 mW,
+8.5337e+05 um2 of cells; narrow setup +1.594 ns and hold +0.126 ns, 132.16 mW, 8.5414e+05 um2
+of cells; the ``record`` check found every figure within its tolerance of runs/signoff.csv. The
+``rtl`` check leaves 19 (base) and 17 (narrow) of 29,556 compare points, the compressor's CRC
+registers, to 20,000 random cycles.
+
+Each run took 44 to 45 minutes, its ``drc`` check ending last (2,622 and 2,659 s). The earlier
+full runs of the same layouts took 66 to 75 minutes; the clean clone's layout build ran beside
+the first 17 minutes of the base run here. Why these runs took less was not looked into.

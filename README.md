@@ -21,9 +21,8 @@ and **base layout 13** and the narrow outline's ECO on it, built by the flow and
 that commit (runs/release_1_1.rst). Both layouts read **SIGNOFF OPEN** in their full sign-off
 runs, with the die goal of the outline declared at RTL freeze open and every other check passed
 (runs/signoff_base_8.rst, runs/signoff_narrow_4.rst, and the base again in a clean clone of
-commit 3cbfcdf). `signoff run --release` has not yet been run on release 1.1; it allows nothing
-open, so it can only fail on the open die goal (runs/release_1_1.rst). The own routed
-utilization checks fail in both outlines.
+commit 3cbfcdf), and `signoff run --release` fails on both outlines on that goal alone
+(runs/release_1_1.rst). The own routed utilization checks fail in both outlines.
 
 Layout 13 follows a study of the block at the specification's 42% utilization
 (runs/congestion_cause.rst, runs/outline_2.rst): the memory rows now stand at the north and south
@@ -97,8 +96,8 @@ an ECO with its own sign-off configuration and `[frozen]` table, the hand-off vi
 outlines, the integration notes, full sign-off runs of both outlines, the study of the 42%
 outline with its four attempts (runs/congestion_cause.rst, runs/grid_1.rst,
 runs/memory_buses_1.rst, runs/rtl_table_split.rst, runs/topology_1.rst, runs/outline_2.rst),
-both layouts rebuilt to the byte in a clean clone with the base sign-off repeated there, and
-releases 1.0 and 1.1 as declared.
+both layouts rebuilt to the byte in a clean clone with the base sign-off repeated there, both
+outlines' runs with the release bars, and releases 1.0 and 1.1 as declared.
 
 Open, each listed in `signoff/pending` with its figure:
 
