@@ -545,3 +545,14 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0
      - 854,142
      - release_1_1.rst
+   * - clean clone of 15c3a38: both layouts rebuilt, ``make signoff`` to its end
+     - 15c3a38
+     - both outlines to GDS (same DEFs); both full sign-offs SIGNOFF OPEN (die goal), own checks
+       (utilization fails in both)
+     - +1.60, +1.59 (sign-off)
+     - 0
+     - +0.128, +0.126 (sign-off)
+     - 0 at placement
+     - 0 (sign-off)
+     - 853,371, 854,142
+     - release_1_1.rst

@@ -57,10 +57,54 @@ A fresh clone of commit 3cbfcdf under ``/var/cache``, with an empty build folder
 - The clone's narrow sign-off was stopped as it started (10:46 UTC), so that a base
   ``--release`` run could run alone: the machine notes ask for one whole sign-off at a time, and
   these sign-offs took 66 to 75 minutes each. That ``--release`` run was lost with the machine
-  before it ended, and left no report. The
-  narrow layout that the clone built is the working tree's to the byte, and its full sign-off at
-  the same commit is runs/signoff_narrow_4.rst (SIGNOFF OPEN, die goal only). ``make signoff``
-  has therefore not been run to its end in a clean clone of this release; its base half has.
+  before it ended, and left no report. ``make signoff`` was then run to its end in a second
+  clean clone (next section).
+
+Clean-checkout ``make signoff``, commit 15c3a38
+-----------------------------------------------
+
+Commit 15c3a38 has the flow, constraints and RTL of commit 3cbfcdf and changes only records. A
+fresh clone of it under ``/var/cache``, with an empty build folder, only ``PATH``, ``PDK_ROOT``,
+``PDK``, ``FLOW_HOME`` and ``TMPDIR`` set and an empty HOME, ran ``make signoff`` to its end:
+
+- ``make eco`` and ``make narrow`` first (11:39 to 11:56 UTC, 17 minutes, beside the base
+  ``--release`` run below) built both layouts to the SHA-256 of the working tree's:
+  ``a548793a...`` (base) and ``0d2b463b...`` (narrow).
+- ``make signoff`` (13:22 to 15:05 UTC, 1 h 43 min, alone on the machine but for the CI run of
+  commit b3a81f2 from 14:18 to 14:25) found both layouts up to date and ran both halves, and
+  exited 2, as it must while the die goal is open and the routed utilization fails:
+
+  ::
+
+    base:   PASS  drc   3 of 3 items passed, 2792 s
+            OPEN  goals 4 of 5 items passed
+                  fail die_area_um2: 5.4942e+06 (at most 4.877e+06) [open: ...]
+            SIGNOFF OPEN evb (not signed off): 28 passed; open: goals; not applicable:
+            lock, frozen, rebuilt, levels, faults
+            own checks: FAILED: utilization-routed
+    narrow: PASS  frozen 3 of 3 items passed, 712 s
+            PASS  drc   3 of 3 items passed, 2675 s
+            OPEN  goals 4 of 6 items passed
+                  fail die_area_um2: 5.1789e+06 (at most 4.877e+06) [open: ...]
+                  fail die_area_um2: 5.1789e+06 (at most 4.567e+06) [open: ...]
+            SIGNOFF OPEN evb_narrow (not signed off): 29 passed; open: goals; not
+            applicable: lock, rebuilt, levels, faults
+            narrow checks: FAILED: utilization
+
+- Every other sign-off check passed in both halves, and the ``record`` check found every figure
+  within its tolerance of runs/signoff.csv: setup +1.600 and +1.594 ns, hold +0.128 and +0.126
+  ns, 132.34 and 132.16 mW. The ``rtl`` check leaves 19 (base) and 17 (narrow) of 29,556 compare
+  points, the compressor's CRC registers, to 20,000 random cycles.
+- The own checks after each half: scan shift through all eight chains and the four-state reset
+  pass in both; the clock tree passes at every corner (base ``clk`` 3.112 and 0.575 ns at
+  ss_100C_1v60, 1.717 and 0.311 ns at tt_025C_1v80, 1.154 and 0.225 ns at ff_n40C_1v95; narrow
+  3.113 and 0.574, 1.718 and 0.312, 1.154 and 0.225 ns; ``pclk`` 1.712 and 0.033 ns base, 1.460
+  and 0.055 ns narrow at ss_100C_1v60); the routed utilization reads 29.18% (base, against 40 to
+  44%) and 32.26% (narrow, against 45 to 49%) and fails, open in signoff/pending.
+
+With the layouts built, the whole ``make signoff`` from a clean clone took 17 minutes of layout
+and 1 h 43 min of sign-off on the development machine, about two hours, against the three hours
+that the earlier sign-off times gave.
 
 In a clone outside the development folder the ``lock`` check has no locked copy to compare and
 reads N/A; in the working tree it passes (runs/signoff_narrow_4.rst).
@@ -70,7 +114,7 @@ Release bars
 
 Both runs read the layouts of the working tree, rebuilt from commit 15c3a38 (whose flow,
 constraints and RTL are those of commit 3cbfcdf; it changed only records) after the build folder
-had been lost with the machine: ``make eco`` and ``make narrow`` (11:13 to 11:37 UTC) gave
+had been lost with the machine: ``make eco`` and ``make narrow`` (11:12 to 11:26 UTC, 14 minutes) gave
 ``6_final.def`` files with the SHA-256 ``a548793a...`` (base) and ``0d2b463b...`` (narrow), the
 layouts of runs/signoff_base_8.rst and runs/signoff_narrow_4.rst. Each run had the machine to
 itself.

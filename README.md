@@ -20,8 +20,9 @@ the north pins, the APB block at the east edge.
 and **base layout 13** and the narrow outline's ECO on it, built by the flow and constraints of
 that commit (runs/release_1_1.rst). Both layouts read **SIGNOFF OPEN** in their full sign-off
 runs, with the die goal of the outline declared at RTL freeze open and every other check passed
-(runs/signoff_base_8.rst, runs/signoff_narrow_4.rst, and the base again in a clean clone of
-commit 3cbfcdf), and `signoff run --release` fails on both outlines on that goal alone
+(runs/signoff_base_8.rst, runs/signoff_narrow_4.rst), and again in `make signoff` from a clean
+clone of commit 15c3a38, which has the same flow, constraints and RTL and rebuilt both layouts to
+the byte. `signoff run --release` fails on both outlines on that goal alone
 (runs/release_1_1.rst). The own routed utilization checks fail in both outlines.
 
 Layout 13 follows a study of the block at the specification's 42% utilization
@@ -59,10 +60,11 @@ stays as it was declared.
 | scan shift, four-state reset on the routed netlist | every chain, no unknown control output | 8 chains clean, no unknown output | `make scan-sim`, `make reset-sim` |
 
 Every figure of this table comes from base layout 13, built with the flow of commit 79f1a82 and
-again, to the same `6_final.def`, by that of commit 3cbfcdf in the working tree and in a clean
-clone: the sign-off and bench figures from its recorded full sign-off (runs/signoff_base_8.rst),
-which the clean clone's sign-off of commit 3cbfcdf repeated, and those of `make` targets from the
-own checks on the same layout (runs/release_1_1.rst).
+again, to the same `6_final.def`, by that of commit 3cbfcdf in the working tree and in clean
+clones of commits 3cbfcdf and 15c3a38: the sign-off and bench figures from its recorded full
+sign-off (runs/signoff_base_8.rst), which the clean clones' sign-offs and both runs with the
+release bars repeated, and those of `make` targets from the own checks on the same layout
+(runs/release_1_1.rst).
 
 ### Narrow outline
 
@@ -80,9 +82,10 @@ own checks on the same layout (runs/release_1_1.rst).
 | scan shift, four-state reset | every chain, no unknown control output | 8 chains clean, no unknown output | `make narrow-checks` |
 
 The narrow figures come from the ECO on base layout 13 in the working tree at commit 3cbfcdf, whose
-`6_final.def` a clean clone of the same commit built to the same SHA-256: the sign-off figures
-from its recorded full sign-off and those of `make narrow-checks` from the own checks on the same
-layout (runs/signoff_narrow_4.rst).
+`6_final.def` clean clones of commits 3cbfcdf and 15c3a38 built to the same SHA-256: the sign-off
+figures from its recorded full sign-off and those of `make narrow-checks` from the own checks on
+the same layout (runs/signoff_narrow_4.rst), which the second clone's `make signoff` and the run
+with the release bars repeated (runs/release_1_1.rst).
 
 ## What is closed and what is open
 
@@ -96,8 +99,9 @@ an ECO with its own sign-off configuration and `[frozen]` table, the hand-off vi
 outlines, the integration notes, full sign-off runs of both outlines, the study of the 42%
 outline with its four attempts (runs/congestion_cause.rst, runs/grid_1.rst,
 runs/memory_buses_1.rst, runs/rtl_table_split.rst, runs/topology_1.rst, runs/outline_2.rst),
-both layouts rebuilt to the byte in a clean clone with the base sign-off repeated there, both
-outlines' runs with the release bars, and releases 1.0 and 1.1 as declared.
+both layouts rebuilt to the byte in two clean clones, `make signoff` run to its end in the
+second with both outlines' verdicts and figures repeated, both outlines' runs with the release
+bars, and releases 1.0 and 1.1 as declared.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -108,10 +112,6 @@ Open, each listed in `signoff/pending` with its figure:
   (runs/outline_2.rst);
 - the routed utilization, 29.18% against 40 to 44% (base) and 32.26% against 45 to 49%
   (narrow), which follows from the same outline.
-
-Not yet done: `signoff run --release` on either outline, and the narrow half of `make signoff`
-in a clean clone of release 1.1; the clone built the narrow layout to the byte of the working
-tree's, whose full sign-off at the same commit is runs/signoff_narrow_4.rst (runs/release_1_1.rst).
 
 Weaknesses that pass their checks: the clock skew of layout 13 keeps 0.025 ns of margin at
 ss_100C_1v60 by the own check (0.575 against 0.6 ns; narrow 0.574) and its insertion delay 0.088
@@ -127,18 +127,18 @@ of two with small changes of its inputs, so the outline ladder rests on one plac
 lock,design,bench,mutants,coverage`, synthesis, the flow through global placement with its gate
 check, the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early
 checks on the placed layout. `.ci/run` calls it, and from a clean clone with an empty HOME it took
-8.5 minutes at commit 3cbfcdf, with a sign-off run beside it.
+6.8 minutes at commit b3a81f2, with a sign-off run beside it.
 
 `make signoff` synthesizes and builds the base layout with its routed ECO on sign-off's
-extraction (20 minutes on 8 threads), builds the narrow outline's ECO on that layout (4 to 5
+extraction (11 to 20 minutes on 8 threads), builds the narrow outline's ECO on that layout (3 to 5
 minutes on 4 threads), and runs every check of `signoff run` on `signoff/evb.toml` and
 `signoff/evb_narrow.toml` in both modes at every corner, one after the other, each followed by
-the own checks on the same layout. The sign-offs of layout 13 at commits c2268f3 and 3cbfcdf took
-66 to 75 minutes each, their DRC check ending last (43 minutes for the run of
-runs/signoff_base_8.rst), so the whole pass takes about three hours. These times were measured on
-the development machine, 15 cores of an Intel Xeon at 2.0 GHz with 47 GB
-(runs/signoff_narrow_4.rst, runs/release_1_1.rst). Run one whole sign-off at a time: two beside
-each other and the router's runs overran the 47 GB (runs/release_1_0.rst).
+the own checks on the same layout. From a clean clone of commit 15c3a38 the layouts took 17
+minutes and the two sign-offs with their own checks 1 h 43 min, about two hours in all; a single
+sign-off of layout 13 took 44 to 75 minutes, its DRC check ending last (runs/release_1_1.rst,
+runs/signoff_base_8.rst, runs/signoff_narrow_4.rst). These times were measured on the development
+machine, 15 cores of an Intel Xeon at 2.0 GHz with 47 GB. Run one whole sign-off at a time: two
+beside each other and the router's runs overran the 47 GB (runs/release_1_0.rst).
 
 | command | what it does |
 |---|---|
