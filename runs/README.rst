@@ -556,3 +556,33 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (sign-off)
      - 853,371, 854,142
      - release_1_1.rst
+   * - outline rung u52b, 5.276 mm2, placement
+     - f062927
+     - detailed placement, congestion check: 1 track of overflow at the column's east edge
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - outline_3.rst
+   * - outline rung u53, 5.348 mm2, placed and routed
+     - f062927
+     - detailed routing, 0 router violations
+     - +1.25 (flow)
+     - 0
+     - +0.12 (flow)
+     - 0 at placement
+     - 0
+     - -
+     - outline_3.rst
+   * - u53 through the routed ECO, full sign-off with the base configuration
+     - f062927
+     - SIGNOFF FAIL: antenna (1 net at a memory pin), ir (supply points of the base die), record
+     - +1.00
+     - 0
+     - +0.131
+     - 0 at placement
+     - 0
+     - 853,240
+     - outline_3.rst

@@ -109,7 +109,11 @@ Open, each listed in `signoff/pending` with its figure:
   5.179 mm2 against 4.567 mm2 (narrow). With the three attempts that helped, the 42% outline
   (4.52 mm2 of die) still left 4,806 tracks of overflow at placement, 5.21 mm2 left 72 at the
   middle band's mouth east of the column, and only the base outline routed without overflow
-  (runs/outline_2.rst);
+  (runs/outline_2.rst). Two rungs placed after release 1.1 narrowed that: 5.276 mm2 left one
+  track at the same mouth, and 5.348 mm2 (u53) routes with no overflow and through detailed
+  routing with no violation; its own sign-off run failed on its supply points, one antenna at
+  a memory pin and the record, with +1.00 ns of setup. It is the best routable outline found
+  and is not yet taken on as the base layout (runs/outline_3.rst);
 - the routed utilization, 29.18% against 40 to 44% (base) and 32.26% against 45 to 49%
   (narrow), which follows from the same outline.
 
