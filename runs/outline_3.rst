@@ -75,7 +75,7 @@ u53 through the routed ECO and a full sign-off
 To see what else would stand between u53 and a release, a clean clone of commit f062927 under
 ``/var/cache`` built u53 as the base layout with the committed flow, given the outline on make's
 command line (``make eco CORE_WIDTH=4025.06 CORE_HEIGHT=1300.16 EVB_BAND_MIDDLE=315``, 15:21 to
-15:37 UTC), and ran ``signoff run signoff/evb.toml`` on it (15:37 to 16:14 UTC, 37 minutes, alone
+15:35 UTC), and ran ``signoff run signoff/evb.toml`` on it (15:37 to 16:14 UTC, 37 minutes, alone
 on the machine). The committed configuration was not changed for it, so it judged u53 against
 the base outline's record and supply points:
 
