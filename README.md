@@ -131,7 +131,8 @@ of two with small changes of its inputs, so the outline ladder rests on one plac
 lock,design,bench,mutants,coverage`, synthesis, the flow through global placement with its gate
 check, the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early
 checks on the placed layout. `.ci/run` calls it, and from a clean clone with an empty HOME it took
-6.8 minutes at commit b3a81f2, with a sign-off run beside it.
+6 minutes at commit faf43ab alone on the machine, and 6.8 minutes at commit b3a81f2 with a
+sign-off run beside it.
 
 `make signoff` synthesizes and builds the base layout with its routed ECO on sign-off's
 extraction (11 to 20 minutes on 8 threads), builds the narrow outline's ECO on that layout (3 to 5
