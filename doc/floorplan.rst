@@ -56,7 +56,10 @@ the 42% outline from 64,093 to 11,032 tracks, but no outline smaller than the
 base one routed without overflow: 5.21 mm2 was 72 tracks short at the
 middle band's mouth east of the column (runs/outline_2.rst). The base outline
 therefore stays, with about 29% routed utilization. Its die (5.494 mm2)
-misses the declared one by 13%, which signoff/pending lists.
+misses the declared one by 13%, which signoff/pending lists. A later rung of
+5.348 mm2 routes without overflow and through detailed routing, but its
+routed ECO and sign-off left an antenna miss at a memory pin and supply
+points to rewrite, and it is not yet the base outline (runs/outline_3.rst).
 
 The narrow outline is not a variant of this flow. It is an ECO on the routed
 base database (``eco/``), which cuts a strip from the east edge equal to a

@@ -184,6 +184,9 @@ utilization stay open in signoff/pending with these figures. What limits a small
 cluster's traffic from the column into the east half of the middle band, and the placement's
 spread, which moves the overflow of one outline by more than the step to the next.
 
+Later, runs/outline_3.rst placed two rungs between 5.21 and 5.494 mm2: 5.276 mm2 was one track
+short at the same mouth, and 5.348 mm2 routed without overflow.
+
 Commands (vars as in each row; ``LAYOUT_CORES=4`` throughout)::
 
   make place-detail checks LAYOUT_DIR=build/exp/u52 CORE_WIDTH=3950.02 CORE_HEIGHT=1289.28 \

@@ -6,7 +6,8 @@ runs/rtl_table_split.rst) built by the flow and constraints of commit 3cbfcdf: b
 (runs/signoff_base_8.rst) and the narrow outline's ECO on it (runs/signoff_narrow_4.rst). It is
 **not signed off**. Both outlines read SIGNOFF OPEN with the die goal of the outline declared at
 RTL freeze open, and the own routed utilization checks fail in both outlines (29.18% base, 32.26%
-narrow), since no outline smaller than the base one routed without overflow (runs/outline_2.rst).
+narrow), since no outline smaller than the base one routed without overflow on the ladder that chose
+layout 13 (runs/outline_2.rst; a later rung that does is runs/outline_3.rst).
 ``signoff run --release``, which allows nothing open, fails on both outlines on the die goal
 alone (Release bars, below). Release 1.0 stays as it was declared (runs/release_1_0.rst).
 

@@ -30,8 +30,9 @@ Layout 13 follows a study of the block at the specification's 42% utilization
 core edges around a wide middle band, the met4 straps stand four times as far apart, and the
 allocator's entries form their own write positions. Global routing of the placed layout now ends
 without overflow, and the flow no longer passes overflow on to detailed routing. No outline
-smaller than the base one routed without overflow, so the die and the routed utilization stay as
-in release 1.0.
+smaller than the base one routed without overflow on the ladder that chose it, so the die and the
+routed utilization stay as in release 1.0. Two rungs placed after the release found one that
+does, 5.348 mm2, which is not yet taken on (runs/outline_3.rst).
 
 **Release 1.0** was declared at commit 83a0b16 (the RTL of commit a3b11c0, base layout 12 and the
 narrow ECO on it), not signed off, with the die goal as its one miss (runs/release_1_0.rst). It
