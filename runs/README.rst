@@ -525,6 +525,16 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (sign-off)
      - 853,371
      - release_1_1.rst
+   * - base layout 13 with the release bars (``--release``), first try
+     - 3cbfcdf
+     - none: ended with the machine before it finished, no report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_1.rst
    * - base layout 13 with the release bars (``--release``), layout rebuilt at 15c3a38
      - 15c3a38
      - full sign-off with --release, SIGNOFF FAIL (die goal)
@@ -585,4 +595,15 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 at placement
      - 0
      - 853,240
+     - outline_3.rst
+   * - outline rung u54, 5.42 mm2, placement (failed start)
+     - f062927
+     - none: stopped at the synthesis input check, which u53 ran in the same build folder at the
+       same moment; not run again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - outline_3.rst
