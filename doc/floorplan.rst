@@ -31,11 +31,13 @@ of the block runs horizontally between the memories, and global routing left
 first routed pass took taller bands and a column of 836 um in a core 3,900.08 um
 wide. With the RTL of the second design review, the cluster spilled over the
 column's east edge again, and global routing left 1,806 gcell edges short of
-tracks in the three bands there (runs/route_base_2.rst). The base outline now
-gives the column another 200 um::
+tracks in the three bands there (runs/route_base_2.rst). The column then got
+another 200 um, and the outline ladder of runs/outline_2.rst and
+runs/outline_3.rst later took the smallest rung that routes, u53, as the base
+outline, with the rows at the core edges around the wide middle band::
 
-    2 x 416.54 + 200 + 190 + 88 = 1,311.68 um (482 rows)
-    20 + 2 x (2 x 683.1 + 40) + 996 + 271 = 4,100.08 um
+    2 x 416.54 + 116.54 + 321.76 + 28.78 = 1,300.16 um (478 rows)
+    20.24 + 2 x (2 x 683.1 + 40.02) + 929.66 + 262.72 = 4,025.06 um
 
 The layout of the second full sign-off run measured 1.047 mm2 of routed cells,
 which was 36.9% of the core less the memories at 3,900 um. The 42% rule then
@@ -54,12 +56,11 @@ together: the wide middle band below, a met4 pitch four times as wide, and an
 allocator whose entries form their own write positions. Together they took
 the 42% outline from 64,093 to 11,032 tracks, but no outline smaller than the
 base one routed without overflow: 5.21 mm2 was 72 tracks short at the
-middle band's mouth east of the column (runs/outline_2.rst). The base outline
-therefore stays, with about 29% routed utilization. Its die (5.494 mm2)
-misses the declared one by 13%, which signoff/pending lists. A later rung of
-5.348 mm2 routes without overflow and through detailed routing, but its
-routed ECO and sign-off left an antenna miss at a memory pin and supply
-points to rewrite, and it is not yet the base outline (runs/outline_3.rst).
+middle band's mouth east of the column (runs/outline_2.rst), and 5.276 mm2
+one track (runs/outline_3.rst). The base outline is therefore the 5.348 mm2
+rung u53, the smallest that routed without overflow, with about 30% routed
+utilization. Its die (4,045.30 x 1,321.92 um) misses the declared one by
+9.7%, which signoff/pending lists. Layouts 12 and 13 had a die of 5.494 mm2.
 
 The narrow outline is not a variant of this flow. It is an ECO on the routed
 base database (``eco/``), which cuts a strip from the east edge equal to a
@@ -138,12 +139,12 @@ antenna rule on the via up to met5. The east pair ends at the keep-out, which is
 150 um or the strip plus 35 um, whichever is wider, counted from the base east
 edge. Memories therefore keep their place in both outlines, and the narrow one
 still has a tapped channel east of them. The center column is what is left
-between the pairs (846 um at the present width).
+between the pairs (930 um in the base outline).
 
 The top edge of each row lies 0.8 um above a multiple of 6.9 um, the global
 routing grid, which routed well on this kit. The north row is placed first so
 that the north band keeps at least 110 um, then the south row so that the
-middle band keeps at least 330 um, and the south band takes the rest (114, 336
+middle band keeps at least 315 um, and the south band takes the rest (117, 322
 and 29 um in the base outline). The rows so stand near the north and south
 core edges, and the middle band joins the center column into one cross for the
 cluster. With a north band of 200 um and a middle band of 170 um the cluster
@@ -294,10 +295,15 @@ since the router otherwise merged a via's cut with the contact under the
 (runs/drc_ct1b.rst).
 
 The routed layout then goes through an ECO stage (``make eco``,
-``flow/eco.tcl``). Sign-off extracts it (``signoff run --only parasitics`` with
-``-D layout=base``), and the ECO reads those parasitics at the slow and fast
-corners, repairs slew, capacitance and hold with every other cell locked in
-place, and routes the changed nets and their antennas. It then extracts its
+``flow/eco.tcl``). Sign-off extracts it and reads its antennas (``signoff run
+--only parasitics,antenna`` with ``-D layout=base``), and the ECO reads those
+parasitics at the slow and fast corners, repairs slew, capacitance and hold
+with every other cell locked in place, and routes the changed nets and their
+antennas. In the same round it drives each memory pin that sign-off's antenna
+report names from a buffer placed beside the pin (``flow/memory_pins.tcl``):
+at met4 memory pins sign-off's antenna reading and the router's differ, and
+on the 5.348 mm2 outline one write data net passed the router's check and
+broke sign-off's (runs/outline_3.rst). It then extracts its
 own result with sign-off's slow-corner rules and repeats the repair while any
 slew or capacitance limit is broken (at most three more rounds), since the
 first round's new nets were only estimates. Then it fills the rows again and

@@ -19,13 +19,14 @@ export ADDITIONAL_LEFS = $(SRAM_LEF_COPY)
 export ADDITIONAL_LIBS = $(SRAM_LIB_COPY)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
-# Outline. The core is 200 um wider than at the first routed pass, all of it
-# in the center column: at 3,900 um the cluster spilled into the bands and
-# global routing left 1,806 gcell edges short of tracks at the column's east
-# edge. The narrow outline is an ECO on the routed base (eco/), and the base
-# keeps room for its strip at the east edge.
-CORE_WIDTH = 4100.08
-CORE_HEIGHT = 1311.68
+# Outline. The smallest rung of the outline ladder whose placement routes
+# globally with no overflow (u53, runs/outline_3.rst): 5.348 mm2 of die. The
+# rung below it (5.276 mm2) missed by one track at the middle band's mouth east
+# of the column, where the cluster's wires limit every smaller outline. The
+# narrow outline is an ECO on the routed base (eco/), and the base keeps room
+# for its strip at the east edge.
+CORE_WIDTH = 4025.06
+CORE_HEIGHT = 1300.16
 MACRO_AREA = 2276307.8
 NARROW_STRIP := $(shell awk 'BEGIN {strip = 0.1 * ($(CORE_WIDTH) * $(CORE_HEIGHT) - $(MACRO_AREA)) / $(CORE_HEIGHT); printf "%.2f", 0.46 * int(strip / 0.46 + 0.5)}')
 CORE_MARGIN_X = 10.12
@@ -54,7 +55,7 @@ export EVB_CENTER_COLUMN_MIN = 280
 # over the memories, where no track is free (runs/congestion_cause.rst,
 # runs/topology_1.rst).
 export EVB_BAND_NORTH = 110
-export EVB_BAND_MIDDLE = 330
+export EVB_BAND_MIDDLE = 315
 export EVB_MACRO_HALO = 4
 
 # The memories are placed by hook. Without a zero halo the macro placer that
@@ -170,6 +171,9 @@ export EVB_ANTENNA_MARGIN = 30
 export EVB_ANTENNA_ITERATIONS = 5
 # Rounds of the routed ECO on its own extraction after the round on sign-off's
 export EVB_ECO_ROUNDS = 3
+# Buffer that drives a memory pin alone where sign-off's antenna reading of the
+# routed layout names it (flow/memory_pins.tcl)
+export EVB_MEMORY_PIN_BUFFER = sky130_fd_sc_hd__buf_4
 
 # Give the router the cell contacts under met1 pins, which the kit's abstracts
 # leave out. Without them it placed li1-met1 vias 0.125 um beside the SET_B

@@ -43,7 +43,7 @@ set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routin
 # One repair round: every other cell stays where it stands, so that only new
 # and resized cells move, then the changed nets are routed and their antennas
 # repaired
-proc eco_round {route_args hold} {
+proc eco_round {route_args hold {antenna_report {}}} {
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -52,6 +52,9 @@ proc eco_round {route_args hold} {
         }
     }
     global_route -start_incremental
+    if {$antenna_report ne {}} {
+        memory_pin_buffers $antenna_report
+    }
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     if {$hold} {
         repair_timing -hold -hold_margin $::env(EVB_ECO_HOLD_MARGIN)
@@ -74,9 +77,11 @@ proc eco_round {route_args hold} {
     puts "eco: $rounds antenna rounds"
 }
 set ::eco_dir [file dirname [info script]]
+source [file join $::eco_dir memory_pins.tcl]
 
-# Repair slew, capacitance and hold on sign-off's wires
-eco_round $route_args 1
+# Repair slew, capacitance and hold on sign-off's wires, and buffer the memory
+# pins that sign-off's antenna reading of the routed layout names
+eco_round $route_args 1 $::env(ECO_ANTENNA_REPORT)
 
 # The changed nets were estimates in that round, and some of the new buffers'
 # nets routed over the slew limit (8 pins, up to 0.73 ns, in layout 11).

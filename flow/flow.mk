@@ -144,19 +144,24 @@ ECO_RESULTS = $(LAYOUT_DIR)/results/sky130hd/evb/eco
 ECO_PARASITICS = $(BUILD)/signoff/routed
 ECO_SPEF_SLOW = $(ECO_PARASITICS)/parasitics/ss_100C_1v60.spef
 ECO_SPEF_FAST = $(ECO_PARASITICS)/parasitics/ff_n40C_1v95.spef
+ECO_ANTENNA_REPORT = $(ECO_PARASITICS)/antenna/antenna.rpt
 ORFS_ECO = $(subst FLOW_VARIANT=$(OUTLINE),FLOW_VARIANT=eco,$(ORFS))
 
 $(ECO_SPEF_SLOW): $(LAYOUT_RESULTS)/evb.gds
 	@mkdir -p $(ECO_PARASITICS)
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(OUTLINE) --only parasitics --out $(ECO_PARASITICS) \
-	  > $(ECO_PARASITICS).log 2>&1 || { tail -n 20 $(ECO_PARASITICS).log; exit 1; }
-	@test -s $(ECO_SPEF_SLOW) && test -s $(ECO_SPEF_FAST)
+	@# The antenna check may fail here: the ECO repairs what it names
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(OUTLINE) --only parasitics,antenna --out $(ECO_PARASITICS) \
+	  > $(ECO_PARASITICS).log 2>&1; status=$$?; \
+	  grep -Eq '^PASS +parasitics ' $(ECO_PARASITICS).log && grep -Eq '^(PASS|FAIL) +antenna ' $(ECO_PARASITICS).log \
+	  && grep -Eq '^SIGNOFF (PARTIAL|FAIL) ' $(ECO_PARASITICS).log || { tail -n 20 $(ECO_PARASITICS).log; exit 1; }; \
+	  grep -E '^(PASS|FAIL) +(parasitics|antenna) ' $(ECO_PARASITICS).log
+	@test -s $(ECO_SPEF_SLOW) && test -s $(ECO_SPEF_FAST) && test -f $(ECO_ANTENNA_REPORT)
 
-$(ECO_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_route.odb $(ECO_SPEF_SLOW) flow/eco.tcl $(LAYOUT_DIR)/settings.tcl $(EVB_HOLE_RULES_TCL) flow/hole_rules.lef
+$(ECO_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_route.odb $(ECO_SPEF_SLOW) flow/eco.tcl flow/memory_pins.tcl $(LAYOUT_DIR)/settings.tcl $(EVB_HOLE_RULES_TCL) flow/hole_rules.lef
 	@mkdir -p $(@D) $(LAYOUT_DIR)/logs/sky130hd/evb/eco
 	@rm -f $(ECO_RESULTS)/6_*
 	LAYOUT_SETTINGS=$(LAYOUT_DIR)/settings.tcl ECO_INPUT=$(LAYOUT_RESULTS)/5_route.odb ECO_OUTPUT=$@.new \
-	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) EVB_SDC=$(abspath $(LAYOUT_SDC)) \
+	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) ECO_ANTENNA_REPORT=$(ECO_ANTENNA_REPORT) EVB_SDC=$(abspath $(LAYOUT_SDC)) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_CORES) flow/eco.tcl \
 	  > $(LAYOUT_DIR)/logs/sky130hd/evb/eco/5_eco.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/sky130hd/evb/eco/5_eco.log; exit 1; }
 	@grep -E '^eco:|^worst slack|Found [0-9]+ (pin|net) violations' $(LAYOUT_DIR)/logs/sky130hd/evb/eco/5_eco.log
@@ -197,7 +202,7 @@ LAYOUT_SETTINGS = PLATFORM TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_
 	EVB_BAND_NORTH EVB_BAND_MIDDLE EVB_MACRO_HALO EVB_MACRO_TOP_PITCH EVB_MACRO_TOP_OFFSET \
 	EVB_REGION_DENSITY EVB_SCAN_CHAINS EVB_SCAN_NO_END EVB_UTILIZATION_LOW EVB_UTILIZATION_HIGH \
 	SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR FILL_CELLS SLEW_MARGIN CAP_MARGIN DETAILED_ROUTE_END_ITERATION \
-	EVB_ANTENNA_MARGIN EVB_ANTENNA_ITERATIONS EVB_ECO_ROUNDS EVB_DENSITY_MAX EVB_UNIT_NET_FANOUT EVB_UNIT_GROW_PASSES EVB_APB_MARGIN EVB_SCAN_EN_FANOUT EVB_CONGESTION_ITERATIONS EVB_CONGESTION_OVERFLOW_MAX
+	EVB_ANTENNA_MARGIN EVB_ANTENNA_ITERATIONS EVB_ECO_ROUNDS EVB_MEMORY_PIN_BUFFER EVB_DENSITY_MAX EVB_UNIT_NET_FANOUT EVB_UNIT_GROW_PASSES EVB_APB_MARGIN EVB_SCAN_EN_FANOUT EVB_CONGESTION_ITERATIONS EVB_CONGESTION_OVERFLOW_MAX
 
 # Checks on a placed layout
 LAYOUT_CHECK = LAYOUT_SETTINGS=$(LAYOUT_DIR)/settings.tcl $(LAYOUT_CHECK_EXE) -exit -no_init -threads $(LAYOUT_CORES)

@@ -101,20 +101,31 @@ the base outline's record and supply points:
   of VDD". The supply points of ``signoff/evb.toml`` are those of the base die, and the u53 die
   is 75 um narrower and 11.5 um lower, so points placed for the base grid miss its straps. A u53 layout
   needs its own points, written from its grid as the base ones were.
-- ``antenna``: the routed ECO's slew repair put a buffer (``load_slew3741``) ahead of memory 5's
-  write data pin ``din0[29]``, and the rerouted net runs on met4 to the pin with a side-area ratio
-  of 4,759 against 400. The ECO's own antenna check passed it with 0 violations, so the miss lies
-  between the ECO's antenna reading at memory pins and sign-off's. Layout 13's ECO met no such
-  net. It needs a diode at the pin, or the repair kept off memory inputs, in the ECO stage.
+- ``antenna``: memory 5's write data pin ``din0[29]`` is on a net from the repeater
+  ``load_slew3740`` to that pin and to the repeater ``load_slew3741``, with 180 um of met4 on
+  the column x of the pin, and sign-off read a side-area ratio of 4,759 against 400. Both
+  repeaters are the flow's own, from its repair after global routing, and not the routed ECO's:
+  the same antenna reading of the flow's ``6_final.def`` before the ECO, with the same views
+  and the OpenROAD build that sign-off runs, names the same net (a diagnosis run by hand, whose
+  commands are below). The router's own check, in the flow and in the ECO, reads that net at
+  1,310 against 3,313: it sums the gates on the net (the pin's 0.06 um2 and the repeater's
+  input) and credits the repeater's diffusion below the met4, where sign-off's reading counted
+  the memory pin's gate alone and no diffusion (887.77 of gate ratio against 245.06). It is
+  not a rule of length: layout 13's nets into the same kind of met4 pins carry up to 550 um of
+  met4 (memory 2's ``addr1[7]``) and read the same in both, and on u53 61 such nets carry more
+  than 21 um and only this one broke. Layout 13 met no such net. The routed ECO now reads
+  sign-off's antenna report of the routed layout with its parasitics and drives each memory pin
+  that it names from a buffer beside the pin (flow/memory_pins.tcl), so that the long wire ends
+  on the buffer's input.
 - ``record`` compares with layout 13's figures in runs/signoff.csv, so it fails on die, core,
   wire length and setup slack, as any other outline would.
 - Figures: setup +0.998 ns against layout 13's +1.600 (the ECO's repair of 26 to 32 slew misses
   left +0.54 ns at its own reading, against +1.41 before), hold +0.131 ns, 853,240 um2 of cells,
   6.01 m of wire against 5.80, 133.17 mW. Every other check passed, DRC and LVS included.
 
-So u53 routes and times, but does not yet pass sign-off: its supply points, the antenna at a
-memory pin and its lower setup margin after the ECO's slew repair are open before it can be taken
-on.
+So u53 routes and times, but did not yet pass sign-off: its supply points, the antenna at a
+memory pin and its lower setup margin after the ECO's slew repair stood before it could be taken
+on. runs/signoff_base_9.rst takes it on as the base layout.
 
 .. figure:: images/outline_3_u53.png
 
@@ -142,3 +153,22 @@ four threads::
       EVB_BAND_NORTH=110 EVB_BAND_MIDDLE=315 EVB_MET4_PITCH=108.56 LAYOUT_CORES=4
   make route LAYOUT_DIR=build/exp/u53 CORE_WIDTH=4025.06 CORE_HEIGHT=1300.16 \
       EVB_BAND_NORTH=110 EVB_BAND_MIDDLE=315 EVB_MET4_PITCH=108.56
+
+The antenna diagnosis read the flow's routed DEF of u53 (before the routed ECO) and of layout 13
+with the views that sign-off's layout step reads, in the OpenROAD build that sign-off runs
+(``openroad``, whose database is a revision older than the flow's), 2026-12-21::
+
+  read_lef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+  read_lef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+  read_lef build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+  read_def build/layout/base/results/sky130hd/evb/base/6_final.def
+  check_antennas -report_file antenna.rpt
+  check_antennas -net net3732 -verbose
+
+u53: 1 net and 1 pin violation, net3732 at memory 5's ``din0[29]``, as sign-off reported on the
+ECO's layout; layout 13: none. The same ``-verbose`` reading in the router's own build, the flow's, on
+the flow's and the ECO's databases gave the 1,310 against 3,313 above. The lengths of met4 on the
+nets into met4 memory input pins come from ``scripts/memory_pin_met4.tcl`` on the flow's routed
+DEF of each layout (``LAYOUT_SETTINGS=build/layout/base/settings.tcl LAYOUT_DEF=... $OPENROAD_EXE -exit
+-no_init scripts/memory_pin_met4.tcl``, with the flow's router as tools/tools.mk names it): 344 such pins in each, 61 nets over 21 um of met4
+perimeter in each, up to 620 um on u53 (memory 4's ``addr1[8]``) and 550 um on layout 13.

@@ -82,9 +82,11 @@ keep = ["logic", "pins"]
 except = ["pclk", "presetn", "psel", "penable", "pwrite", "pready", "pslverr", "paddr*", "pwdata*", "prdata*"]
 reason = "the east pins move west with the east edge by the strip's width, in their order, at their y and on their layer"
 
-# Narrow die: the smaller of the outline declared at RTL freeze less the strip,
-# a tenth of the free area of the base core (236.44 x 1311.04 um), and the base
-# die less the strip (5,178,920 um2), so that the cut alone never meets it
+# Narrow die: the smaller of the outline declared at RTL freeze less the strip
+# of base layout 13, a tenth of the free area of its core (236.44 x 1311.04 um),
+# and the base die less the strip (4,045.30 x 1,321.92 um less 227.24 um of
+# width, 5,047,170 um2), so that the cut alone never meets it and the goal is
+# never looser than it was for layout 13
 [[goal]]
 figure = "die_area_um2"
 max = 4567018
