@@ -350,8 +350,11 @@ proc narrow_stage_outline {} {
             foreach box [$bpin getBoxes] {
                 lassign [narrow_rect $box] lx ly ux uy
                 set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
-                if {$supply && $ux > $new_core_ux && $ux <= $new_die_ux} {
-                    # A supply pin on a strap that the grid cut at the new core edge
+                if {$supply && $ux > $new_core_ux && ($ux <= $new_die_ux || $ux != $die_ux)} {
+                    # A supply pin on a strap that the grid cut at the new core
+                    # edge, or that the grid generator ended in the strip (the
+                    # south met5 strap of the 5.348 mm2 base ends 60 um into it),
+                    # is cut there as the strap is below
                     set changed 1
                     if {$lx >= $new_core_ux} {
                         continue
