@@ -6,19 +6,19 @@ evb,bench_latency_cycles,9
 evb,bench_store_hits_at_overflow,4096
 evb,bench_store_hits_at_wait,3978
 evb,bench_words_per_cycle,1
-evb,cell_area_um2,853371
-evb,core_area_um2,5.37524e+06
-evb,die_area_um2,5.4942e+06
+evb,cell_area_um2,853261
+evb,core_area_um2,5.23314e+06
+evb,die_area_um2,5.34756e+06
 evb,excepted_endpoints,264
 evb,exceptions,18
-evb,hold_slack_ns,0.127568
+evb,hold_slack_ns,0.13051
 evb,max_delays_ns,12.5
 evb,period_ns,12.5
-evb,power_mw,132.344
-evb,setup_slack_ns,1.60015
+evb,power_mw,133.166
+evb,setup_slack_ns,0.961588
 evb,synth_cells,55240
-evb,timed_endpoints,42840
-evb,wire_length_um,5.79543e+06
+evb,timed_endpoints,42848
+evb,wire_length_um,6.01019e+06
 evb_narrow,bench_cycles,5328
 evb_narrow,bench_fill_hits_per_cycle,1.999
 evb_narrow,bench_hits_per_cycle,2.005
