@@ -728,16 +728,21 @@ proc narrow_stage_route {} {
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
     detailed_route {*}$::all_args
 
-    # Even out the moved clock branches on their routes, the rest of each
-    # tree held, then the flow's routed repair
+    # Even out the moved clock branches on their routes, then the flow's
+    # routed repair, the rest of each tree and the unmoved logic held in both.
+    # Left free, the routed repair's clock pass reshaped the base tree: on the
+    # 5.348 mm2 base it changed 1,794 clock cells and connections, took the
+    # routed skew of clk from 694 to 722 ps at its own reading, and left 3.236
+    # ns of insertion and 0.640 ns of skew at ss_100C_1v60 against 3.2 and 0.6,
+    # where the base reads 3.169 and 0.534 (runs/signoff_narrow_5.rst).
+    set held [narrow_hold_unmoved]
     if {[info exists ::env(NARROW_CLOCK_TCL)]} {
-        set held [narrow_hold_unmoved]
         source $::env(NARROW_CLOCK_TCL)
-        narrow_release $held
     }
     if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
         source $::env(POST_DETAIL_ROUTE_TCL)
     }
+    narrow_release $held
     check_antennas
     narrow_slack
     narrow_write 4_route.odb
