@@ -76,9 +76,9 @@ Stages
      - reads the hole-area rules of met3 to met5 (see below), repairs
        antennas on the new global routes, gives the router the cell
        contacts under met1 pins as the flow does, routes the changed nets in
-       detail, repairs the moved clock branches (the rest of each tree held,
-       a hook of the router in ``tools/``) and runs the flow's routed repair
-       and antenna loop
+       detail, repairs the moved clock branches and runs the flow's routed
+       repair and antenna loop, with every cell that did not move held under
+       dont_touch in both (the clock hook is the router's, in ``tools/``)
    * - finish
      - ``6_final.*``
      - lays fillers and metal fill, counts the router's violations on the
@@ -121,7 +121,7 @@ only what the cut calls for:
   westmost full-height VDD and VSS straps of the strip, with their via stacks,
   into the channel (at a third and two thirds of its width), and the nets whose
   wires cross them are routed again. A strap that the grid generator ended on
-  a strap in the strip is cut at the new core edge.
+  a strap in the strip is cut at the new core edge, and so is its supply pin.
 - Placement of the cells that stood in the strip (the APB block and the east
   ends of the bands), and global and detailed routing of their nets and of the
   nets whose pins moved.
@@ -132,9 +132,13 @@ only what the cut calls for:
   corner.
 - Setup repair of the moved logic on its global routes. Left free, the repair
   resized 3,676 cells all over the block, so it sees the moved cells alone.
-- The flow's routed repair and antenna loop over the whole layout, as in the
-  base flow, because the new wires change the neighbours' timing. It only
-  touches what misses its aims.
+- The flow's routed repair and antenna loop, as in the base flow, because the
+  new wires change the neighbours' timing; the cells that the ECO did not
+  move keep their size and place in it. Left free on the 5.348 mm2
+  base, its clock pass changed 1,794 clock cells and connections of the base
+  tree, downsized a FIFO leaf driver and left 3.236 ns of insertion and 0.640
+  ns of skew at ss_100C_1v60, over the specification's limits
+  (runs/signoff_narrow_5.rst).
 - Fillers and metal fill over the whole layout, since the base flow lays them
   after routing.
 
