@@ -26,16 +26,16 @@ evb_narrow,bench_latency_cycles,9
 evb_narrow,bench_store_hits_at_overflow,4096
 evb_narrow,bench_store_hits_at_wait,3978
 evb_narrow,bench_words_per_cycle,1
-evb_narrow,cell_area_um2,843632
+evb_narrow,cell_area_um2,854648
 evb_narrow,core_area_um2,4.9377e+06
 evb_narrow,die_area_um2,5.04717e+06
 evb_narrow,excepted_endpoints,264
 evb_narrow,exceptions,18
-evb_narrow,hold_slack_ns,0.121829
+evb_narrow,hold_slack_ns,0.130499
 evb_narrow,max_delays_ns,12.5
 evb_narrow,period_ns,12.5
-evb_narrow,power_mw,129.752
-evb_narrow,setup_slack_ns,1.15322
+evb_narrow,power_mw,133.019
+evb_narrow,setup_slack_ns,1.16293
 evb_narrow,synth_cells,55240
 evb_narrow,timed_endpoints,42848
-evb_narrow,wire_length_um,5.97132e+06
+evb_narrow,wire_length_um,5.96705e+06
