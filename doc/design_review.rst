@@ -108,10 +108,11 @@ DR-24 came from the review of the plan to route the block at 42% utilization.
        design by an own script, and the outline is set at RTL freeze.
      - own utilization script on the placed design in CI and on the routed design at sign-off;
        1.047 mm2 of routed cells, 36.9% of the base outline, and a 4.88 mm2 die declared at RTL
-       freeze (runs/signoff_base_2.rst). Base layout 12 routes 0.847 mm2 of cells (28.97%,
-       against the stated 40 to 44%) in a 5.494 mm2 die, since three floorplans inside the
-       declared die did not route; the narrow outline reads 31.62% against 45 to 49%. Both are
-       open in signoff/pending (runs/outline_declared.rst, runs/signoff_narrow_3.rst)
+       freeze (runs/signoff_base_2.rst). Base layout 14 reads 30.50% (against the stated 40 to
+       44%) in a 5.348 mm2 die, the smallest outline that routed without overflow after the
+       four attempts at the 42% outline; the narrow outline reads 33.75% against 45 to 49%.
+       Both are open in signoff/pending (runs/outline_2.rst, runs/outline_3.rst,
+       runs/signoff_base_9.rst, runs/signoff_narrow_5.rst)
    * - DR-13
      - The north-west FIFO entries sit 2.84 to 3.34 ns from the clock pin with the 5% late
        derate, against 3.2 ns.
@@ -239,5 +240,6 @@ DR-24 came from the review of the plan to route the block at 42% utilization.
      - The narrow goal is the smaller of 4.567 mm2 (the declared outline less the strip) and
        the base die less the strip.
      - the die goal of the narrow sign-off configuration (``signoff/evb_narrow.toml``), 4,567,018
-       um2; the narrow full sign-off on base layout 13 reads it failed, open in signoff/pending
-       (5.179 mm2, runs/signoff_narrow_4.rst)
+       um2; the narrow full sign-offs on base layouts 13 and 14 read it failed, open in
+       signoff/pending (5.179 and 5.047 mm2, runs/signoff_narrow_4.rst,
+       runs/signoff_narrow_5.rst)

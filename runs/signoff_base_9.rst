@@ -212,6 +212,10 @@ Own checks
      - PASS at all three corners (table above)
    * - ``utilization-routed``
      - FAIL: 30.50% against 40 to 44%, open in signoff/pending
+   * - ``make handoff``
+     - 13 checks pass on the views read back (LEF and GDS 4,045.3 x 1,321.92 um, 442 pins);
+       worst slacks of the models: setup +0.80 ns at ss_100C_1v60, hold +0.14 ns at
+       ff_n40C_1v95
 
 .. figure:: images/layout_base_14.png
 
