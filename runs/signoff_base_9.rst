@@ -74,11 +74,25 @@ beside that pin to drive it alone. The ECO then repaired as on u53:
 
 Its setup slack at its own reading fell from +1.41 to +0.74 ns (u53 without the memory pin
 buffer: +0.54), and sign-off reads +0.962 ns, against +1.600 on layout 13. Sign-off reads no
-slew, capacitance or fanout miss. That the flow's repair after global routing found 1,628 slew
-misses on this outline against 250 on layout 13, and the ECO 403 against 21, is not explained
-here: both layouts route without overflow, the global routes of layout 14 end 157 tracks over
-the adjusted capacity (layout 13: 84), and 5.2% of its die is over what detailed routing can
-fill (layout 13: 7.0%). It is listed as a weakness in the README.
+slew, capacitance or fanout miss.
+
+The slew repair is twenty times that of layout 13 (403 misses against 21 in the ECO's first
+round, and 1,628 against 250 in the flow's repair after global routing), and the logs show where
+it comes from. The timing repair after the clock tree (``flow/cts_repair.tcl``) tries a
+buffering step on every path, and keeps it only where the worst slack gains. On layout 13 it kept
+it: 4,576 of placement's repeaters removed and 13,491 placed anew, worst slack 1.227 to 1.235
+ns. On layout 14 the step gained nothing and was taken back (``2bx`` in the log's table, worst
+slack 1.254 ns), so the repeater chains stayed as placement had spaced them on its estimates.
+Read on sign-off's extraction of the flow's routed layout, 390 nets of layout 14 end above 0.4
+ns of slew (the limit less the flow's 20% margin) against 32 of layout 13, and 277 of the 390
+are driven by placement's ``load_slew`` repeaters, two-pin nets of 372 um median span: segments
+of those chains. (``scripts/slew_near_limit.tcl`` on each layout's ``5_route.odb`` with the slow corner's
+extraction in ``build/signoff/routed``, read in the working tree for layout 14 and in the clean
+clone of commit 15c3a38 for layout 13.) Both layouts
+route without overflow; the global routes of layout 14 end 157 tracks over the adjusted capacity
+(layout 13: 84), and 5.2% of its die is over what detailed routing can fill (layout 13: 7.0%).
+Keeping the buffering step, or rebuffering the chains after the tree, would likely give the
+setup margin back; it was not tried, and it stays a weakness in the README.
 
 .. list-table::
    :header-rows: 1
