@@ -50,13 +50,13 @@ Placing the block
      - core (um)
      - east edge
    * - base
-     - 4,120.32 x 1,333.44
-     - 4,100.08 x 1,311.68
-     - x = 4,120.32
+     - 4,045.30 x 1,321.92
+     - 4,025.06 x 1,300.16
+     - x = 4,045.30
    * - narrow
-     - 3,883.88 x 1,333.44
-     - 3,863.64 x 1,311.68
-     - x = 3,883.88, 236.44 um west of the base edge
+     - 3,818.06 x 1,321.92
+     - 3,797.82 x 1,300.16
+     - x = 3,818.06, 227.24 um west of the base edge
 
 Place the block with its long side north, in R0, under the end-of-column logic. The north pins
 face the column groups in their order (group 0 west), the link block lies to the west, the chip
@@ -121,43 +121,43 @@ every flop and memory clock pin:
      - ``pclk`` insertion, skew (ns)
    * - base
      - ss_100C_1v60
-     - 2.58
-     - 3.11, 0.58
-     - 1.61
-     - 1.71, 0.03
+     - 2.68
+     - 3.17, 0.53
+     - 1.42
+     - 1.52, 0.05
    * - base
      - tt_025C_1v80
-     - 1.42
-     - 1.72, 0.31
-     - 0.90
-     - 0.95, 0.02
+     - 1.47
+     - 1.71, 0.29
+     - 0.80
+     - 0.86, 0.04
    * - base
      - ff_n40C_1v95
-     - 0.95
-     - 1.15, 0.23
-     - 0.60
-     - 0.64, 0.02
+     - 0.97
+     - 1.13, 0.19
+     - 0.54
+     - 0.58, 0.03
    * - narrow
      - ss_100C_1v60
-     - 2.58
-     - 3.11, 0.57
-     - 1.36
-     - 1.46, 0.06
+     - 2.68
+     - 3.17, 0.53
+     - 1.30
+     - 1.43, 0.15
    * - narrow
      - tt_025C_1v80
-     - 1.42
-     - 1.72, 0.31
-     - 0.75
-     - 0.80, 0.03
+     - 1.47
+     - 1.71, 0.29
+     - 0.72
+     - 0.80, 0.09
    * - narrow
      - ff_n40C_1v95
-     - 0.95
-     - 1.15, 0.23
-     - 0.50
-     - 0.54, 0.02
+     - 0.97
+     - 1.13, 0.19
+     - 0.49
+     - 0.53, 0.06
 
-The mean arrivals are sign-off's, over the registers on port paths (runs/signoff_base_8.rst,
-runs/signoff_narrow_4.rst). Insertion is the latest arrival at any flop or memory clock pin, and
+The mean arrivals are sign-off's, over the registers on port paths (runs/signoff_base_9.rst,
+runs/signoff_narrow_5.rst). Insertion is the latest arrival at any flop or memory clock pin, and
 skew the spread, from ``make clock-tree``. The specification holds ``clk`` to 3.2 ns and 0.6 ns
 at every corner.
 
@@ -180,10 +180,10 @@ edges. Sign-off fed the grid at those ends only.
      - power on the sustained workload
      - static drop, worst rail
    * - base
-     - 132.3 mW
-     - 12.0 mV (0.67%)
+     - 133.2 mW
+     - 12.1 mV (0.67%)
    * - narrow
-     - 132.2 mW
+     - 133.0 mW
      - 10.8 mV (0.60%)
 
 The drop assumes 4 mW for each page memory at full rate, the figure that the memory view lacks.
@@ -229,11 +229,13 @@ What is an estimate
 Status
 ------
 
-Release 1.1 (the design, constraints and flow of commit 3cbfcdf: base layout 13 and the narrow
-ECO on it) is not signed off. Both outlines read SIGNOFF OPEN in their full sign-off runs, with
-only the die goal of the outline declared at RTL freeze open: every check of timing, clocks,
-electrical rules, DRC, LVS, antennas, the frozen pins and logic of the narrow outline, and IR drop
-passes (runs/signoff_base_8.rst, runs/signoff_narrow_4.rst, runs/release_1_1.rst). The die goal
-and the routed utilization (29.18% base, 32.26% narrow) are listed in signoff/pending, and the
-README says what each view rests on. Release 1.0 (commit 83a0b16, base layout 12) stays as it
-was declared.
+Release 1.2 (the design, constraints and flow of commit df582b5: base layout 14, the 5.348 mm2
+outline, and the narrow ECO on it) is not signed off. Both outlines read SIGNOFF OPEN in their
+full sign-off runs, with only the die goal of the outline declared at RTL freeze open: every check
+of timing, clocks, electrical rules, DRC, LVS, antennas, the frozen pins and logic of the narrow
+outline, and IR drop passes (runs/signoff_base_9.rst, runs/signoff_narrow_5.rst,
+runs/release_1_2.rst). The die goal and the routed utilization (30.50% base, 33.75% narrow) are
+listed in signoff/pending, and the README says what each view rests on. The outline and the pin
+positions differ from release 1.1's (5.494 mm2, base layout 13), so take the views of this
+release as a whole. Releases 1.0 (commit 83a0b16) and 1.1 (commit 3cbfcdf) stay as they were
+declared.

@@ -448,10 +448,10 @@ in the narrow one.
 
 The first routed pass measured the cell area, and the outline above was declared from it at RTL
 freeze. No floorplan inside it routes (runs/outline_declared.rst), and none of a ladder from the
-42% outline (4.52 mm2 of die) to 5.21 mm2 routes without overflow after the attempts of
-runs/outline_2.rst, so the base outline is 4,120.32 x 1,333.44 um (5.494 mm2), with the core of
-4,100.08 x 1,311.68 um that doc/floorplan.rst derives, and its routed utilization falls short of
-the band. Both stay open.
+42% outline (4.52 mm2 of die) to 5.276 mm2 routes without overflow after the attempts of
+runs/outline_2.rst (runs/outline_3.rst), so the base outline is the smallest rung that did,
+4,045.30 x 1,321.92 um (5.348 mm2), with the core of 4,025.06 x 1,300.16 um that
+doc/floorplan.rst derives, and its routed utilization falls short of the band. Both stay open.
 
 Floorplan
 ---------
@@ -473,8 +473,8 @@ APB block at the east edge. The plan gave the bands about 110 um north, 80 um in
 column's west edge against about 186 tracks of a 75 um band. The cluster's own wiring needs far
 more. Its wires must not cross a memory row, where the router has no free track, so the rows
 stand near the north and south core edges and the middle band joins the column into one cross:
-the base outline has bands of 114, 336 and 29 um around a column of 996 um (doc/floorplan.rst,
-runs/topology_1.rst, runs/outline_2.rst).
+the base outline has bands of 117, 322 and 29 um around a column of 930 um (doc/floorplan.rst,
+runs/topology_1.rst, runs/outline_2.rst, runs/outline_3.rst).
 
 No macro and no timing-critical logic lies within 150 um of the east edge, and the north, west and
 south pins lie inside the narrow outline from the start, so that the strip can be given up without
@@ -508,7 +508,7 @@ branch ends in taps and clock gates, and the tree builder makes the leaves
 under each tap and each gate. Trunk, spine, branches and taps use
 sky130_fd_sc_hd__clkbuf_16, and no wire runs more than 1 mm between two of
 them. Where a pair gap lies farther than 1 mm from the trunk top, as in the
-4,100 um core, its branch buffers stand 1 mm from the trunk top and run the
+4,025 um core, its branch buffers stand 1 mm from the trunk top and run the
 rest of the way in their own wires. Trunk, spine and branch nets are routed on
 a rule of double width and double spacing on met3 and met4. On met5 the rule
 would give 3.2 um wires between the supply straps, and on met1 and met2 it
