@@ -607,3 +607,80 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - -
      - -
      - outline_3.rst
+   * - base layout 14 (u53 taken on as the base), routed ECO with the memory pin buffer, full
+       sign-off with ``--record``
+     - e249bbb
+     - full sign-off, SIGNOFF OPEN (die goal); own clock tree, scan and reset pass, utilization
+       fails (30.50%)
+     - +0.962
+     - 0
+     - +0.131
+     - 0 at placement
+     - 0
+     - 853,261
+     - signoff_base_9.rst
+   * - base layout 14 with ``--record`` and ``--release`` in one run
+     - e249bbb
+     - none: sign-off refused the pair ("CI and releases compare figures with the record; write
+       it in a run of your own")
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_2.rst
+   * - narrow ECO on base layout 14, first build, full sign-off with ``--record``
+     - 9dfc91a
+     - full sign-off, SIGNOFF OPEN (die goal); own clock tree FAILS at ss_100C_1v60 (3.236 ns,
+       0.640 ns), so not taken
+     - +1.153
+     - 0
+     - +0.122
+     - -
+     - 0
+     - 843,632
+     - signoff_narrow_5.rst
+   * - narrow ECO on base layout 14, rebuilt with the unmoved cells held through the routed
+       repair, full sign-off with ``--record``
+     - df582b5
+     - full sign-off, SIGNOFF OPEN (die goal); own clock tree, scan, reset and hand-off pass,
+       utilization fails (33.75%)
+     - +1.163
+     - 0
+     - +0.131
+     - -
+     - 0
+     - 854,648
+     - signoff_narrow_5.rst
+   * - base layout 14 with the release bars (``--release``)
+     - e849bb5
+     - full sign-off with --release, SIGNOFF FAIL (die goal)
+     - +0.962
+     - 0
+     - +0.131
+     - 0 at placement
+     - 0
+     - 853,261
+     - release_1_2.rst
+   * - narrow ECO on base layout 14 with the release bars (``--release``)
+     - c1a5fdc
+     - full sign-off with --release, SIGNOFF FAIL (die goal)
+     - +1.163
+     - 0
+     - +0.131
+     - -
+     - 0
+     - 854,648
+     - release_1_2.rst
+   * - clean clone of c1a5fdc: both layouts rebuilt, ``make signoff`` to its end
+     - c1a5fdc
+     - both outlines to GDS (same DEFs); both full sign-offs SIGNOFF OPEN (die goal), own checks
+       (utilization fails in both)
+     - +0.962, +1.163 (sign-off)
+     - 0
+     - +0.131, +0.131 (sign-off)
+     - 0 at placement
+     - 0 (sign-off)
+     - 853,261, 854,648
+     - release_1_2.rst
