@@ -139,10 +139,11 @@ Layout 13 (5.494 mm2) is not the smallest outline that routes: u53 is 2.7% small
 and routes. It is still 9.7% over the 4.877 mm2 declared at RTL freeze, and its routed utilization
 would be about 30% against 40 to 44%, so the die goal and the utilization stay open either way.
 u53 was found after release 1.1 had been signed off as far as it goes, and was not taken on as
-the base layout: besides the three misses above, that needs both full sign-offs with
+the base layout then: besides the three misses above, that needed both full sign-offs with
 ``--record``, the narrow ECO on it, both runs with the release bars and ``make signoff`` in a
-clean clone, about five hours on this machine. signoff/pending and the README name it as the best
-routable outline found.
+clean clone. Commit e249bbb later took it on as base layout 14 with its own supply points and the
+memory pin buffer of the routed ECO, and both outlines read SIGNOFF OPEN on the die goal alone
+(runs/signoff_base_9.rst, runs/signoff_narrow_5.rst, runs/release_1_2.rst).
 
 Commands, from the working tree at commit f062927, floorplan and placement at the flow's pinned
 four threads::
