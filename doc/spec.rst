@@ -544,8 +544,9 @@ farthest sink.
      - 3.20
 
 The budget holds no margin of its own, so the balance delays (below) must not
-lie on the farthest sink's path. In base layout 13 that path reads 0.62, 0.62,
-0.65, 0.58, 0.37 and 0.28 ns, 3.11 ns in all (runs/signoff_base_8.rst).
+lie on the farthest sink's path. In base layout 14 that path reads 0.62, 0.69,
+0.63, 0.42, 0.45 and 0.36 ns, 3.17 ns in all, three segments over their share
+and the total within it (runs/signoff_base_9.rst; layout 13 read 3.11 ns).
 
 A tap serves at most 100 sinks within 200 um (width plus height). Leaf
 clusters hold at most 24 sinks within 80 um. A clkbuf_16 reaches the 150 ps
