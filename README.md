@@ -137,8 +137,8 @@ placement a rung.
 lock,design,bench,mutants,coverage`, synthesis, the flow through global placement with its gate
 check, the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early
 checks on the placed layout. `.ci/run` calls it, and from a clean clone with an empty HOME it took
-6.5 minutes at commit cfda6b4 with a sign-off run beside it, and 6 minutes at commit faf43ab
-alone on the machine.
+4.2 minutes at commit 703506d alone on the machine, and 6.5 minutes at commit cfda6b4 with a
+sign-off run beside it.
 
 `make signoff` synthesizes and builds the base layout with its routed ECO on sign-off's
 extraction, builds the narrow outline's ECO on that layout, and runs every check of `signoff run`
