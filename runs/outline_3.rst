@@ -106,7 +106,7 @@ the base outline's record and supply points:
   the column x of the pin, and sign-off read a side-area ratio of 4,759 against 400. Both
   repeaters are the flow's own, from its repair after global routing, and not the routed ECO's:
   the same antenna reading of the flow's ``6_final.def`` before the ECO, with the same views
-  and the OpenROAD build that sign-off runs, names the same net (a diagnosis run by hand, whose
+  and the OpenROAD build that sign-off runs, names the same net (a diagnosis outside the flow, whose
   commands are below). The router's own check, in the flow and in the ECO, reads that net at
   1,310 against 3,313: it sums the gates on the net (the pin's 0.06 um2 and the repeater's
   input) and credits the repeater's diffusion below the met4, where sign-off's reading counted
