@@ -630,6 +630,17 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - -
      - -
      - release_1_2.rst
+   * - narrow ECO on base layout 14, first start
+     - e249bbb
+     - none: the outline stage stopped on the south met5 supply pin of VDD, which ends 60 um
+       inside the strip; commit 9dfc91a cuts it at the new core edge
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff_narrow_5.rst
    * - narrow ECO on base layout 14, first build, full sign-off with ``--record``
      - 9dfc91a
      - full sign-off, SIGNOFF OPEN (die goal); own clock tree FAILS at ss_100C_1v60 (3.236 ns,
@@ -683,4 +694,15 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 at placement
      - 0 (sign-off)
      - 853,261, 854,648
+     - release_1_2.rst
+   * - clean clone of 6147496, ``make signoff`` (stopped)
+     - 6147496
+     - none: stopped in global routing a minute after its start, since the narrow build it would
+       reach was being replaced (df582b5)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - release_1_2.rst

@@ -82,6 +82,11 @@ Both outlines fail the release bars on the die goal alone.
 Clean-checkout ``make signoff``
 -------------------------------
 
+A first clean clone, of commit 6147496, started ``make signoff`` at 18:18 UTC and was stopped
+a minute later, in its global routing, when the own clock check of the first narrow build failed
+(runs/signoff_narrow_5.rst): its narrow half would have built the layout that commit df582b5
+replaced. It left no result.
+
 A fresh clone of commit c1a5fdc under ``/var/cache``, with an empty build folder, only
 ``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and ``TMPDIR`` set and an empty HOME, ran ``make
 signoff`` to its end (19:21 to 21:06 UTC, 1 h 45 min; beside the narrow run with the release
