@@ -174,8 +174,9 @@ arrived from the APB side (see Resets), and while group g's input FIFO is full. 
 pages (see Storage and drops), or when group g has reached a bunch 32 slots ahead of the oldest
 slot not yet freed. A slot is freed once the last
 read of its pages has been issued, before its frame leaves. While ``frame_ready`` is 0 the
-readout still takes up to 8 complete bunches out of the store ahead of their frames, so a group
-gets at least 32 and at most 40 bunches ahead of the oldest frame not yet sent.
+readout still takes up to 9 complete bunches out of the store ahead of their frames, so a group
+gets through at least 32 and at most 41 bunches, counting the oldest bunch whose frame is not yet
+sent.
 
 A disabled group (its bit of ``GROUP_ENABLE`` is 0) has ``cg_ready[g]`` at 1 outside reset, from
 the edge after the core's copy of ``GROUP_ENABLE`` changes. Every word that it sends, and every
@@ -205,15 +206,19 @@ cycles or more after it finds the group at the next slot, provided that neither 
 the block behind others. A group at a slot not yet opened does not time out.
 
 A word that reaches a slot not yet opened is discarded and counted when its bunch is not newer
-than the youngest bunch in flight. A group that is enabled, or that leaves a core reset, starts
+than the youngest bunch in flight. With no bunch in flight, any word opens a slot, so the rest of a
+bunch whose frame has left goes out as a second frame of that bunch ID, with the other enabled
+groups' missing bits set. A group that is enabled, or that leaves a core reset, starts
 at the next slot not yet opened. Until its first word matches or opens a slot, it opens no slot
 while another enabled group is active, but it holds back the slot at its position, so a newer word
-closes that slot as missing. The bunches that a group passed while it was disabled therefore carry
-its missing bit, and its words of older bunches are discarded.
+closes that slot as missing. The bunches from its starting slot on that its first word closes as
+newer therefore carry its missing bit, and its words of older bunches are discarded.
 
 A bunch is complete when every enabled group has closed its slot. A group that is disabled while
-a bunch waits for it leaves that bunch once all the words that it had already taken have been
-stored, so the bunch completes without it.
+a bunch waits for it leaves that bunch, so the bunch completes without it. Hits that have left its
+FIFO for a write lane are stored. Words still in its FIFO, its head buffer included, are discarded
+and counted, so each word that it sent before the disable reached the core is either stored once
+or discarded.
 
 A bunch that takes the first word of a group since a core reset, or since the group was
 enabled, is flagged ``partial`` in its header, because the group may have sent hits of it
@@ -316,7 +321,7 @@ header of a new frame.
      - number of hit codes in the payload, 0 to 4096
    * - 24:17
      - ``missing``
-     - bit g: group g closed this bunch as missing
+     - bit g: enabled group g closed this bunch as missing (0 for a disabled group)
    * - 16
      - ``truncated``
      - at least one hit of the bunch was dropped at the truncation limit
@@ -375,8 +380,8 @@ Registers
 
 The APB slave follows the AMBA APB protocol (APB3 with ``pready`` and ``pslverr``). Addresses
 are byte addresses of 32-bit registers. Reads and writes to registers on the APB side complete in
-the first access cycle. A read of a counter waits (``pready`` 0) until a snapshot of the counter
-has crossed from the core clock, which takes at most 12 ``pclk`` cycles.
+the first access cycle. A read of a counter waits until a snapshot of the counter has crossed
+from the core clock, and ``pready`` stays 0 for at most 12 ``pclk`` cycles of the access phase.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +455,9 @@ complete with ``pslverr`` 1, change nothing, and read 0. ``paddr[1:0]`` is not r
 
 ``GROUP_ENABLE`` and ``TRUNC_LIMIT`` are copied into the core clock domain after each write, and
 the core acts on the copy. ``STATUS`` bit 1 is 1 from the write until the copy has arrived, which
-takes at most 8 ``pclk`` cycles plus 4 ``clk`` cycles. Two writes in quick succession both land in
+takes at most 8 ``pclk`` cycles plus 4 ``clk`` cycles. After a core reset that dropped an update,
+bit 1 falls at most 12 ``pclk`` cycles plus 8 ``clk`` cycles after ``rst_n`` rises, or 8 ``pclk``
+plus 4 ``clk`` cycles after a later write. Two writes in quick succession both land in
 the registers, and the core receives the last value, perhaps without the one between.
 
 Bunch counter
@@ -487,6 +494,9 @@ APB reset alone (``presetn``)
   are 0, so an access that starts then waits until the block leaves reset. The registers return
   to their reset values, and once the reset ends those values are sent to the core. The core goes
   on with its copy until they arrive.
+Both resets
+  When both resets overlap, ``cg_ready`` returns at most 10 ``pclk`` cycles plus 8 ``clk`` cycles
+  after the later of ``rst_n`` and ``presetn`` rises.
 
 Where requests meet
 -------------------
@@ -506,7 +516,8 @@ Where requests meet
    * - a hit and then an EOB marker of one group
      - the hit is counted in its bunch before the EOB marker closes the slot
    * - a group disabled after it has taken hits
-     - the hits already taken are stored and sent; words still in its FIFO are discarded
+     - hits that have left its FIFO for a write lane are stored and sent; words still in its FIFO,
+       its head buffer included, are discarded and counted
    * - an APB write during a core reset
      - lands in the register and reaches the core after the reset
    * - a configuration update in flight at a core reset

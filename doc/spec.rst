@@ -167,9 +167,10 @@ hits swap lanes when that puts each on its bunch's lagging half. When both bunch
 lane, the bunch that lags further takes it, and lane 0's bunch on a tie. A single lag bit is not
 enough for this, because a bunch that always meets another lagging on its own lane drifts apart
 without bound, so each entry keeps the margin between its halves. The halves of a bunch then differ
-by at most two words, so a bunch of n hits occupies ceil((n + 2) / 32) pages at most, and the
-store holds at least 128 x 32 - 2 x 32 = 4,032 hits for the 32 bunches in flight in the worst case
-of each bunch's last page half used.
+by at most two words, so a bunch of n hits occupies ceil((n + 2) / 32) pages at most. The last page
+of a bunch can hold a single word, so a bunch that holds p pages can hold as few as 32 (p - 1) hits
+(one word of one half on its last page). With 32 bunches in flight the store therefore holds at
+least 128 x 32 - 32 x 32 = 3,072 hits before the first overflow.
 
 The allocator keeps the count of free pages beside the map, up by the page that the sequencer
 returns and down by the pages taken in each cycle. Hits wait while fewer than four pages are free

@@ -98,8 +98,8 @@ Each frame must be the next expected bunch, with these checks:
 A page shortage is possible only in the phases of a run that may fill the store, and there only
 in cycles in which the bunches not yet sent could need more than the 128 pages, at
 ``ceil((n + 2) / 32)`` pages for ``n`` stored hits, and a bunch that the block may not yet have
-freed is incomplete. The block may have freed up to 8 bunches after the next frame expected, and
-a bunch counts as incomplete until 40 cycles after its last close at the ports, because the join
+freed is incomplete. The block may have freed up to 9 bunches, the next frame expected included,
+and a bunch counts as incomplete until 40 cycles after its last close at the ports, because the join
 sees its EOB markers only after the hits ahead of them in the FIFOs. Every bunch not yet sent in
 such a cycle is checked as one that may lose hits to overflow. Elsewhere hits wait for pages, so
 their bunches are checked exactly.
@@ -275,7 +275,8 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
      - ``+test=capacity``
      - Groups 0 and 1 fill the store with two bunches at two hits a cycle, then one hit at a time
        until ``HITS_OVERFLOW`` becomes 1. ``HITS_STORED`` at that point must be at least
-       128 x 32 - 2 x 32 = 4,032, because each bunch may leave at most one page partly used.
+       128 x 32 - 2 x 32 = 4,032, because each of the two bunches can leave at most 32 words of
+       its pages unused.
        Then groups 0 to 2 take turns to send 64 bunches of 100 to 160 hits with gaps, so that
        three bunches of several pages store at once and meet on the lanes in changing pairs.
        Every one of these frames is checked exactly.
@@ -382,8 +383,8 @@ The ``backlog`` run first failed against an earlier text of the Interface docume
 bounded a group at 32 bunches ahead of the oldest bunch not yet sent. The block counts the window
 from the oldest slot not yet freed, as the specification plans, and its readout takes small
 complete bunches out of the store ahead of their frames, so a group stood 37 bunches ahead with
-the output stopped. The document now states the read-ahead (at most 8 bunches), and the run checks
-32 to 40.
+the output stopped. The document now states the read-ahead (at most 9 bunches), and the run, with
+40 bunches queued, checks 32 to 40.
 
 The short core resets of the ``apb_reset`` run first failed against RTL that passed the core
 reset to ``pclk`` through a synchronizer of the reset alone. Two reads of ``HITS_STORED`` across
@@ -423,7 +424,7 @@ The link stall and the phase at 25% of the ``backlog`` run failed on the RTL bef
 wait for pages, with ``HITS_OVERFLOW`` at 336 after the stall and at 1,106 after the phase at
 25%. Without those two counter checks, the frame check failed on a bunch that kept 62 of its 256
 hits. The bunches of eight hits passed then as well, because the slot window stops the groups
-with at most 40 such bunches, one page each, in the store. The store now waits with 3,978 hits
+with at most 41 such bunches, one page each, in the store. The store now waits with 3,978 hits
 stored, where it held 4,128 before and dropped the rest.
 
 The twelve runs take about 6 s together in the open simulator (after a build of about 60 s)
@@ -567,8 +568,8 @@ What is not checked
   a group silent at an opened slot for 2,049 cycles.
 - The upper end of the timeout window, other than once in the ``lost_eob`` run. Elsewhere the
   model only closes a slot 3,137 edges after the group's last word.
-- Words of a disabled group that were still in its FIFO: they may be counted in
-  ``WORDS_DISCARDED`` or not, since the Interface document does not say.
+- Which words of a disabled group were still in its FIFO at the disable. The ports do not show
+  it, so ``WORDS_DISCARDED`` is checked as a range.
 - ``STATUS`` right after an event. Bit 0 may read 0 for a few ``pclk`` cycles after ``rst_n``
   falls, and bit 1 may read 1 for a few cycles after ``cg_ready`` has risen, because both cross
   a synchronizer. The testbench waits four ``pclk`` cycles for bit 0 and up to 8 ``pclk`` and
@@ -577,14 +578,14 @@ What is not checked
   show it, so only coverage tells (see Coverage and mutants).
 - The store capacity while the halves of a bunch stand far apart. A half that runs ahead takes
   pages whose other half stays empty until the lagging half catches up, so fewer hits than the
-  4,032 of the ``capacity`` run may fit before the first overflow.
+  3,072 of the specification (section Page store) may fit before the first overflow.
 - A synchronizer stage that resolves a cycle late. The simulators settle every stage at its
   edge, so the short core resets of the ``apb_reset`` run cover the phases of a pulse against
   ``pclk`` but not metastability. The specification counts that cycle outside the bound on
   ``cg_ready``.
 - The number of hits that the store holds when hits start to wait. The ``backlog`` run reports
   it as ``store_hits_at_wait`` but checks no limit, since the specification gives none. At
-  3,978 it lies below the 4,032 that the ``capacity`` run requires before the first overflow.
+  3,978 it lies above the 3,072 hits that the store is sure to hold before the first overflow.
 - A second core reset that comes within about 100 ns of the APB side seeing the first one's
   lost-configuration level fall. The core can then clear the second level on the first
   acknowledge, and the APB side may miss it. Reasoning says that the toggle parity comes back

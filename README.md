@@ -46,7 +46,7 @@ they were declared.
 | input rate | at least 2.0 hits a cycle | 2.005 | bench run `workload` |
 | output rate | at least 1.0 word a cycle | 1.000 | bench run `workload` |
 | latency, last EOB in to header out | at most 11 cycles | 9 | bench run `latency` |
-| store capacity before the first overflow | at least 4,032 hits | 4,096; hits wait with 3,978 stored behind a complete bunch | bench runs `capacity`, `backlog` |
+| store capacity before the first overflow | at least 3,072 hits | 4,096 with two bunches in flight; hits wait with 3,978 stored behind a complete bunch | bench runs `capacity`, `backlog` |
 | mutants caught, overall and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 | coverage, lines and branches | at least 90% each | 99.9%, 99.4% | sign-off `coverage` |
 | synthesized cells | at most 70,000 | 55,240 at FIFO depth 4 | sign-off `size`, doc/spec.rst |
