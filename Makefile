@@ -76,4 +76,4 @@ own-checks:
 	echo "own checks: all PASS"
 
 # What CI runs on every landing
-ci: tools-check ci-signoff place check-floorplan equivalence-placed early
+ci: tools-check ci-signoff bench place check-floorplan equivalence-placed early

@@ -6,7 +6,7 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 12.5
 
 BENCH_RUNS = workload latency random core_reset apb_reset enable lost_eob \
-	one_page capacity backlog equal_address truncation
+	one_page capacity backlog equal_address truncation apb_reset_first silent_group small_frames
 BENCH_SOURCES = tb/evb_tb_pkg.sv tb/evb_tb.sv
 BENCH_DATA = tests/cases/lost_eob.hex tests/cases/model_frames.hex
 
@@ -26,6 +26,11 @@ define bench_verdict
 	{ grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1); }
 endef
 
+# Register block alone, with its crossings forced to resolve late
+BENCH_CDC_SOURCES = tb/evb_apb_cdc_tb.sv
+BENCH_CDC_DIR = $(BENCH_DIR)/cdc
+BENCH_CDC_BINARY = $(BENCH_CDC_DIR)/Vevb_apb_cdc_tb
+
 $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL_LIST) $(BENCH_RTL)
 	@test -n "$(PDK_ROOT)" || { echo "bench: PDK_ROOT is not set" >&2; exit 1; }
 	@test -n "$(BENCH_RTL)" || { echo "bench: $(BENCH_RTL_LIST) lists no sources" >&2; exit 1; }
@@ -36,17 +41,30 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL_LIST) $(BENCH_RTL)
 	  $(BENCH_RTL) $(BENCH_SOURCES) -Mdir $(BENCH_DIR)/verilator > $(BENCH_DIR)/build.log 2>&1 || \
 	  { grep -E '%Error' $(BENCH_DIR)/build.log | head -n 20; echo "bench: build failed" >&2; exit 1; }
 
+$(BENCH_CDC_BINARY): $(BENCH_CDC_SOURCES) $(BENCH_RTL_LIST) $(BENCH_RTL)
+	@test -n "$(BENCH_RTL)" || { echo "bench: $(BENCH_RTL_LIST) lists no sources" >&2; exit 1; }
+	@mkdir -p $(BENCH_CDC_DIR)
+	@echo "bench: building the register crossing testbench, log in $(BENCH_CDC_DIR)/build.log"
+	@verilator --binary --timing -j $(BENCH_THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module evb_apb_cdc_tb $(BENCH_MODEL_DEFINES) $(BENCH_MODELS) \
+	  $(BENCH_RTL) $(BENCH_CDC_SOURCES) -Mdir $(BENCH_CDC_DIR) > $(BENCH_CDC_DIR)/build.log 2>&1 || \
+	  { grep -E '%Error' $(BENCH_CDC_DIR)/build.log | head -n 20; echo "bench: build failed" >&2; exit 1; }
+
 # All runs, one after the other, with their verdicts and figures
 .PHONY: bench
-bench: $(BENCH_BINARY) $(BENCH_DATA)
+bench: $(BENCH_BINARY) $(BENCH_CDC_BINARY) $(BENCH_DATA)
 	@failed=0; start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) apb_cdc; do \
 	  log=$(BENCH_DIR)/$$run.log; \
 	  t0=$$(date +%s.%N); \
-	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if [ $$run = apb_cdc ]; then \
+	    $(BENCH_CDC_BINARY) > $$log 2>&1; \
+	  else \
+	    $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  fi; \
 	  t1=$$(date +%s.%N); \
 	  if $(call bench_verdict,$$log); then verdict=PASS; else verdict=FAIL; failed=1; fi; \
-	  printf 'bench: %-14s %s %5.1f s  %s\n' $$run $$verdict $$(echo "$$t1 - $$t0" | bc) \
+	  printf 'bench: %-15s %s %5.1f s  %s\n' $$run $$verdict $$(echo "$$t1 - $$t0" | bc) \
 	    "$$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | paste -sd ',' | sed 's/,/, /g')"; \
 	  if [ $$verdict = FAIL ]; then grep -m 1 'BENCH FAIL' $$log || tail -n 5 $$log; fi; \
 	done; \

@@ -126,6 +126,7 @@ module evb_tb;
   bit [7:0] transferred = 8'd0;
   bit [7:0] follow = 8'd0;
   longint   words_sent[8];
+  longint   last_word_edge[8];
 
   function automatic void send(int group, int gap, bit [31:0] word);
     item_t item;
@@ -365,9 +366,10 @@ module evb_tb;
                    at_edge - start));
     record.missing[group] = 1;
     record_close(record, group, start + QUIET_FIRST_CLOSE);
+
+    // The group's last word stays its edge, so the next slot counts from the later
+    // of that word and the next slot's own opening, not from this close.
     pointer[group]++;
-    quiet_low[group] = start + QUIET_FIRST_CLOSE - 2;
-    quiet_high[group] = at_edge;
   endfunction
 
   // Close the slots whose groups have surely timed out by this edge
@@ -393,6 +395,7 @@ module evb_tb;
     bunch = int'(word[30:19]);
     key = key_of(group, word);
     words_sent[group]++;
+    last_word_edge[group] = at_edge;
     if (!eob) begin
       hits_in++;
       if (first_hit_edge < 0)
@@ -600,8 +603,10 @@ module evb_tb;
       record.missing_any = 1;
       record.bx_unknown = 1;
     end
+    // With no bunch in flight, a group stands at the first slot of the new epoch and
+    // times out there once another group opens it. Otherwise its first word finds it.
     for (int g = 0; g < 8; g++) begin
-      pointer[g] = -1;
+      pointer[g] = affected.size() == 0 ? recs.size() : -1;
       join_state[g] = 1;
     end
     reset_opening = affected.size() != 0;
@@ -703,6 +708,9 @@ module evb_tb;
   longint gap_window_words = 0;
   longint gap_samples = 0;
   real    words_per_cycle = 0.0;
+
+  longint near_codes = 0;
+  longint far_codes = 0;
 
   int     kept_checked = 0;
   int     latency_max = -1;
@@ -834,6 +842,12 @@ module evb_tb;
     record.received = 1;
     record.count_seen = count;
     record.partial_seen = partial;
+    record.missing_seen = missing;
+    foreach (decoder.near[i])
+      if (decoder.near[i])
+        near_codes++;
+      else
+        far_codes++;
 
     partial_wanted = expect_partial(record);
     if (partial_wanted >= 0 && partial != partial_wanted)
@@ -3180,6 +3194,380 @@ module evb_tb;
     finish_test();
   endtask
 
+  // APB accesses right after an APB reset
+  // The APB side leaves reset two pclk edges after presetn rises. The accesses below
+  // start their setup phase in the pclk cycle that follows that edge.
+  localparam int BOTH_RESETS_PCLK = 10;
+
+  // Hold presetn low for three pclk cycles and return at the edge that releases the APB side
+  task automatic apb_reset_short();
+    apb_reset_assert();
+    repeat (2) @(posedge pclk);
+    apb_reset_release();
+    repeat (2) @(posedge pclk);
+  endtask
+
+  // STATUS reads 1 in every read while the core is in reset, the first one included
+  task automatic status_after_apb_reset(input string when);
+    bit [31:0] value;
+    bit        error;
+    int        cycles;
+
+    apb_reset_short();
+    for (int i = 0; i < 6; i++) begin
+      apb_access(0, REG_STATUS, 32'd0, value, error, cycles);
+      if (error || value != 32'h0000_0001 || cycles != 1)
+        fail($sformatf("%s: STATUS read %0d after the APB reset%s returns %08h with pslverr %0d after %0d access cycles, but rst_n is 0, so it must read 00000001",
+                       when, i + 1, i == 0 ? ", setup phase in the first pclk cycle after the release," : "", value,
+                       error, cycles));
+    end
+    note($sformatf("%s: STATUS reads 00000001 from the first pclk cycle after the APB reset", when));
+  endtask
+
+  // Release the core and wait for cg_ready within the bound of overlapping resets
+  task automatic core_release_after_both(input string when);
+    realtime released;
+    realtime bound;
+    realtime waited;
+
+    bound = BOTH_RESETS_PCLK * pclk_period_ns + RECOVERY_CLK * period_ns;
+    core_reset_release();
+    released = $realtime;
+    while (cg_ready !== 8'hFF) begin
+      @(negedge clk);
+      if ($realtime - released > bound + period_ns)
+        fail($sformatf("%s: cg_ready is %b %0.1f ns after rst_n rose, the bound is %0d pclk and %0d clk cycles",
+                       when, cg_ready, $realtime - released, BOTH_RESETS_PCLK, RECOVERY_CLK));
+    end
+    waited = $realtime - released;
+    config_settled = 1;
+    note($sformatf("%s: cg_ready back %0.1f ns after rst_n rose", when, waited));
+    wait_status_idle();
+  endtask
+
+  function automatic void mixed_bunches(Random rng, int bunches, int low, int high);
+    int bunch;
+    for (int b = 0; b < bunches; b++) begin
+      bunch = take_bunch(rng.range(1, 4));
+      for (int g = 0; g < 8; g++) begin
+        mixed_hits(rng, g, bunch, rng.range(low, high), 0);
+        send(g, 0, eob_word(bunch));
+      end
+    end
+  endfunction
+
+  // A counter read in the first pclk cycle after an APB reset returns its own counter
+  task automatic counter_after_apb_reset(input bit [11:0] address, input longint expected, input string earlier);
+    bit [31:0] value;
+    bit        error;
+    int        cycles;
+
+    apb_reset_short();
+    apb_access(0, address, 32'd0, value, error, cycles);
+    note($sformatf("counter %03h read in the first pclk cycle after the APB reset: %0d, pslverr %0d, %0d access cycles",
+                   address, value, error, cycles));
+    if (error || value != 32'(expected) || cycles > 12)
+      fail($sformatf("counter %03h, read in the first pclk cycle after the APB reset, returns %0d with pslverr %0d after %0d access cycles; it holds %0d (%s)",
+                     address, value, error, cycles, expected, earlier));
+  endtask
+
+  task automatic run_apb_reset_first();
+    Random     rng = new(64'd1111);
+    bit [31:0] value;
+    bit [31:0] status;
+    bit        error;
+    int        cycles;
+    int        bunch;
+    realtime   written;
+
+    // both resets at power-up, the APB side released while the core stays in reset
+    @(posedge clk);
+    #2;
+    rst_n = 1'b0;
+    status_after_apb_reset("power-up");
+    apb_write(REG_GROUP_ENABLE, 32'h0000_00FF);
+    apb_write(REG_TRUNC_LIMIT, 6);
+    apb_expect(REG_TRUNC_LIMIT, 32'h0000_0006);
+    apb_expect(REG_STATUS, 32'h0000_0003);
+    core_release_after_both("power-up");
+
+    // the limit written during the core reset holds
+    set_ready(1);
+    next_bunch_id = rng.below(4096);
+    mixed_bunches(rng, 6, 0, 4);
+    wait_groups(8'hFF);
+    wait_frames();
+    check_counters();
+
+    // APB reset inside a core reset in mid-run
+    core_reset_assert();
+    repeat (4) @(posedge pclk);
+    status_after_apb_reset("core reset in mid-run");
+    apb_expect(REG_GROUP_ENABLE, 32'h0000_00FF);
+    apb_expect(REG_TRUNC_LIMIT, 32'h0000_1000);
+    core_release_after_both("core reset in mid-run");
+
+    // one counter read after traffic, then another counter in the first cycle after an APB reset
+    mixed_bunches(rng, 6, 1, 5);
+    wait_groups(8'hFF);
+    wait_frames();
+    apb_read(REG_HITS_STORED, value);
+    if (value != 32'(ep_hits))
+      fail($sformatf("HITS_STORED is %0d, the frames hold %0d hits", value, ep_hits));
+    if (ep_frames == ep_hits)
+      fail("traffic gives as many frames as hits, so the counters cannot be told apart");
+    counter_after_apb_reset(REG_FRAMES_SENT, ep_frames, $sformatf("HITS_STORED, read before the reset, returned %0d", value));
+
+    // a write in the first cycle after an APB reset reaches the core
+    apb_reset_short();
+    written = $realtime;
+    apb_write(REG_GROUP_ENABLE, 32'h0000_007F);
+    apb_read(REG_STATUS, status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("STATUS reads %08h right after a write in the first pclk cycle after the APB reset", status));
+    while (status[1]) begin
+      if ($realtime - written > 8 * pclk_period_ns + 4 * period_ns + pclk_period_ns)
+        fail("STATUS bit 1 stays 1 longer than 8 pclk and 4 clk cycles after a write in the first pclk cycle after the APB reset");
+      apb_read(REG_STATUS, status);
+    end
+    repeat (4) @(negedge clk);
+    enable_idle(shadow_enable);
+    model_follow_shadow();
+    note($sformatf("GROUP_ENABLE 7F written in the first pclk cycle after the APB reset, STATUS bit 1 fell %0.1f ns later",
+                   $realtime - written));
+
+    // group 7 alone sends a bunch, which the core must discard
+    bunch = take_bunch(1);
+    for (int i = 0; i < 3; i++)
+      send(7, 0, hit_word(bunch, 20 * i, 7, i));
+    send(7, 0, eob_word(bunch));
+    wait_groups(8'h80);
+    wait_cycles(20);
+    apb_read(REG_WORDS_DISCARDED, value);
+    if (ep_discard_min != ep_discard_max || value != 32'(ep_discard_min))
+      fail($sformatf("WORDS_DISCARDED is %0d after four words of group 7, expected %0d: GROUP_ENABLE 7F, written in the first pclk cycle after the APB reset, has not reached the core",
+                     value, ep_discard_min));
+    for (int g = 0; g < 7; g++) begin
+      mixed_hits(rng, g, bunch, rng.range(1, 4), 0);
+      send(g, 0, eob_word(bunch));
+    end
+    wait_groups(8'hFF);
+    wait_frames();
+
+    // the APB reset gives the core GROUP_ENABLE FF again
+    if (ep_hits == longint'(value))
+      fail("traffic gives as many hits as discarded words, so the counters cannot be told apart");
+    counter_after_apb_reset(REG_HITS_STORED, ep_hits, $sformatf("WORDS_DISCARDED, read before the reset, returned %0d", value));
+    repeat (12) @(posedge pclk);
+    repeat (6) @(posedge clk);
+    enable_idle(shadow_enable);
+    model_follow_shadow();
+    mixed_bunches(rng, 4, 0, 3);
+    finish_test();
+  endtask
+
+  // A silent group
+  // Group 7 is enabled and sends nothing while the others send ten bunches within
+  // some 100 cycles. Each slot closes at most 3,072 cycles after its opening word,
+  // and the small frames queued ahead of it and the latency take the rest of the margin.
+  localparam int SILENT_MARGIN = 100;
+
+  task automatic run_silent_group();
+    Random     rng = new(64'd1212);
+    int        first;
+    int        bunch;
+    int        older;
+    int        newer;
+    int        at;
+    longint    deadline;
+    longint    last;
+    longint    taken;
+    bit [31:0] missing;
+
+    start_up(8'hFF, 4096);
+    set_ready(1);
+    next_bunch_id = 700;
+
+    // ten bunches from groups 0 to 6
+    first = recs.size();
+    for (int b = 0; b < 10; b++) begin
+      bunch = take_bunch(1);
+      for (int g = 0; g < 7; g++) begin
+        for (int i = rng.below(4); i > 0; i--)
+          send(g, 0, hit_word(bunch, rng.below(512), rng.below(64), rng.below(16)));
+        send(g, 0, eob_word(bunch));
+      end
+    end
+    wait_groups(8'h7F);
+    if (recs.size() != first + 10)
+      fail($sformatf("%0d bunches opened, not 10", recs.size() - first));
+    note($sformatf("ten bunches opened at edges %0d to %0d, their last words taken by edge %0d, group 7 silent",
+                   recs[first].first_edge, recs[first + 9].first_edge, cycle));
+
+    // every header leaves within the margin after its slot's opening word
+    for (int i = first; i < first + 10; i++) begin
+      deadline = recs[i].first_edge + QUIET_CLOSED - 1 + SILENT_MARGIN;
+      while (recs[i].header_edge == 0 && cycle <= deadline + 1)
+        @(negedge clk);
+      if (recs[i].header_edge == 0 || recs[i].header_edge + 1 > deadline)
+        fail($sformatf("header of bunch %0d has not left by edge %0d, %0d cycles after its opening word at edge %0d; silent group 7 must close the slot at most 3,072 cycles after that word",
+                       recs[i].id, deadline, deadline - recs[i].first_edge, recs[i].first_edge));
+      note($sformatf("header of bunch %0d leaves at edge %0d, %0d cycles after its opening word", recs[i].id,
+                     recs[i].header_edge + 1, recs[i].header_edge + 1 - recs[i].first_edge));
+    end
+    wait_frames();
+    for (int i = first; i < first + 10; i++)
+      if (!recs[i].received || recs[i].missing_seen != 8'h80)
+        fail($sformatf("bunch %0d: missing field %02h, expected 80", recs[i].id, recs[i].missing_seen));
+
+    // group 7 sends a bunch late, and its next bunch within 2,049 cycles of that
+    older = take_bunch(1);
+    newer = take_bunch(1);
+    for (int g = 0; g < 7; g++) begin
+      for (int i = rng.below(4); i > 0; i--)
+        send(g, 0, hit_word(older, rng.below(512), rng.below(64), rng.below(16)));
+      send(g, 0, eob_word(older));
+      for (int i = rng.below(4); i > 0; i--)
+        send(g, 0, hit_word(newer, rng.below(512), rng.below(64), rng.below(16)));
+      send(g, 0, eob_word(newer));
+    end
+    wait_groups(8'h7F);
+    at = find_record(newer);
+    if (at >= recs.size())
+      fail($sformatf("bunch %0d did not open", newer));
+    while (cycle < recs[at].first_edge + 1500)
+      @(negedge clk);
+    send(7, 0, hit_word(older, 400, 40, 3));
+    send(7, 0, hit_word(older, 403, 42, 4));
+    send(7, 0, eob_word(older));
+    wait_groups(8'h80);
+    last = last_word_edge[7];
+    note($sformatf("group 7 takes bunch %0d up to edge %0d, %0d cycles after bunch %0d opened", older, last,
+                   last - recs[at].first_edge, newer));
+    while (cycle < last + 1900)
+      @(negedge clk);
+    send(7, 0, hit_word(newer, 100, 50, 5));
+    send(7, 0, eob_word(newer));
+    wait_groups(8'h80);
+    taken = -1;
+    foreach (recs[at].sent[i])
+      if (recs[at].sent[i][21:19] == 7)
+        taken = recs[at].sent_edge[i];
+    if (taken < 0 || taken - last > QUIET_OPEN)
+      fail($sformatf("the hit of group 7 in bunch %0d is taken %0d cycles after its last word, not within %0d",
+                     newer, taken - last, QUIET_OPEN));
+    note($sformatf("group 7 sends its hit of bunch %0d %0d cycles after its last word of bunch %0d", newer,
+                   taken - last, older));
+    wait_groups(8'hFF);
+    wait_frames();
+    for (int k = 0; k < 2; k++) begin
+      int index = find_record(k == 0 ? older : newer);
+      if (index >= recs.size() || !recs[index].received)
+        fail($sformatf("bunch %0d was not sent", k == 0 ? older : newer));
+      if (recs[index].missing_seen != 8'h00 || recs[index].count_seen != recs[index].sent.size())
+        fail($sformatf("bunch %0d: missing field %02h and %0d of %0d hits; group 7 sent each word within 2,049 cycles of the later of its last word and the opening word",
+                       recs[index].id, recs[index].missing_seen, recs[index].count_seen, recs[index].sent.size()));
+    end
+
+    // one missing slot for each of the ten bunches
+    apb_read(REG_MISSING_EOB, missing);
+    note($sformatf("MISSING_EOB %0d", missing));
+    if (missing != 10)
+      fail($sformatf("MISSING_EOB is %0d, group 7 closed 10 slots as missing", missing));
+    check_counters();
+    finish_test();
+  endtask
+
+  // Small frames back to back
+  // Complete bunches wait while frame_ready is 0, then the link takes one word in
+  // every cycle from the first header to the last word of the last frame.
+  task automatic drain_backlog(input int first, input string figure);
+    longint span;
+    for (int i = first; i < recs.size(); i++)
+      if (!record_complete(recs[i]))
+        fail($sformatf("bunch %0d is not complete before frame_ready rises", recs[i].id));
+    gap_window_last = recs.size() - 1;
+    gap_window_first_edge = -1;
+    gap_window_words = 0;
+    gap_window = 1;
+    set_ready(1);
+    wait_frames();
+    if (gap_window)
+      fail("the last frame of the backlog did not arrive");
+    span = gap_window_last_edge - gap_window_first_edge + 1;
+    note($sformatf("%0d frames of %0d words in cycles %0d to %0d", recs.size() - first, gap_window_words,
+                   gap_window_first_edge, gap_window_last_edge));
+    $display("FIGURE %s %0d words in %0d cycles", figure, gap_window_words, span);
+    if (gap_window_words != span)
+      fail($sformatf("%0d frame words take %0d cycles", gap_window_words, span));
+  endtask
+
+  task automatic run_small_frames();
+    Random  rng = new(64'd1313);
+    int     first;
+    int     bunch;
+    int     group;
+    int     count;
+    bit     placed[8];
+    int     row[8];
+    int     column[8];
+    longint near_before;
+    longint far_before;
+
+    start_up(8'hFF, 4096);
+    set_ready(0);
+    next_bunch_id = 2000;
+
+    // sixteen frames of two words, two far codes each
+    first = recs.size();
+    for (int b = 0; b < 16; b++) begin
+      bunch = take_bunch(1);
+      send(0, 0, hit_word(bunch, 10, 5, b % 16));
+      send(0, 0, hit_word(bunch, 50, 5, (b + 5) % 16));
+      eob_all(8'hFF, bunch);
+    end
+    wait_groups(8'hFF);
+    wait_cycles(300);
+    drain_backlog(first, "two_word_frames");
+    if (gap_window_words != 32)
+      fail($sformatf("sixteen bunches of two far codes give %0d words, not 32", gap_window_words));
+
+    // random frames of 0 to 12 hits with near and far codes
+    set_ready(0);
+    first = recs.size();
+    near_before = near_codes;
+    far_before = far_codes;
+    for (int b = 0; b < 32; b++) begin
+      bunch = take_bunch(rng.range(1, 3));
+      count = rng.range(0, 12);
+      foreach (placed[g])
+        placed[g] = 0;
+      for (int i = 0; i < count; i++) begin
+        group = rng.below(8);
+        if (placed[group] && rng.chance(50)) begin
+          row[group] = row[group] + rng.range(-5, 5);
+          column[group] = column[group] + rng.range(-5, 5);
+          row[group] = row[group] < 0 ? 0 : (row[group] > 511 ? 511 : row[group]);
+          column[group] = column[group] < 0 ? 0 : (column[group] > 63 ? 63 : column[group]);
+        end else begin
+          row[group] = rng.below(512);
+          column[group] = rng.below(64);
+        end
+        placed[group] = 1;
+        send(group, 0, hit_word(bunch, row[group], column[group], rng.below(16)));
+      end
+      eob_all(8'hFF, bunch);
+    end
+    wait_groups(8'hFF);
+    wait_cycles(300);
+    drain_backlog(first, "random_frames");
+    note($sformatf("the random frames hold %0d near and %0d far codes", near_codes - near_before,
+                   far_codes - far_before));
+    if (near_codes == near_before || far_codes == far_before)
+      fail("the random frames lack near or far codes");
+    finish_test();
+  endtask
+
   // Decoder self-test on frames that the reference model encoded
   task automatic run_decoder();
     int at;
@@ -3230,8 +3618,9 @@ module evb_tb;
   // Run selection
 
   int    selected_run = -1;
-  string test_names[13] = '{"workload", "latency", "random", "core_reset", "apb_reset", "enable", "lost_eob",
-                            "one_page", "capacity", "backlog", "equal_address", "truncation", "decoder"};
+  string test_names[16] = '{"workload", "latency", "random", "core_reset", "apb_reset", "enable", "lost_eob",
+                            "one_page", "capacity", "backlog", "equal_address", "truncation", "decoder",
+                            "apb_reset_first", "silent_group", "small_frames"};
 
   initial begin : main
     int  test_index = -1;
@@ -3260,6 +3649,7 @@ module evb_tb;
     for (int g = 0; g < 8; g++) begin
       pointer[g] = -1;
       words_sent[g] = 0;
+      last_word_edge[g] = 0;
       quiet_low[g] = 0;
       quiet_high[g] = 0;
       join_state[g] = 1;
@@ -3295,5 +3685,8 @@ module evb_tb;
   initial begin wait (selected_run == 10); run_equal_address(); end
   initial begin wait (selected_run == 11); run_truncation();    end
   initial begin wait (selected_run == 12); run_decoder();       end
+  initial begin wait (selected_run == 13); run_apb_reset_first(); end
+  initial begin wait (selected_run == 14); run_silent_group();  end
+  initial begin wait (selected_run == 15); run_small_frames();  end
 
 endmodule

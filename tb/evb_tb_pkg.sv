@@ -135,6 +135,7 @@ package evb_tb_pkg;
     bit          received;
     int          count_seen;
     bit          partial_seen;
+    bit [7:0]    missing_seen;
 
     function new(int bunch, int position, longint at_edge);
       id = bunch;
@@ -164,6 +165,7 @@ package evb_tb_pkg;
       received = 0;
       count_seen = 0;
       partial_seen = 0;
+      missing_seen = 8'd0;
     endfunction
 
     function void add_hit(hit_key_t key, longint at_edge);
