@@ -67,34 +67,45 @@ module evb_apb_regs (
     reg  [31:0] snapshot;
 
     // Crossings into the APB side
+    // These follow the core through an APB reset, because the APB side reads them
+    // in the first cycle after that reset, and a cleared copy would show an idle
+    // core or an acknowledge that the core never gave.
     wire        cfg_lost_apb;
     wire        cfg_ack_apb;
     wire        cfg_loaded_apb;
     wire        read_ack_apb;
     wire [31:0] snapshot_apb;
 
-    evb_sync u_sync_cfg_lost (
+    evb_sync #(
+        .CLEAR (0)
+    ) u_sync_cfg_lost (
         .clk   (pclk),
         .rst_n (prst_n),
         .d     (cfg_lost),
         .q     (cfg_lost_apb)
     );
 
-    evb_sync u_sync_cfg_ack (
+    evb_sync #(
+        .CLEAR (0)
+    ) u_sync_cfg_ack (
         .clk   (pclk),
         .rst_n (prst_n),
         .d     (cfg_ack),
         .q     (cfg_ack_apb)
     );
 
-    evb_sync u_sync_cfg_loaded (
+    evb_sync #(
+        .CLEAR (0)
+    ) u_sync_cfg_loaded (
         .clk   (pclk),
         .rst_n (prst_n),
         .d     (core_loaded),
         .q     (cfg_loaded_apb)
     );
 
-    evb_sync u_sync_read_ack (
+    evb_sync #(
+        .CLEAR (0)
+    ) u_sync_read_ack (
         .clk   (pclk),
         .rst_n (prst_n),
         .d     (read_ack),
@@ -102,7 +113,8 @@ module evb_apb_regs (
     );
 
     evb_sync #(
-        .WIDTH (32)
+        .WIDTH (32),
+        .CLEAR (0)
     ) u_sync_snapshot (
         .clk   (pclk),
         .rst_n (prst_n),
@@ -173,6 +185,7 @@ module evb_apb_regs (
     wire [12:0] limit_next = write_limit ? pwdata[12:0] : trunc_limit;
     wire        cfg_flight = (cfg_request != cfg_ack_apb);
     wire        read_idle = (read_request == read_ack_apb);
+    wire        read_toggle = !cfg_lost_apb && read_launch && read_idle;
 
     // Report a written value until the core has it
     // STATUS bit 1 follows writes only, not the updates that a reset starts,
@@ -217,7 +230,6 @@ module evb_apb_regs (
             read_data <= 32'd0;
             ready <= 1'b0;
             error <= 1'b0;
-            read_request <= 1'b0;
             read_launch <= 1'b0;
             read_wait <= 1'b0;
             read_select <= 3'd0;
@@ -248,7 +260,6 @@ module evb_apb_regs (
             // arrives. A request cleared for a core reset may still have its
             // acknowledge on the way, so a new one waits until the two agree.
             if (cfg_lost_apb) begin
-                read_request <= 1'b0;
                 read_launch <= 1'b0;
                 if (read_wait) begin
                     read_wait <= 1'b0;
@@ -256,8 +267,7 @@ module evb_apb_regs (
                     error <= 1'b1;
                     read_data <= 32'd0;
                 end
-            end else if (read_launch && read_idle) begin
-                read_request <= !read_request;
+            end else if (read_toggle) begin
                 read_launch <= 1'b0;
             end else if (read_wait && read_idle) begin
                 read_wait <= 1'b0;
@@ -265,6 +275,27 @@ module evb_apb_regs (
                 error <= 1'b0;
                 read_data <= snapshot_apb;
             end
+        end
+    end
+
+    // Toggle the requests
+    // The requests keep their values through an APB reset, because the core may
+    // still be answering them, and only the lost level clears them. A request
+    // cleared by the APB reset alone could meet an acknowledge still on its way
+    // and be taken as answered.
+    always @(posedge pclk) begin
+        if (cfg_lost_apb) begin
+            read_request <= 1'b0;
+        end else if (read_toggle) begin
+            read_request <= !read_request;
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (cfg_lost_apb) begin
+            cfg_request <= 1'b0;
+        end else if (cfg_launch) begin
+            cfg_request <= !cfg_request;
         end
     end
 
@@ -285,19 +316,16 @@ module evb_apb_regs (
     // dropped and the whole configuration is marked for sending.
     always @(posedge pclk or negedge prst_n) begin
         if (!prst_n) begin
-            cfg_request <= 1'b0;
             cfg_launch <= 1'b0;
             cfg_pending <= 1'b1;
             cfg_dirty <= 1'b0;
             cfg_carry <= 1'b0;
         end else if (cfg_lost_apb) begin
-            cfg_request <= 1'b0;
             cfg_launch <= 1'b0;
             cfg_pending <= 1'b1;
             cfg_dirty <= cfg_dirty || cfg_carry || cfg_write;
             cfg_carry <= 1'b0;
         end else if (cfg_launch) begin
-            cfg_request <= !cfg_request;
             cfg_launch <= 1'b0;
             if (cfg_write) begin
                 cfg_pending <= 1'b1;
@@ -341,24 +369,38 @@ module evb_apb_regs (
     end
 
     // Load the core copy
-    // The acknowledge lags the loaded flag by two cycles to keep their order
-    // across the crossing. Requests are ignored while the configuration is
-    // marked lost, because a toggle left from before the reset would load
-    // stale held data.
+    // Requests are ignored while the configuration is marked lost, because a
+    // toggle left from before the reset would load stale held data.
+    wire        cfg_take = !cfg_lost && (cfg_request_core != cfg_seen);
+    wire        lost_clear = cfg_lost && lost_ack_core;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg_seen <= 1'b0;
-            cfg_ack_delay <= 1'b0;
-            cfg_ack <= 1'b0;
             core_enable <= ENABLE_RESET;
             core_limit <= LIMIT_RESET;
             core_loaded <= 1'b0;
+        end else if (cfg_take) begin
+            core_enable <= hold_core[20:13];
+            core_limit <= hold_core[12:0];
+            core_loaded <= 1'b1;
+        end
+    end
+
+    // Acknowledge an update
+    // The acknowledge lags the loaded flag by two cycles to keep their order
+    // across the crossing. It has no reset and is cleared only with the lost
+    // level, once the APB side has seen that level and cleared its request. A
+    // core reset therefore changes no crossing but the lost level, and the APB
+    // side cannot take a cleared acknowledge for an answer before it sees the
+    // level, however the two synchronizers resolve.
+    always @(posedge clk) begin
+        if (lost_clear) begin
+            cfg_seen <= 1'b0;
+            cfg_ack_delay <= 1'b0;
+            cfg_ack <= 1'b0;
         end else begin
-            if (!cfg_lost && cfg_request_core != cfg_seen) begin
+            if (cfg_take) begin
                 cfg_seen <= cfg_request_core;
-                core_enable <= hold_core[20:13];
-                core_limit <= hold_core[12:0];
-                core_loaded <= 1'b1;
             end
             cfg_ack_delay <= cfg_seen;
             cfg_ack <= cfg_ack_delay;
@@ -434,11 +476,11 @@ module evb_apb_regs (
     // Acknowledge a snapshot
     // The acknowledge lags the snapshot by two cycles, so that the data settles
     // at the APB side first. Requests wait while the configuration is marked
-    // lost, as above.
+    // lost, and the acknowledge is cleared with the level, as above.
     wire        read_take = !cfg_lost && (read_request_core != read_seen);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (lost_clear) begin
             read_seen <= 1'b0;
             read_ack_delay <= 1'b0;
             read_ack <= 1'b0;

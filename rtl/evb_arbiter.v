@@ -142,6 +142,8 @@ module evb_arbiter (
     reg  [383:0] bunch_ids;
     reg  [255:0] missing;
     reg  [31:0]  partial;
+    reg          table_write;
+    reg  [4:0]   table_slot;
 
     // Group positions: the slot of the next word, and the bunch ID its words are compared with.
     // A group that was inactive in the last cycle stands at the open pointer, whatever its
@@ -200,18 +202,26 @@ module evb_arbiter (
         end
     endgenerate
 
-    // Close the opened slot of a group that has had no word for three steps of a
-    // free-running prescaler, 2,049 to 3,072 cycles. Every input is a flop, so the
-    // close reaches the position update no later than a word's compare.
+    // Close the opened slot of a group once three steps of a free-running
+    // prescaler, 2,049 to 3,072 cycles, have passed both since the group's last
+    // word and since the slot was opened. The group's count goes on when it
+    // leaves a slot by the timeout, and each slot keeps its own age, so that a
+    // silent group closes slots opened long ago one after the other instead of
+    // waiting the full time at each. Every input is a flop, so the close reaches
+    // the position update no later than a word's compare.
     reg  [9:0]   prescale;
     reg          step;
     reg  [15:0]  quiet;
+    reg  [63:0]  age;
+    reg  [7:0]   aged_two;
+    reg  [7:0]   aged_three;
+    reg  [7:0]   moved;
     reg  [7:0]   expire;
     wire [7:0]   idle = group_active & ~at_open & ~head_valid;
 
     always @* begin
         for (i = 0; i < 8; i = i + 1) begin
-            expire[i] = idle[i] & step & quiet[2 * i + 1];
+            expire[i] = idle[i] & quiet[2 * i + 1] & (quiet[2 * i] | step) & (aged_three[i] | (aged_two[i] & step)) & ~moved[i];
         end
     end
 
@@ -224,12 +234,34 @@ module evb_arbiter (
             prescale <= prescale + 10'd1;
             step <= &prescale;
             for (i = 0; i < 8; i = i + 1) begin
-                if (!idle[i] || expire[i]) begin
+                if (!idle[i]) begin
                     quiet[2 * i +: 2] <= 2'd0;
-                end else if (step) begin
+                end else if (step && quiet[2 * i +: 2] != 2'd3) begin
                     quiet[2 * i +: 2] <= quiet[2 * i +: 2] + 2'd1;
                 end
             end
+        end
+    end
+
+    // Age each slot from its table write, in steps up to three
+    reg  [63:0]  age_next;
+
+    always @* begin
+        for (entry = 0; entry < 32; entry = entry + 1) begin
+            age_next[2 * entry +: 2] = age[2 * entry +: 2];
+            if (table_write && table_slot == entry[4:0]) begin
+                age_next[2 * entry +: 2] = 2'd0;
+            end else if (step && age[2 * entry +: 2] != 2'd3) begin
+                age_next[2 * entry +: 2] = age[2 * entry +: 2] + 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            age <= 64'd0;
+        end else begin
+            age <= age_next;
         end
     end
 
@@ -359,8 +391,6 @@ module evb_arbiter (
     reg  [39:0]  ahead_next;
 
     // Write the slot table a cycle after the opening, and read around the late write
-    reg          table_write;
-    reg  [4:0]   table_slot;
     reg  [11:0]  table_id;
 
     always @* begin
@@ -392,6 +422,30 @@ module evb_arbiter (
             open_pointer <= open_next;
             position <= position_next;
             at_open <= at_open_next;
+        end
+    end
+
+    // Read the age of each group's slot a cycle ahead, because the read does not fit in
+    // front of the position update. The copy holds for the slot where the group stands
+    // now, so a group that moves waits a cycle before its next close. A slot opened in
+    // this cycle reads 0, as its table write comes next.
+    reg  [1:0]   age_ahead;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aged_two <= 8'd0;
+            aged_three <= 8'd0;
+            moved <= 8'd0;
+        end else begin
+            for (i = 0; i < 8; i = i + 1) begin
+                age_ahead = age_next[2 * place[6 * i +: 5] +: 2];
+                if (opening && open_pointer[4:0] == place[6 * i +: 5]) begin
+                    age_ahead = 2'd0;
+                end
+                aged_two[i] <= age_ahead[1];
+                aged_three[i] <= &age_ahead;
+                moved[i] <= advance[i];
+            end
         end
     end
 

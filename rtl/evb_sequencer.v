@@ -46,7 +46,7 @@ module evb_sequencer (
     output wire [3:0]   count_check
 );
 
-    localparam [3:0] QUEUE_ITEMS = 4'd8;
+    localparam [3:0] QUEUE_BEATS = 4'd8;
 
     integer i;
     integer h;
@@ -110,7 +110,7 @@ module evb_sequencer (
         end
     endgenerate
 
-    wire [1:0]   items = {1'b0, beat_count[0] != 3'd0} + {1'b0, beat_count[1] != 3'd0};
+    wire         has_hits = (beat_count[0] != 3'd0) | (beat_count[1] != 3'd0);
     wire [4:0]   beat_end = base + 5'd4;
     wire         page_done = (words[0] <= beat_end) & (words[1] <= beat_end);
     wire         bunch_done = page_done & (page == walk_last);
@@ -118,9 +118,7 @@ module evb_sequencer (
 
     // Read from the cycle after the start; the link read uses the page register. The
     // queue room is compared with constants, so that no adder lies in front of the issue.
-    wire         room_one = (reserved <= QUEUE_ITEMS - 4'd1);
-    wire         room_two = (reserved <= QUEUE_ITEMS - 4'd2);
-    wire         room = items[1] ? room_two : (items[0] ? room_one : (reserved <= QUEUE_ITEMS));
+    wire         room = ~has_hits | (reserved <= QUEUE_BEATS - 4'd1);
     wire         issue = walking & room;
     wire         finish = busy & (~walk_has_page | (issue & bunch_done));
 
@@ -275,25 +273,36 @@ module evb_sequencer (
         end
     end
 
-    // Queue items as {last, count, hits}
-    reg  [91:0]  queue [0:7];
+    // Queue each beat with hits as {last, count, hits}, its two halves packed
+    // together, so that the stream can cut transfers of four hits across items
+    reg  [180:0] queue [0:7];
     reg  [2:0]   queue_write;
     reg  [2:0]   queue_read;
     reg  [3:0]   queue_count;
+    reg  [175:0] beat_hits;
 
-    wire         arrive0 = tag_valid[2] & (tag_count0[2] != 3'd0);
-    wire         arrive1 = tag_valid[2] & (tag_count1[2] != 3'd0);
-    wire [91:0]  item0 = {tag_last[2][0], tag_count0[2], item_hits[0]};
-    wire [91:0]  item1 = {tag_last[2][1], tag_count1[2], item_hits[1]};
+    wire [2:0]   arrive_count0 = tag_count0[2];
+    wire [2:0]   arrive_count1 = tag_count1[2];
+    wire [3:0]   arrive_count = {1'b0, arrive_count0} + {1'b0, arrive_count1};
+    wire         arrive = tag_valid[2] & (arrive_count != 4'd0);
+
+    always @* begin
+        for (i = 0; i < 8; i = i + 1) begin
+            beat_hits[22 * i +: 22] = 22'd0;
+            if (i < arrive_count0) begin
+                beat_hits[22 * i +: 22] = item_hits[0][22 * (i % 4) +: 22];
+            end
+            for (j = 0; j < 4; j = j + 1) begin
+                if (i == arrive_count0 + j) begin
+                    beat_hits[22 * i +: 22] = item_hits[1][22 * j +: 22];
+                end
+            end
+        end
+    end
 
     always @(posedge clk) begin
-        if (arrive0) begin
-            queue[queue_write] <= item0;
-        end
-        if (arrive0 & arrive1) begin
-            queue[queue_write + 3'd1] <= item1;
-        end else if (arrive1) begin
-            queue[queue_write] <= item1;
+        if (arrive) begin
+            queue[queue_write] <= {|tag_last[2], arrive_count, beat_hits};
         end
     end
 
@@ -309,21 +318,64 @@ module evb_sequencer (
         end
     end
 
-    // Send a header, then the frame's items up to the one marked last
+    // Cut the queued hits into transfers of four
+    // Every transfer but a frame's last carries four hits, so that it codes to at
+    // least 64 bits and the compressor emits a word in every cycle. A window of
+    // four reaches at most into the next beat, because every beat but a frame's
+    // last holds four hits or more.
+    reg  [2:0]   offset;
+    wire [180:0] queue_head = queue[queue_read];
+    wire [180:0] queue_next = queue[queue_read + 3'd1];
+    wire         head_last = queue_head[180];
+    wire [3:0]   head_count = queue_head[179:176];
+    wire         next_last = queue_next[180];
+    wire [3:0]   next_count = queue_next[179:176];
+    wire [3:0]   remain = head_count - {1'b0, offset};
+    wire [3:0]   missing_hits = 4'd4 - remain;
+    wire         head_present = (queue_count != 4'd0);
+    wire         next_present = (queue_count >= 4'd2);
+    wire         from_head = (remain >= 4'd4) | head_last;
+    wire         whole_next = (next_count <= missing_hits);
+    wire         window_ready = head_present & (from_head | next_present);
+    wire         window_last = from_head ? (head_last & (remain <= 4'd4)) : (whole_next & next_last);
+    wire [2:0]   window_count = from_head ? ((remain >= 4'd4) ? 3'd4 : remain[2:0]) :
+                                (whole_next ? remain[2:0] + next_count[2:0] : 3'd4);
+    wire [1:0]   window_pop = from_head ? {1'b0, remain <= 4'd4} : (whole_next ? 2'd2 : 2'd1);
+    wire [2:0]   offset_next = from_head ? ((remain <= 4'd4) ? 3'd0 : offset + 3'd4) :
+                               (whole_next ? 3'd0 : missing_hits[2:0]);
+    reg  [87:0]  window_hits;
+    reg  [3:0]   place;
+    reg  [1:0]   next_place;
+
+    always @* begin
+        for (h = 0; h < 4; h = h + 1) begin
+            place = {1'b0, offset} + h[3:0];
+            next_place = place[1:0] - head_count[1:0];
+            window_hits[22 * h +: 22] = 22'd0;
+            if (h < window_count) begin
+                if (place < head_count) begin
+                    window_hits[22 * h +: 22] = queue_head[22 * place[2:0] +: 22];
+                end else begin
+                    window_hits[22 * h +: 22] = queue_next[22 * next_place +: 22];
+                end
+            end
+        end
+    end
+
+    // Send a header, then the frame's transfers up to the one marked last
     reg          header_phase;
     reg          header_waiting;
-    reg          queue_waiting;
     wire [48:0]  header_head = headers[header_read];
-    wire [91:0]  queue_head = queue[queue_read];
-    wire         stream_valid = header_phase ? header_waiting : queue_waiting;
+    wire         stream_valid = header_phase ? header_waiting : window_ready;
     reg          out_valid;
     wire         out_free = ~out_valid | seq_ready;
     wire         transfer = stream_valid & out_free;
     wire         take_header = transfer & header_phase;
     wire         take_item = transfer & ~header_phase;
-    wire         frame_end = header_phase ? header_head[48] : queue_head[91];
+    wire [1:0]   pop_count = take_item ? window_pop : 2'd0;
+    wire         frame_end = header_phase ? header_head[48] : window_last;
     wire [2:0]   header_count_next = header_count + {2'd0, start} - {2'd0, take_header};
-    wire [3:0]   queue_count_next = queue_count + {3'd0, arrive0} + {3'd0, arrive1} - {3'd0, take_item};
+    wire [3:0]   queue_count_next = queue_count + {3'd0, arrive} - {2'd0, pop_count};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -333,9 +385,9 @@ module evb_sequencer (
             header_write <= 2'd0;
             header_read <= 2'd0;
             queue_count <= 4'd0;
-            queue_waiting <= 1'b0;
             queue_write <= 3'd0;
             queue_read <= 3'd0;
+            offset <= 3'd0;
             reserved <= 4'd0;
         end else begin
             if (transfer) begin
@@ -346,23 +398,25 @@ module evb_sequencer (
             header_write <= header_write + {1'b0, start};
             header_read <= header_read + {1'b0, take_header};
             queue_count <= queue_count_next;
-            queue_waiting <= (queue_count_next != 4'd0);
-            queue_write <= queue_write + {2'd0, arrive0} + {2'd0, arrive1};
-            queue_read <= queue_read + {2'd0, take_item};
-            reserved <= reserved + (issue ? {2'd0, items} : 4'd0) - {3'd0, take_item};
+            queue_write <= queue_write + {2'd0, arrive};
+            queue_read <= queue_read + {1'b0, pop_count};
+            if (take_item) begin
+                offset <= offset_next;
+            end
+            reserved <= reserved + {3'd0, issue & has_hits} - {2'd0, pop_count};
         end
     end
 
     // Choose the base of each hit's code ahead of the register: one-hot, either the
-    // previous hit of its group (bits 7:0) or the latest earlier hit of this item with
-    // the same group (bits 10:8)
+    // previous hit of its group (bits 7:0) or the latest earlier hit of this transfer
+    // with the same group (bits 10:8)
     reg  [43:0]  base_select;
 
     always @* begin
         for (h = 0; h < 4; h = h + 1) begin
-            base_select[11 * h +: 11] = {3'd0, 8'd1 << queue_head[22 * h + 19 +: 3]};
+            base_select[11 * h +: 11] = {3'd0, 8'd1 << window_hits[22 * h + 19 +: 3]};
             for (j = 0; j < h; j = j + 1) begin
-                if (queue_head[22 * j + 19 +: 3] == queue_head[22 * h + 19 +: 3]) begin
+                if (window_hits[22 * j + 19 +: 3] == window_hits[22 * h + 19 +: 3]) begin
                     base_select[11 * h +: 11] = 11'd256 << j;
                 end
             end
@@ -391,8 +445,8 @@ module evb_sequencer (
         if (out_free) begin
             out_header <= header_phase;
             out_last <= frame_end;
-            out_count <= queue_head[90:88];
-            out_payload <= header_phase ? {40'd0, header_head[47:0]} : queue_head[87:0];
+            out_count <= window_count;
+            out_payload <= header_phase ? {40'd0, header_head[47:0]} : window_hits;
             out_base <= base_select;
         end
     end
