@@ -6,7 +6,7 @@ periphery below the end-of-column logic of the pixel matrix, beside the link blo
 words from the eight column groups, stores them in SRAM pages by bunch, and sends each bunch to
 the link block as one frame of 64-bit words once every enabled column group has closed it. It is
 built in sky130 (sky130_fd_sc_hd) at 80 MHz, twice the bunch-crossing rate, with eight
-sky130_sram_2kbyte_1rw1r_32x512_8 macros and 55,240 standard cells at a FIFO depth of 4, as one
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and 59,788 standard cells at a FIFO depth of 4, as one
 flat level named ``evb``.
 
 What you see at the ports and registers is stated in the interface document (doc/interface.rst).
@@ -29,7 +29,7 @@ Data flow
    * - ``evb_arbiter``
      - head buffers, bunch-ID compare, 8:2 round robin over heads that hold hits, two lane buses,
        timeout of idle groups, missing and partial flags
-     - head buffers, slot IDs, rotate pointer, idle counters, flag tables
+     - head buffers, slot IDs, rotate pointer, idle counters, slot ages, flag tables
    * - ``evb_alloc``
      - bunch table, page link table, free-page map, lane choice, two writes a cycle, truncation
      - 32 entries, 128 x 7 link flops, 128 map flops; each entry's control and page fields clock
@@ -41,8 +41,9 @@ Data flow
      - wrapper of one macro, port 0 writes, port 1 reads, read-data capture
      - macro, capture flops
    * - ``evb_sequencer``
-     - walks the oldest complete bunch, reads eight words a beat, frees pages and slots
-     - hit queue
+     - walks the oldest complete bunch, reads eight words a beat, frees pages and slots, cuts the
+       hits into transfers of four
+     - beat queue
    * - ``evb_compressor``
      - near/far coding, packing of up to four hits a cycle into 62-bit words, header, CRC-16,
        word type
@@ -61,8 +62,8 @@ crossing check find them by module.
 Size
 ----
 
-At ``FIFO_DEPTH`` = 4 the synthesized netlist holds 55,240 standard cells with 518,059 um2, besides
-the eight macros (2.276 mm2). Of these cells 9,659 are flops and 112 are clock gates, 64 in the
+At ``FIFO_DEPTH`` = 4 the synthesized netlist holds 59,788 standard cells with 558,195 um2, besides
+the eight macros (2.276 mm2). Of these cells 10,461 are flops and 112 are clock gates, 64 in the
 allocator and six in each FIFO. A register or clock gate belongs to the unit in its instance name.
 A cell without a name of its own belongs to the unit whose registers its output cone reaches first,
 so a FIFO's read multiplexer counts with the arbiter's head buffers that it feeds, and the output
@@ -77,64 +78,64 @@ register at the west edge is counted apart from the compressor.
      - area (um2)
      - share of area
    * - ``evb_alloc``
-     - 27,990
+     - 27,941
      - 3,953
-     - 243,455
-     - 47.0%
+     - 242,192
+     - 43.4%
    * - ``evb_arbiter``
-     - 9,551
-     - 1,679
-     - 85,907
-     - 16.6%
+     - 10,454
+     - 1,767
+     - 94,129
+     - 16.9%
    * - ``evb_sequencer``
-     - 8,304
-     - 1,248
-     - 80,074
-     - 15.5%
+     - 11,937
+     - 1,962
+     - 112,907
+     - 20.2%
    * - ``evb_compressor`` without the output register
-     - 5,136
+     - 5,128
      - 622
-     - 46,278
-     - 8.9%
-   * - ``evb_ingress`` (8), 142 to 145 cells each
-     - 1,154
+     - 46,199
+     - 8.3%
+   * - ``evb_ingress`` (8), 141 to 146 cells each
+     - 1,149
      - 848
-     - 20,252
-     - 3.9%
+     - 20,243
+     - 3.6%
    * - ``evb_apb_regs``
-     - 1,416
+     - 1,449
      - 518
-     - 19,003
-     - 3.7%
+     - 18,726
+     - 3.4%
    * - ``evb_join``
-     - 1,141
+     - 1,140
      - 452
-     - 14,630
-     - 2.8%
+     - 15,017
+     - 2.7%
    * - ``evb_page_ram`` (8), capture flops and memory controls
      - 274
      - 256
-     - 5,195
-     - 1.0%
+     - 5,192
+     - 0.9%
    * - output register
-     - 206
+     - 238
      - 65
-     - 2,556
+     - 2,818
      - 0.5%
    * - ``evb_bunch_counter``
      - 51
      - 13
-     - 532
-     - 0.1%
+     - 522
+     - 0.09%
    * - ``evb_reset_sync`` (2), the ``hold_hits`` register with its logic, scan output ties
-     - 17
+     - 27
      - 5
-     - 176
-     - 0.03%
+     - 250
+     - 0.04%
    * - total
-     - 55,240
-     - 9,659
-     - 518,059
+     - 59,788
+     - 10,461
+     - 558,195
      - 100%
 
 The layout flow adds scan twins, buffers, the clock tree and taps to these cells, so the routed
@@ -211,15 +212,20 @@ slot not yet freed, counted from the freed slot and not from the oldest unread o
 sequencer still walks the entry of the slot it reads.
 
 A group that stands at an opened slot with an empty head buffer closes it as missing, as a newer
-word would, once it has been idle for three steps of a free-running prescaler of 1,024 cycles.
-The FIFO sends a word to an empty head buffer in the next cycle, so an empty buffer means an
-empty FIFO within the prescaler's resolution. Each group has a 2-bit count of steps, and the
-close is formed from flops alone (enable copy, open flag, head valid, prescaler step and count),
-so it enters the position update beside the compare of a word without lengthening it. The
-``MISSING_EOB`` increments are summed from the registered missing marks, a cycle later. The
-window of 2,049 to 3,072 cycles keeps the close clear of gaps inside a bunch and ahead of the next
-trigger when bunch IDs lie more than half the range apart (4,098 cycles at the least). The
-timeout adds 27 flops.
+word would, once three steps of a free-running prescaler of 1,024 cycles have passed both since
+its last word and since the slot was opened. The FIFO sends a word to an empty head buffer in the
+next cycle, so an empty buffer means an empty FIFO within the prescaler's resolution. Each group
+has a 2-bit count of steps, cleared while it holds a word or stands at a slot not yet opened, and
+each slot a 2-bit age, cleared by its table write. A group that closes a slot by the timeout keeps
+its count, so a silent group closes every later slot as soon as that slot's age allows, at most
+3,072 cycles after its opening word, and not 3,072 cycles after the slot before it. The age of a
+group's slot is read a cycle ahead into two flops per group, and a group waits one cycle after
+each move, so the close is formed from flops alone (enable copy, open flag, head valid, prescaler
+step, count and age copy) and enters the position update beside the compare of a word without
+lengthening it. The ``MISSING_EOB`` increments are summed from the registered missing marks, a
+cycle later. The window of 2,049 to 3,072 cycles keeps the close clear of gaps inside a bunch and
+ahead of the next trigger when bunch IDs lie more than half the range apart (4,098 cycles at the
+least). The timeout adds 115 flops.
 
 Beside the missing masks the arbiter keeps a partial bit for each slot. It is cleared when the
 slot opens, and set a cycle after a group in its joining state (after a core reset or its enable)
@@ -244,7 +250,14 @@ eight hits a beat and four beats a page. Read data appears after the falling edg
 ``dout1`` is captured by flops beside it on the next rising edge and moves on in the following
 cycle. A page is freed at the edge after its last beat is issued, and the slot at the edge after
 the issue of its last page's last beat.
-The next complete bunch is read ahead into the hit queue while the current frame drains.
+The next complete bunch is read ahead into the beat queue while the current frame drains.
+
+The queue holds eight beats, each with its two halves packed into up to eight hits, and the
+stream to the compressor cuts them into transfers of four hits, reaching into the next beat where
+a beat's rest is shorter. Every beat but a frame's last holds four hits or more, because a half
+runs short only on its own last beat, so a transfer never needs a third beat. Every transfer but
+a frame's last therefore codes to at least 64 bits (four near codes), and the packer emits a word
+in every cycle while a frame drains, however few hits a beat holds.
 
 The first read of a bunch reaches the macros after its last write. A write reaches the macro pins
 two edges after the allocator decides it, and a read at least three edges after the join sees the
@@ -352,6 +365,16 @@ with ``pslverr``, and raises its acknowledge one cycle after the requests read 0
 leaves the lost state with both toggles at rest. Once the level has fallen, the APB side sends
 the whole configuration. A new counter read waits until its acknowledge agrees with the cleared
 request. The level and its acknowledge each cross through an ``evb_sync``, six flops in all.
+
+Each synchronizer is cleared by the reset of its own side, except the five on the APB side that
+carry the core's state: the lost level, both acknowledges, the loaded flag and the snapshot. These
+have no reset and follow the core through an APB reset, and the two request toggles keep their
+values through it and are cleared only by the lost level. In the first cycle after an APB reset
+the APB side therefore reads the core as it is, and its requests agree with the acknowledges on
+their way back. On the core side the two acknowledges are not cleared by the core reset but
+together with the lost level, once the APB side has acknowledged it. A core reset thus changes
+no crossing but the lost level, and the APB side cannot take a cleared acknowledge for an answer
+before it sees the level, in whatever order the synchronizers resolve.
 
 .. list-table:: ``rst_n`` rising to ``cg_ready`` at 1, worst case
    :header-rows: 1
