@@ -168,8 +168,10 @@ proc clock_wire {items origin} {
 # Halve a list of items {x y ...} across its longer side until each part
 # holds at most count items and needs at most the given wire from the origin,
 # or from its own middle when no origin is given. A part is never halved
-# below the least count.
-proc clock_split {items count wire {origin ""} {least 1}} {
+# below the least count, but a part that still needs more wire is cut at
+# the widest gap along its longer side when that gap is at least the given
+# gap, whatever the count on either side.
+proc clock_split {items count wire {origin ""} {least 1} {gap 0}} {
     set done {}
     if {[llength $items] == 0} {
         return $done
@@ -178,14 +180,34 @@ proc clock_split {items count wire {origin ""} {least 1}} {
     while {[llength $pending] > 0} {
         set part [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        if {[llength $part] < 2 * $least || ([llength $part] <= $count && [clock_wire $part $origin] <= $wire)} {
+        if {[llength $part] <= $count && [clock_wire $part $origin] <= $wire} {
             lappend done $part
             continue
         }
         set xs [lmap item $part {lindex $item 0}]
         set ys [lmap item $part {lindex $item 1}]
         set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $part]
+        set index [expr {$wide ? 0 : 1}]
+        set sorted [lsort -real -index $index $part]
+
+        # Find the widest gap between neighbours along the longer side
+        set cut 0
+        set widest 0.0
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set step [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+            if {$step > $widest} {
+                set widest $step
+                set cut $i
+            }
+        }
+        if {$gap > 0 && $widest >= $gap} {
+            lappend pending [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
+            continue
+        }
+        if {[llength $part] < 2 * $least} {
+            lappend done $part
+            continue
+        }
         set half [expr {[llength $sorted] / 2}]
         lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
     }
@@ -297,6 +319,7 @@ set tap_span [clock_setting EVB_CLOCK_TAP_SPAN 200]
 set tap_min [clock_setting EVB_CLOCK_TAP_MIN 40]
 set gate_span [clock_setting EVB_CLOCK_GATE_SPAN 200]
 set gate_least [clock_setting EVB_CLOCK_GATE_LEAST 8]
+set gate_gap [clock_setting EVB_CLOCK_GATE_GAP 200]
 set fanout [clock_setting EVB_CLOCK_FANOUT 8]
 set net_load [clock_setting EVB_CLOCK_LOAD 270]
 set ::clock_pin_cap [clock_setting EVB_CLOCK_PIN_CAP 7.5]
@@ -362,7 +385,7 @@ foreach iterm $sinks {
 
     # Copy the gate for each group of its registers but the first, and stand
     # each gate at the middle of its group
-    set parts [clock_split $loads $tap_sinks $gate_span "" $gate_least]
+    set parts [clock_split $loads $tap_sinks $gate_span "" $gate_least $gate_gap]
     foreach part $parts {
         set gate $inst
         set clock_input $iterm
