@@ -586,7 +586,10 @@ control fields (hit count, margin and flags) and one for its page fields (chain
 pointers, tails and fills), and the registers of either can still spread over
 the column. The layout therefore copies a gate for each group of its registers
 within 200 um (at least 8 registers a group), and each copy stands among its
-group. With one gate an entry, base layout 12 held about 160 copies.
+group. Registers that lie 200 um or more from the rest along the group's longer
+side form a group of their own however few they are, because a group of fewer
+than 16 that straddles such a gap needs a leaf tree of three or four levels.
+With one gate an entry, base layout 12 held about 160 copies.
 
 Gated branches are balanced against free ones, and the memory clock pins
 against the flops, after the leaves are built. Delay buffers
