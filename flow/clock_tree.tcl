@@ -314,11 +314,11 @@ proc clock_drive {inst inputs} {
 # Settings
 set master [[ord::get_db] findMaster [clock_setting EVB_CLOCK_TREE_CELL sky130_fd_sc_hd__clkbuf_16]]
 set hop [clock_setting EVB_CLOCK_HOP 1000]
-set tap_sinks [clock_setting EVB_CLOCK_TAP_SINKS 100]
+set tap_sinks [clock_setting EVB_CLOCK_TAP_SINKS 96]
 set tap_span [clock_setting EVB_CLOCK_TAP_SPAN 200]
 set tap_min [clock_setting EVB_CLOCK_TAP_MIN 40]
 set gate_span [clock_setting EVB_CLOCK_GATE_SPAN 200]
-set gate_least [clock_setting EVB_CLOCK_GATE_LEAST 8]
+set gate_least [clock_setting EVB_CLOCK_GATE_LEAST 4]
 set gate_gap [clock_setting EVB_CLOCK_GATE_GAP 200]
 set fanout [clock_setting EVB_CLOCK_FANOUT 8]
 set net_load [clock_setting EVB_CLOCK_LOAD 270]
