@@ -572,8 +572,10 @@ lie on the farthest sink's path. In base layout 14 that path reads 0.62, 0.69,
 0.63, 0.42, 0.45 and 0.36 ns, 3.17 ns in all, three segments over their share
 and the total within it (runs/signoff_base_9.rst; layout 13 read 3.11 ns).
 
-A tap serves at most 100 sinks within 200 um (width plus height). Leaf
-clusters hold at most 24 sinks within 80 um. A clkbuf_16 reaches the 150 ps
+A tap serves at most 96 sinks within 200 um (width plus height), so that it
+drives at most four leaf clusters, and leaf clusters hold at most 24 sinks
+within 80 um. With a fifth cluster the tree builder puts two more buffer levels
+between the tap and its leaves, which costs about 0.3 ns. A clkbuf_16 reaches the 150 ps
 clock slew at the typical corner with about 130 fF, and 24 clock pins of about
 2 fF with some 300 um of leaf wire load it with about 100 fF, which leaves a
 quarter of the slew for the routed wires.
@@ -585,10 +587,11 @@ gate cannot drive its flops directly. An allocator entry has one gate for its
 control fields (hit count, margin and flags) and one for its page fields (chain
 pointers, tails and fills), and the registers of either can still spread over
 the column. The layout therefore copies a gate for each group of its registers
-within 200 um (at least 8 registers a group), and each copy stands among its
+within 200 um (at least 4 registers a group), and each copy stands among its
 group. Registers that lie 200 um or more from the rest along the group's longer
-side form a group of their own however few they are, because a group of fewer
-than 16 that straddles such a gap needs a leaf tree of three or four levels.
+side form a group of their own however few they are. A group that straddles
+such a gap, or one of 8 to 15 registers spread over more than 200 um, needs a
+leaf tree of two to four levels under its gate.
 With one gate an entry, base layout 12 held about 160 copies.
 
 Gated branches are balanced against free ones, and the memory clock pins
