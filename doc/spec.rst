@@ -188,7 +188,7 @@ of them, so the flag lies one multiplexer behind the pages taken.
 
 While hits wait, up to four pages stay free and the last pages of the bunches in flight are partly
 used, so the store holds fewer hits than at an overflow. The link stall of the backlog run waits
-with 3,978 hits stored. The capacity before the first overflow does not change, because an
+with 4,032 hits stored. The capacity before the first overflow does not change, because an
 overflow needs an incomplete oldest bunch, and no hit waits then.
 
 Waiting cannot deadlock. The sequencer reads and frees a complete oldest slot without any further

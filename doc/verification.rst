@@ -314,6 +314,38 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
        same slots, which must not flag ``truncated``.
      -
      -
+   * - apb_reset_first
+     - ``+test=apb_reset_first``
+     - With the core held in reset, a ``STATUS`` read whose setup phase is the first ``pclk``
+       cycle after the APB reset synchronizer releases must read 0x0000_0001, and so must every
+       later read until ``rst_n`` rises. With the core running and the read toggle at rest at 1,
+       a counter read and a ``GROUP_ENABLE`` write in that first cycle must return the counter's
+       own value within 12 ``pclk`` cycles and reach the core.
+     -
+     -
+   * - silent_group
+     - ``+test=silent_group``
+     - Group 7 sends nothing while groups 0 to 6 send ten bunches within about 100 cycles. Each
+       frame must carry missing bit 7 and leave within 3,072 + 100 cycles of its opening word.
+       Then group 7 sends a bunch late, after the next bunch was opened, and a hit of that next
+       bunch about 1,900 cycles after its own last word, which must be stored.
+     -
+     -
+   * - small_frames
+     - ``+test=small_frames``
+     - With ``frame_ready`` 0, 16 bunches of two far hits in group 0, then up to 32 random
+       bunches of 0 to 12 hits with near and far codes, each set complete before
+       ``frame_ready`` rises. From the first word to the last, ``frame_valid`` must stay 1.
+     -
+     - ``two_word_frames``, ``random_frames``
+
+The register block alone has a testbench of its own, tb/evb_apb_cdc_tb.sv, run as ``apb_cdc`` by
+``make bench``. It may reach inside its instance, and it holds the first stage of the lost
+level's synchronizer one ``pclk`` edge late. A ``FRAMES_SENT`` read that a core reset overlaps,
+right after a read of another counter, must end with ``pslverr`` or a value that
+``FRAMES_SENT`` held, and ``STATUS`` bit 1 must not fall before an update that the reset dropped
+has reached the core copy. The four runs above and ``apb_cdc`` run in ``make bench`` and
+``make ci``, but not in sign-off, whose bench holds twelve runs at most.
 
 Results
 -------
@@ -424,11 +456,12 @@ The link stall and the phase at 25% of the ``backlog`` run failed on the RTL bef
 wait for pages, with ``HITS_OVERFLOW`` at 336 after the stall and at 1,106 after the phase at
 25%. Without those two counter checks, the frame check failed on a bunch that kept 62 of its 256
 hits. The bunches of eight hits passed then as well, because the slot window stops the groups
-with at most 41 such bunches, one page each, in the store. The store now waits with 3,978 hits
+with at most 41 such bunches, one page each, in the store. The store now waits with 4,032 hits
 stored, where it held 4,128 before and dropped the rest.
 
-The twelve runs take about 6 s together in the open simulator (after a build of about 60 s)
-and about 15 s in the team's simulator. The latency of 9 cycles counts the edges from the
+The twelve runs of sign-off's bench take about 6 s together in the open simulator (after a build
+of about 60 s) and about 15 s in the team's simulator, and the sixteen runs of ``make bench``
+about 10 s. The latency of 9 cycles counts the edges from the
 transfer of the last EOB marker to the edge that puts the header on ``frame_data``.
 
 Coverage and mutants
@@ -579,13 +612,13 @@ What is not checked
 - The store capacity while the halves of a bunch stand far apart. A half that runs ahead takes
   pages whose other half stays empty until the lagging half catches up, so fewer hits than the
   3,072 of the specification (section Page store) may fit before the first overflow.
-- A synchronizer stage that resolves a cycle late. The simulators settle every stage at its
-  edge, so the short core resets of the ``apb_reset`` run cover the phases of a pulse against
-  ``pclk`` but not metastability. The specification counts that cycle outside the bound on
-  ``cg_ready``.
+- A synchronizer stage that resolves a cycle late, other than the lost level's first stage in
+  ``apb_cdc``. The simulators settle every stage at its edge, so the short core resets of the
+  ``apb_reset`` run cover the phases of a pulse against ``pclk`` but not metastability. The
+  specification counts that cycle outside the bound on ``cg_ready``.
 - The number of hits that the store holds when hits start to wait. The ``backlog`` run reports
   it as ``store_hits_at_wait`` but checks no limit, since the specification gives none. At
-  3,978 it lies above the 3,072 hits that the store is sure to hold before the first overflow.
+  4,032 it lies above the 3,072 hits that the store is sure to hold before the first overflow.
 - A second core reset that comes within about 100 ns of the APB side seeing the first one's
   lost-configuration level fall. The core can then clear the second level on the first
   acknowledge, and the APB side may miss it. Reasoning says that the toggle parity comes back
