@@ -140,7 +140,10 @@ DR-24 came from the review of the plan to route the block at 42% utilization.
        ``pslverr`` and starts the full configuration update, and ``cg_ready`` returns within
        8 ``pclk`` and 8 ``clk`` cycles of any reset.
      - bench run ``apb_reset`` (24 short pulses at phases over one ``pclk`` period, reads and
-       writes across them); it returned a stale counter before the fix
+       writes across them); it returned a stale counter before the fix. The register block's own
+       testbench ``apb_cdc`` holds the level's first synchronizer stage one edge late, and bench
+       run ``apb_reset_first`` reads ``STATUS`` in the first cycle after an APB reset
+       (runs/port_cases.rst)
    * - DR-15
      - Triggers are 2,200 crossings apart (IDs 100, 2300, 404). Group 0 loses its EOB marker of
        bunch 100, or a core reset comes between its EOB and the others'. Bunch 2300 then reads as
@@ -149,7 +152,8 @@ DR-24 came from the review of the plan to route the block at 42% utilization.
      - A group that stands at an opened slot with no word waiting for 2,049 to 3,072 cycles
        closes the slot as missing, before bunch IDs can become ambiguous.
      - bench runs ``lost_eob`` and ``core_reset`` (both with triggers 4,400 cycles apart);
-       both lost bunch 2300 before the fix
+       both lost bunch 2300 before the fix. Bench run ``silent_group`` holds a silent group to
+       the timeout from each slot's opening word (runs/port_cases.rst)
    * - DR-16
      - Group 7 is enabled while bunch 50, the only open slot, has been closed by the other groups
        and is being read. If it joined the youngest open slot, its hits of bunch 50 would land

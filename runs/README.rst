@@ -706,3 +706,78 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - -
      - -
      - release_1_2.rst
+   * - base layout 15, first build of the mended RTL, the slot ages read in front of the
+       position update (working tree, not committed)
+     - 81695b2, RTL changed
+     - placement repair, stopped in the clock tree stage
+     - -8.816
+     - -2,048
+     - -
+     - -
+     - -
+     - -
+     - port_cases.rst
+   * - base layout 15, build 1: the mended RTL, clock split of 1be238b
+     - 81695b2
+     - routed ECO; own clock check fails at ss (3.788, 1.197 ns), congestion check at placement
+       fails (77 tracks); its sign-off stopped
+     - +0.44 (ECO)
+     - 0
+     - +0.12 (ECO)
+     - 77 at placement
+     - 0 (router)
+     - -
+     - signoff_base_10.rst
+   * - base layout 15, build 2: gate registers cut at gaps of 200 um
+     - 02e5b79
+     - routed ECO; own clock check fails at ss (3.274, 0.707 ns); its sign-off stopped
+     - +0.82 (ECO)
+     - 0
+     - +0.12 (ECO)
+     - 77 at placement
+     - 0 (router)
+     - -
+     - signoff_base_10.rst
+   * - base layout 15, build 3: gate groups down to four registers
+     - working tree
+     - routed ECO; own clock check fails at ss (3.229, 0.645 ns)
+     - -
+     - -
+     - -
+     - 77 at placement
+     - 0 (router)
+     - -
+     - signoff_base_10.rst
+   * - base layout 15, build 4: taps of at most 96 sinks, full sign-off with ``--record``
+     - 2b2bcae
+     - full sign-off, SIGNOFF OPEN (die goal); own clock tree (3.114, 0.505 ns at ss), scan and reset
+       pass, utilization fails (32.90%)
+     - +1.065
+     - 0
+     - +0.138
+     - 77 at placement
+     - 0
+     - 924,448
+     - signoff_base_10.rst
+   * - base layout 15, first full sign-off (killed by the kernel's out-of-memory handler)
+     - 2b2bcae
+     - every check up to ``ir`` passed, killed 13 minutes in beside the narrow sign-off and own
+       checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff_base_10.rst
+   * - narrow ECO on base layout 15, full sign-off with ``--record``
+     - 2b2bcae
+     - full sign-off, SIGNOFF OPEN (die goal); own clock tree, scan and reset pass, utilization
+       fails (36.40%)
+     - +1.153
+     - 0
+     - +0.105
+     - -
+     - 0
+     - 925,237
+     - signoff_narrow_6.rst
