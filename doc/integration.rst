@@ -121,43 +121,43 @@ every flop and memory clock pin:
      - ``pclk`` insertion, skew (ns)
    * - base
      - ss_100C_1v60
-     - 2.68
-     - 3.17, 0.53
-     - 1.42
-     - 1.52, 0.05
+     - 2.66
+     - 3.11, 0.50
+     - 1.34
+     - 1.43, 0.05
    * - base
      - tt_025C_1v80
-     - 1.47
-     - 1.71, 0.29
-     - 0.80
-     - 0.86, 0.04
+     - 1.46
+     - 1.69, 0.26
+     - 0.75
+     - 0.81, 0.03
    * - base
      - ff_n40C_1v95
      - 0.97
-     - 1.13, 0.19
-     - 0.54
-     - 0.58, 0.03
+     - 1.11, 0.17
+     - 0.51
+     - 0.55, 0.03
    * - narrow
      - ss_100C_1v60
-     - 2.68
-     - 3.17, 0.53
-     - 1.30
-     - 1.43, 0.15
+     - 2.66
+     - 3.12, 0.55
+     - 1.16
+     - 1.28, 0.13
    * - narrow
      - tt_025C_1v80
-     - 1.47
-     - 1.71, 0.29
-     - 0.72
-     - 0.80, 0.09
+     - 1.46
+     - 1.69, 0.28
+     - 0.65
+     - 0.72, 0.07
    * - narrow
      - ff_n40C_1v95
      - 0.97
-     - 1.13, 0.19
-     - 0.49
-     - 0.53, 0.06
+     - 1.11, 0.18
+     - 0.44
+     - 0.49, 0.05
 
-The mean arrivals are sign-off's, over the registers on port paths (runs/signoff_base_9.rst,
-runs/signoff_narrow_5.rst). Insertion is the latest arrival at any flop or memory clock pin, and
+The mean arrivals are sign-off's, over the registers on port paths (runs/signoff_base_10.rst,
+runs/signoff_narrow_6.rst). Insertion is the latest arrival at any flop or memory clock pin, and
 skew the spread, from ``make clock-tree``. The specification holds ``clk`` to 3.2 ns and 0.6 ns
 at every corner.
 
@@ -229,13 +229,17 @@ What is an estimate
 Status
 ------
 
-Release 1.2 (the design, constraints and flow of commit df582b5: base layout 14, the 5.348 mm2
-outline, and the narrow ECO on it) is not signed off. Both outlines read SIGNOFF OPEN in their
-full sign-off runs, with only the die goal of the outline declared at RTL freeze open: every check
-of timing, clocks, electrical rules, DRC, LVS, antennas, the frozen pins and logic of the narrow
-outline, and IR drop passes (runs/signoff_base_9.rst, runs/signoff_narrow_5.rst,
-runs/release_1_2.rst). The die goal and the routed utilization (30.50% base, 33.75% narrow) are
-listed in signoff/pending, and the README says what each view rests on. The outline and the pin
-positions differ from release 1.1's (5.494 mm2, base layout 13), so take the views of this
-release as a whole. Releases 1.0 (commit 83a0b16) and 1.1 (commit 3cbfcdf) stay as they were
-declared.
+The current layouts, base layout 15 and the narrow ECO on it in the 5.348 mm2 outline (the
+design, constraints and flow of commit 2b2bcae), are not signed off and not declared as a
+release. Both read SIGNOFF OPEN in their full sign-off runs, with only the die goal of the outline
+declared at RTL freeze open: every check of timing, clocks, electrical rules, DRC, LVS, antennas,
+the frozen pins and logic of the narrow outline, and IR drop passes (runs/signoff_base_10.rst,
+runs/signoff_narrow_6.rst). The die goal, the routed utilization (32.90% base, 36.40% narrow)
+and the congestion check at placement are listed in signoff/pending, and the README says what
+each view rests on. The pins and outline are those of release 1.2.
+
+Release 1.2 (commit df582b5, base layout 14) stays as declared, but its RTL has four defects at
+the ports that the current RTL mends: ``STATUS`` bit 0 after an APB reset, the timeout of a silent
+group, idle link cycles in small frames, and a counter read across a core reset
+(runs/port_cases.rst). Take the views of the current layouts. Releases 1.0 (commit 83a0b16) and
+1.1 (commit 3cbfcdf) stay as they were declared.

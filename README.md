@@ -8,31 +8,38 @@ limits, masks and counters. It is built in sky130 (sky130_fd_sc_hd and sky130_sr
 80 MHz as one flat level, `evb`, in two outlines: the base outline and a narrow one that an ECO
 cuts from it.
 
-![Routed base outline](runs/images/layout_base_14.png)
+![Routed base outline](runs/images/layout_base_15.png)
 
-The routed base layout 14 with its clock tree drawn: two rows of four SRAMs at the north and south
+The routed base layout 15 with its clock tree drawn: two rows of four SRAMs at the north and south
 core edges, the allocator cluster in the center column and the wide middle band, the FIFOs under
 the north pins, the APB block at the east edge.
 
 ## Status
 
-**Release 1.2** is declared at commit df582b5, **not signed off**: the RTL of commit b390c12,
-**base layout 14** (the 5.348 mm2 outline, the smallest that routed without overflow) and the
-narrow outline's ECO on it, built by the flow and constraints of that commit
-(runs/release_1_2.rst). Both layouts read **SIGNOFF OPEN** in their full sign-off runs, with the
-die goal of the outline declared at RTL freeze open and every other check passed
-(runs/signoff_base_9.rst, runs/signoff_narrow_5.rst), and again in `make signoff` from a clean
-clone of commit c1a5fdc, which rebuilt both layouts to the byte. `signoff run --release`
-fails on both outlines on that goal alone (runs/release_1_2.rst). The own routed utilization
-checks fail in both outlines.
+The current layouts are **base layout 15** and the narrow outline's ECO on it, built by the
+design, constraints and flow of commit 2b2bcae in the 5.348 mm2 outline of release 1.2. Their RTL
+mends four defects at the ports: `STATUS` bit 0 after an APB reset, the timeout of a silent group,
+idle link cycles inside frames of few hits, and a counter read across a core reset, each with a
+bench run that failed before the mend (runs/port_cases.rst). Both layouts read **SIGNOFF OPEN**
+in their full sign-off runs, with the die goal of the outline declared at RTL freeze open and
+every other check passed (runs/signoff_base_10.rst, runs/signoff_narrow_6.rst). They are **not
+signed off** and not declared as a release; `signoff run --release` and a clean-clone
+`make signoff` were not run on them. The own routed utilization checks fail in both outlines,
+and the own congestion check at placement fails on the base.
 
-Layout 14 closes a study of the block at the specification's 42% utilization
+**Release 1.2** is declared at commit df582b5, not signed off: the RTL of commit b390c12, base
+layout 14 in the same outline and the narrow ECO on it (runs/release_1_2.rst,
+runs/signoff_base_9.rst, runs/signoff_narrow_5.rst). Its RTL has the four defects above.
+
+The outline closes a study of the block at the specification's 42% utilization
 (runs/congestion_cause.rst, runs/outline_2.rst, runs/outline_3.rst): the memory rows stand at the
 north and south core edges around a wide middle band, the met4 straps stand four times as far
-apart, and the allocator's entries form their own write positions. Global routing of the placed
-layout ends without overflow, and the flow passes no overflow on to detailed routing. No outline
-smaller than 5.348 mm2 routed without overflow: 5.276 mm2 left one track, 5.21 mm2 72 and the 42%
-outline (4.52 mm2) 4,806, all at the cluster's wiring from the center column into the middle band.
+apart, and the allocator's entries form their own write positions. No outline smaller than
+5.348 mm2 routed without overflow: 5.276 mm2 left one track, 5.21 mm2 72 and the 42% outline
+(4.52 mm2) 4,806, all at the cluster's wiring from the center column into the middle band. With
+the mended RTL's 40,000 um2 of added cells, the same outline's placement leaves 77 tracks at the
+column's north-east corner; the flow passes no edge short of tracks on to detailed routing, which
+ends with no violation.
 
 **Release 1.1** was declared at commit 3cbfcdf (base layout 13 in the 5.494 mm2 outline and the
 narrow ECO on it), not signed off, with the die goal as its one miss (runs/release_1_1.rst), and
@@ -46,65 +53,64 @@ they were declared.
 | input rate | at least 2.0 hits a cycle | 2.005 | bench run `workload` |
 | output rate | at least 1.0 word a cycle | 1.000 | bench run `workload` |
 | latency, last EOB in to header out | at most 11 cycles | 9 | bench run `latency` |
-| store capacity before the first overflow | at least 3,072 hits | 4,096 with two bunches in flight; hits wait with 3,978 stored behind a complete bunch | bench runs `capacity`, `backlog` |
-| mutants caught, overall and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
+| store capacity before the first overflow | at least 3,072 hits | 4,096 with two bunches in flight; hits wait with 4,032 stored behind a complete bunch | bench runs `capacity`, `backlog` |
+| frames of few hits, and random frames, all complete | one word a cycle | 32 words in 32 cycles; 111 in 111 | bench run `small_frames` |
+| mutants caught, overall and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 | coverage, lines and branches | at least 90% each | 99.9%, 99.4% | sign-off `coverage` |
-| synthesized cells | at most 70,000 | 55,240 at FIFO depth 4 | sign-off `size`, doc/spec.rst |
-| setup and hold, every mode and corner, routed | not negative | +0.962 ns, +0.131 ns | runs/signoff_base_9.rst |
-| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_base_9.rst |
-| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.17, 0.53 ns at ss_100C_1v60; 1.71, 0.29 ns at tt_025C_1v80; 1.13, 0.19 ns at ff_n40C_1v95 | `make clock-tree`, runs/signoff_base_9.rst |
-| clock slew at tt_025C_1v80 | at most 150 ps | 107.2 ps | runs/signoff_base_9.rst |
-| static IR drop | at most 3% per rail | 0.67% (12.1 mV) at 133.2 mW | runs/signoff_base_9.rst |
-| DRC, LVS, antennas | clean | clean | runs/signoff_base_9.rst |
-| global routing overflow at placement | none | none | `make checks`, runs/signoff_base_9.rst |
+| synthesized cells | at most 70,000 | 59,788 at FIFO depth 4 | sign-off `size`, doc/spec.rst |
+| setup and hold, every mode and corner, routed | not negative | +1.065 ns, +0.138 ns | runs/signoff_base_10.rst |
+| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_base_10.rst |
+| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.11, 0.50 ns at ss_100C_1v60; 1.69, 0.26 ns at tt_025C_1v80; 1.11, 0.17 ns at ff_n40C_1v95 | `make clock-tree`, runs/signoff_base_10.rst |
+| clock slew at tt_025C_1v80 | at most 150 ps | 104.7 ps | runs/signoff_base_10.rst |
+| static IR drop | at most 3% per rail | 0.69% (12.4 mV) at 138.5 mW | runs/signoff_base_10.rst |
+| DRC, LVS, antennas | clean | clean | runs/signoff_base_10.rst |
+| global routing overflow at placement | none | 77 tracks at the column's north-east corner, **not met** | `make checks`, runs/signoff_base_10.rst |
 | die, declared at RTL freeze | at most 4.877 mm2, about 3:1 | 5.348 mm2 (4.05 x 1.32 mm, 3.06:1), **not met** | runs/outline_3.rst |
-| routed utilization | 40% to 44% | 30.50%, **not met** | `make utilization-routed` |
+| routed utilization | 40% to 44% | 32.90%, **not met** | `make utilization-routed` |
 | scan shift, four-state reset on the routed netlist | every chain, no unknown control output | 8 chains clean, no unknown output | `make scan-sim`, `make reset-sim` |
 
-Every figure of this table comes from base layout 14, built with the flow of commit e249bbb in
-the working tree (commit df582b5 changed only the narrow ECO) and again, to the same
-`6_final.def`, in a clean clone of commit c1a5fdc: the sign-off and bench figures from its recorded full
-sign-off (runs/signoff_base_9.rst), which the clean clone's sign-off and the run with the release
-bars repeated, and those of `make` targets from the own checks on the same layout
-(runs/release_1_2.rst).
+Every figure of this table comes from base layout 15, built with the flow of commit 2b2bcae in a
+worktree of the branch that held the mends (its RTL, flow, constraints and scripts equal those of
+this commit): the sign-off and bench figures from its recorded full sign-off and those of `make`
+targets from the own checks on the same layout and sign-off's extraction of it
+(runs/signoff_base_10.rst), the `small_frames` figures from `make bench` at commit 81695b2
+(runs/port_cases.rst).
 
 ### Narrow outline
 
 | target | limit | measured | source |
 |---|---|---|---|
-| frozen logic and north, west and south pins | unchanged from the base | unchanged; 83 east pins moved with the edge | runs/signoff_narrow_5.rst |
-| setup and hold, every mode and corner, routed | not negative | +1.163 ns, +0.131 ns | runs/signoff_narrow_5.rst |
-| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_narrow_5.rst |
-| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.17, 0.53 ns at ss_100C_1v60; 1.71, 0.29 ns at tt_025C_1v80; 1.13, 0.19 ns at ff_n40C_1v95 | `make narrow-checks`, runs/signoff_narrow_5.rst |
-| clock slew at tt_025C_1v80 | at most 150 ps | 114.0 ps | runs/signoff_narrow_5.rst |
-| static IR drop | at most 3% per rail | 0.60% (10.8 mV) at 133.0 mW | runs/signoff_narrow_5.rst |
-| DRC, LVS, antennas | clean | clean | runs/signoff_narrow_5.rst |
-| die | at most 4.567 mm2 (the declared outline less the strip) | 5.047 mm2 (3.82 x 1.32 mm), **not met** | runs/signoff_narrow_5.rst |
-| routed utilization | 45% to 49% | 33.75%, **not met** | `make narrow-checks` |
+| frozen logic and north, west and south pins | unchanged from the base | unchanged; 83 east pins moved with the edge | runs/signoff_narrow_6.rst |
+| setup and hold, every mode and corner, routed | not negative | +1.153 ns, +0.105 ns | runs/signoff_narrow_6.rst |
+| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_narrow_6.rst |
+| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.12, 0.55 ns at ss_100C_1v60; 1.69, 0.28 ns at tt_025C_1v80; 1.11, 0.18 ns at ff_n40C_1v95 | `make narrow-checks`, runs/signoff_narrow_6.rst |
+| clock slew at tt_025C_1v80 | at most 150 ps | 104.7 ps | runs/signoff_narrow_6.rst |
+| static IR drop | at most 3% per rail | 0.62% (11.2 mV) at 138.4 mW | runs/signoff_narrow_6.rst |
+| DRC, LVS, antennas | clean | clean | runs/signoff_narrow_6.rst |
+| die | at most 4.567 mm2 (the declared outline less the strip) | 5.047 mm2 (3.82 x 1.32 mm), **not met** | runs/signoff_narrow_6.rst |
+| routed utilization | 45% to 49% | 36.40%, **not met** | `make narrow-checks` |
 | scan shift, four-state reset | every chain, no unknown control output | 8 chains clean, no unknown output | `make narrow-checks` |
 
-The narrow figures come from the ECO on base layout 14 with the flow of commit df582b5 in the
-working tree, whose `6_final.def` the clean clone of commit c1a5fdc built to the same SHA-256:
-the sign-off figures from its recorded full sign-off and those of `make narrow-checks` from the own
-checks on the same layout (runs/signoff_narrow_5.rst), which the clone's `make signoff` and the
-run with the release bars repeated (runs/release_1_2.rst).
+The narrow figures come from the ECO on base layout 15 with the flow of commit 2b2bcae in the
+same worktree: the sign-off figures from its recorded full sign-off and those of
+`make narrow-checks` from the own checks on the same layout (runs/signoff_narrow_6.rst).
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table with its three reviews, the RTL of
-every unit at full size, the twelve-run testbench (locked; coverage and mutants in CI), the
-protocol models, synthesis with equivalence, the constraints of both modes, the floorplan with
-grid, scan swap and stitch, placement with its own checks, congestion included, the planned clock
-tree with its budget per stage, timing repair aimed at sign-off's own reading, routing with the
-kit's hole-area rules and without overflow passed on, the routed ECO stage with the memory pins
-that sign-off's antenna reading names, the narrow outline as an ECO with its own sign-off
-configuration and `[frozen]` table, the hand-off views of both outlines, the integration notes,
-full sign-off runs of both outlines, the study of the 42% outline with its four attempts and the
-outline ladder (runs/congestion_cause.rst, runs/grid_1.rst, runs/memory_buses_1.rst,
-runs/rtl_table_split.rst, runs/topology_1.rst, runs/outline_2.rst, runs/outline_3.rst), the
-smallest routable outline taken on as the base, both layouts rebuilt to the byte in a clean
-clone with `make signoff` run to its end, both outlines' runs with the release bars, and
-releases 1.0, 1.1 and 1.2 as declared.
+every unit at full size with the four defects at the ports mended, the testbench (twelve runs in
+sign-off's bench, with coverage and mutants in CI, and four more runs and the register block's
+own testbench in `make bench`), the protocol models, synthesis with equivalence, the
+constraints of both modes, the floorplan with grid, scan swap and stitch, placement with its own
+checks, the planned clock tree with its budget per stage, timing repair aimed at sign-off's own
+reading, routing with the kit's hole-area rules and without overflow passed on, the routed ECO
+stage with the memory pins that sign-off's antenna reading names, the narrow outline as an ECO
+with its own sign-off configuration and `[frozen]` table, the hand-off views of both outlines,
+the integration notes, full sign-off runs of both outlines, the study of the 42% outline with its
+four attempts and the outline ladder (runs/congestion_cause.rst, runs/grid_1.rst,
+runs/memory_buses_1.rst, runs/rtl_table_split.rst, runs/topology_1.rst, runs/outline_2.rst,
+runs/outline_3.rst), the smallest routable outline taken on as the base, and releases 1.0, 1.1
+and 1.2 as declared.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -113,32 +119,37 @@ Open, each listed in `signoff/pending` with its figure:
   (4.52 mm2 of die) still left 4,806 tracks of overflow at placement, 5.21 mm2 left 72 and
   5.276 mm2 one at the middle band's mouth east of the column, and 5.348 mm2 is the smallest
   rung that routed without overflow (runs/outline_2.rst, runs/outline_3.rst);
-- the routed utilization, 30.50% against 40 to 44% (base) and 33.75% against 45 to 49%
-  (narrow), which follows from the same outline.
+- the routed utilization, 32.90% against 40 to 44% (base) and 36.40% against 45 to 49%
+  (narrow), which follows from the same outline;
+- the own congestion check at placement, 77 tracks of overflow at the column's north-east corner
+  with the mended RTL (none on layout 14); no placement change was tried
+  (runs/signoff_base_10.rst).
 
-Weaknesses that pass their checks: the clock insertion delay of layout 14 keeps 0.031 ns of
-margin at ss_100C_1v60 by the own check (3.169 against 3.2 ns) and its skew 0.066 ns, with three
-tree segments over their budget share (runs/signoff_base_9.rst); setup slack fell from +1.60 ns on
-layout 13 to +0.96 ns: the timing repair after the clock tree took its buffering step back on
-this layout, so placement's repeater chains stayed, and the repair after global routing met 1,628
-slew misses (layout 13: 250) and the routed ECO 403 (21), whose buffers cost the margin
-(runs/signoff_base_9.rst); the RTL match rests on 20,000 random cycles, not a proof, for 18 of its 29,556
-compare points in the base run and 19 in the narrow one (the compressor's CRC registers); the flow's global routing ends
-with 157 tracks over its adjusted capacity, all on gcell edges with free tracks; timing and power
+Not run on the current layouts: `signoff run --release`, a clean-clone `make signoff` and a
+release declaration.
+
+Weaknesses that pass their checks: the clock insertion delay keeps 0.086 ns of margin at
+ss_100C_1v60 by the own check (3.114 against 3.2 ns), and the farthest sink hangs under an
+allocator gate copy whose seven registers still take two leaf levels; the trunk and those levels
+are over their budget shares (runs/signoff_base_10.rst); the repair after global routing met 941
+slew misses and the routed ECO's three rounds 382, whose buffers cost setup margin; the RTL match
+rests on 20,000 random cycles, not a proof, for 18 of its 31,962 compare points in the base run
+and 21 in the narrow one (the compressor's CRC registers); the flow's global routing ends with
+704 tracks over its adjusted capacity, all on gcell edges with free tracks; timing and power
 through the page memories are estimates on their typical-only view; the router's antenna check
 and sign-off's read met4 memory pins differently, so the routed ECO takes sign-off's antenna
 report of the routed layout as its input (runs/outline_3.rst); a placement's overflow moves by
 up to a factor of two with small changes of its inputs, so the outline ladder rests on one
-placement a rung.
+placement a rung; the four new runs stand outside sign-off's bench, so its gate-level runs and
+mutants do not use them, and their gaps are listed in runs/port_cases.rst.
 
 ## Running it
 
 `make ci` is the test command. It runs `signoff run signoff/evb.toml --only
-lock,design,bench,mutants,coverage`, synthesis, the flow through global placement with its gate
-check, the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early
-checks on the placed layout. `.ci/run` calls it, and from a clean clone with an empty HOME it took
-4.2 minutes at commit 703506d alone on the machine, and 6.5 minutes at commit cfda6b4 with a
-sign-off run beside it.
+lock,design,bench,mutants,coverage`, the sixteen runs of `make bench` and the register block's
+own testbench, synthesis, the flow through global placement with its gate check, the floorplan
+check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed
+layout. `.ci/run` calls it, and from a clean clone with an empty HOME it took @@CI@@.
 
 `make signoff` synthesizes and builds the base layout with its routed ECO on sign-off's
 extraction, builds the narrow outline's ECO on that layout, and runs every check of `signoff run`
@@ -150,12 +161,13 @@ exits with status 2, since the own utilization checks fail (runs/release_1_2.rst
 sign-off took 28 to 46 minutes, its DRC check ending last, longer with a second beside it.
 These times were measured on the development machine, 15 cores of an Intel Xeon at 2.0 GHz
 with 47 GB. Two whole sign-offs beside each other took up to 44 GB of it (runs/release_1_2.rst),
-and two with the router's runs beside them overran it (runs/release_1_0.rst), so run at most two
-at once and nothing else beside them.
+and two with the router's runs, or with the own checks' simulations, beside them overran it
+(runs/release_1_0.rst, runs/signoff_base_10.rst), so run at most two at once and nothing else
+beside them.
 
 | command | what it does |
 |---|---|
-| `make bench` | the twelve testbench runs in Verilator |
+| `make bench` | the sixteen testbench runs and the register block's testbench in Verilator |
 | `make model` | the two protocol models (outside CI, needs `apt-get install rumur`) |
 | `make synth` | synthesis and cell counts |
 | `make place`, `make place-detail` | floorplan and placement of the base outline |
