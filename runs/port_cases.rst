@@ -68,7 +68,9 @@ but the lost level.
 Checks on the mended RTL
 ------------------------
 
-All sixteen runs of ``make bench`` pass (10.4 s, after builds of about 30 s). The twelve runs of
+All sixteen runs of ``make bench`` pass (10.4 s, after builds of about 30 s), and the fifteen
+top-level runs pass in the four-state simulator too (``make bench-sim``, 12.1 s); the testbench's
+own fault modes still fail as they must (``make bench-selftest``). The twelve runs of
 sign-off's bench keep their figures but one: the ``backlog`` run's ``store_hits_at_wait`` reads
 4,032 hits, where it read 3,978, since the queue of packed beats takes a bunch's hits out of the
 store in fewer cycles. ``signoff run signoff/evb.toml --only lock,design,bench,mutants,coverage``
