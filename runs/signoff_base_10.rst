@@ -104,10 +104,12 @@ Routing and ECO
 ---------------
 
 Global routing meets 941 slew misses in its repair (layout 14: 1,628), and detailed routing ends
-with no violation. Sign-off's antenna reading of the routed layout names no memory pin, so the
-ECO puts no memory pin buffer. Its own reading of setup slack falls from +1.10 to +0.76 ns over
-three rounds of slew repair (246, 128 and 8 misses found). The ECO's ``6_final.def`` is
-2c20cb4e..., the flow's 02db6d8c... and ``3_place.def`` 13b83550... (SHA-256).
+with no violation. Sign-off's antenna reading of the routed layout fails on one memory pin,
+memory 3's ``addr0[1]`` (net ``net3457``), and the ECO drives that pin from a buffer beside it
+(``memory_pin81318``); the full sign-off's antenna check passes. The ECO's own reading of setup
+slack falls from +1.10 to +0.76 ns over three rounds of slew repair (246, 128 and 8 misses
+found). The ECO's ``6_final.def`` is 2c20cb4e..., the flow's 02db6d8c... and ``3_place.def``
+13b83550... (SHA-256).
 
 Sign-off
 --------
