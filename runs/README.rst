@@ -781,3 +781,14 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0
      - 925,237
      - signoff_narrow_6.rst
+   * - clean clone of 6f54392: both layouts rebuilt, ``make signoff`` to its end
+     - 6f54392
+     - both outlines to GDS (same DEFs); both full sign-offs SIGNOFF OPEN (die goal), ``record``
+       22 of 22; own checks (utilization fails in both)
+     - +1.065, +1.153 (sign-off)
+     - 0
+     - +0.138, +0.105 (sign-off)
+     - 77 at placement
+     - 0 (sign-off)
+     - 924,448, 925,237
+     - signoff_base_10.rst

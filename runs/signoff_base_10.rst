@@ -188,10 +188,21 @@ Hand-off views
 4,045.3 x 1,321.92 um, 442 pins). The models' worst slacks are setup +0.95 ns at ss_100C_1v60 and
 hold +0.14 ns at ff_n40C_1v95.
 
+Clean clone
+-----------
+
+``make signoff`` in a clean clone of commit 6f54392 with an empty build folder (06:01 to 07:28
+UTC, 1 h 27 min, nothing else beside it) rebuilt ``3_place.def`` (13b83550...), the flow's
+``6_final.def`` (02db6d8c...), the ECO's ``6_final.def`` (2c20cb4e...) and the narrow outline's
+(ee4c515e...) to the byte. Both full sign-offs read SIGNOFF OPEN on the die goal alone, with
+``record`` 22 of 22 against runs/signoff.csv; the own checks pass but utilization (32.90% and
+36.40%), so it exits with status 2.
+
 Not run
 -------
 
-No placement change was tried against the congestion check's overflow. The three earlier builds
+No placement change was tried against the congestion check's overflow, and ``signoff run
+--release`` was not run on layout 15. The three earlier builds
 were not signed off, and the first full sign-off of layout 15 was killed by the kernel's
 out-of-memory handler 13 minutes in, while the narrow outline's sign-off and the own checks ran
 beside it, after every check up to ``ir`` had passed; it was run again.

@@ -22,10 +22,11 @@ mends four defects at the ports: `STATUS` bit 0 after an APB reset, the timeout 
 idle link cycles inside frames of few hits, and a counter read across a core reset, each with a
 bench run that failed before the mend (runs/port_cases.rst). Both layouts read **SIGNOFF OPEN**
 in their full sign-off runs, with the die goal of the outline declared at RTL freeze open and
-every other check passed (runs/signoff_base_10.rst, runs/signoff_narrow_6.rst). They are **not
-signed off** and not declared as a release; `signoff run --release` and a clean-clone
-`make signoff` were not run on them. The own routed utilization checks fail in both outlines,
-and the own congestion check at placement fails on the base.
+every other check passed (runs/signoff_base_10.rst, runs/signoff_narrow_6.rst), and again in
+`make signoff` from a clean clone of commit 6f54392, which rebuilt both layouts to the byte and
+matched the recorded figures. They are **not signed off** and not declared as a release;
+`signoff run --release` was not run on them. The own routed utilization checks fail in both
+outlines, and the own congestion check at placement fails on the base.
 
 **Release 1.2** is declared at commit df582b5, not signed off: the RTL of commit b390c12, base
 layout 14 in the same outline and the narrow ECO on it (runs/release_1_2.rst,
@@ -125,8 +126,7 @@ Open, each listed in `signoff/pending` with its figure:
   with the mended RTL (none on layout 14); no placement change was tried
   (runs/signoff_base_10.rst).
 
-Not run on the current layouts: `signoff run --release`, a clean-clone `make signoff` and a
-release declaration.
+Not run on the current layouts: `signoff run --release` and a release declaration.
 
 Weaknesses that pass their checks: the clock insertion delay keeps 0.086 ns of margin at
 ss_100C_1v60 by the own check (3.114 against 3.2 ns), and the farthest sink hangs under an
@@ -155,10 +155,10 @@ commit 4642e6c alone on the machine.
 `make signoff` synthesizes and builds the base layout with its routed ECO on sign-off's
 extraction, builds the narrow outline's ECO on that layout, and runs every check of `signoff run`
 on `signoff/evb.toml` and `signoff/evb_narrow.toml` in both modes at every corner, one after the
-other, each followed by the own checks on the same layout. From a clean clone of commit c1a5fdc
-it took 1 h 45 min: 27 minutes for synthesis and the base layout, 39 for the base sign-off, 5 for
-its own checks, 2 for the narrow ECO, 28 for the narrow sign-off and 3 for its own checks; it
-exits with status 2, since the own utilization checks fail (runs/release_1_2.rst). A single
+other, each followed by the own checks on the same layout. From a clean clone of commit 6f54392
+it took 1 h 27 min: 12 minutes for synthesis and the base layout, 35 for the base sign-off, 4 for
+its own checks, 1 for the narrow ECO, 32 for the narrow sign-off and 3 for its own checks; it
+exits with status 2, since the own utilization checks fail (runs/signoff_base_10.rst). A single
 sign-off took 28 to 46 minutes, its DRC check ending last, longer with a second beside it.
 These times were measured on the development machine, 15 cores of an Intel Xeon at 2.0 GHz
 with 47 GB. Two whole sign-offs beside each other took up to 44 GB of it (runs/release_1_2.rst),
