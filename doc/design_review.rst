@@ -160,7 +160,8 @@ DR-24 came from the review of the plan to route the block at 42% utilization.
        after the header, and after the slot is freed they could open bunch 50 a second time.
      - major
      - None needed: an enabled group already starts at the next unopened slot and opens no slot
-       while another enabled group is active, so its words of bunch 50 are discarded.
+       while another enabled group has had its first word, so its words of bunch 50 are
+       discarded.
      - bench run ``enable`` (both variants, frame stalled and slot freed); passed before any
        change
    * - DR-17

@@ -171,8 +171,9 @@ When ``cg_ready[g]`` is 0
 ``cg_ready[g]`` is 0 while the core is in reset, after a core reset until the configuration has
 arrived from the APB side (see Resets), and while group g's input FIFO is full. The FIFO holds
 4 words. It fills when the two write lanes are busy with other groups, when hits wait for free
-pages (see Storage and drops), or when group g has reached a bunch 32 slots ahead of the oldest
-slot not yet freed. A slot is freed once the last
+pages (see Storage and drops), when group g has reached a bunch 32 slots ahead of the oldest
+slot not yet freed, or, before its first word after an enable or a core reset, while its word
+waits for another group to open a slot (see Bunch alignment). A slot is freed once the last
 read of its pages has been issued, before its frame leaves. While ``frame_ready`` is 0 the
 readout still takes up to 9 complete bunches out of the store ahead of their frames, so a group
 gets through at least 32 and at most 41 bunches, counting the oldest bunch whose frame is not yet
@@ -206,13 +207,16 @@ cycles or more after it finds the group at the next slot, provided that neither 
 the block behind others. A group at a slot not yet opened does not time out.
 
 A word that reaches a slot not yet opened is discarded and counted when its bunch is not newer
-than the youngest bunch in flight. With no bunch in flight, any word opens a slot, so the rest of a
-bunch whose frame has left goes out as a second frame of that bunch ID, with the other enabled
-groups' missing bits set. A group that is enabled, or that leaves a core reset, starts
-at the next slot not yet opened. Until its first word matches or opens a slot, it opens no slot
-while another enabled group is active, but it holds back the slot at its position, so a newer word
-closes that slot as missing. The bunches from its starting slot on that its first word closes as
-newer therefore carry its missing bit, and its words of older bunches are discarded.
+than the youngest bunch in flight. With no bunch in flight, a word opens a slot (a group before
+its first word only as stated below), so the rest of a bunch whose frame has left goes out as a
+second frame of that bunch ID, with the other enabled groups' missing bits set. A group that is
+enabled, or that leaves a core reset, starts at the next slot not yet opened. Its first word is
+the first of its words that matches or opens a slot; its words of older bunches are discarded and
+are not its first word. Until its first word, it opens no slot while there is another enabled
+group that has had its first word: a word of it that would open a slot waits at the head of its
+FIFO until another group opens one. It holds back the slot at its position, so a newer word closes
+that slot as missing, and the bunches from its starting slot on that its first word closes as
+newer carry its missing bit.
 
 A bunch is complete when every enabled group has closed its slot. A group that is disabled while
 a bunch waits for it leaves that bunch, so the bunch completes without it. Hits that have left its

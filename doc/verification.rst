@@ -70,8 +70,8 @@ word of the group since the later of its last transfer and the slot's first word
 frame of the slot from 2,051 edges on. A run whose traffic gives such a group a word between
 2,050 and 3,137 edges fails, because the block may then go either way. A group enabled while
 the block is idle, or in a window in which it sent nothing and no bunch opened, starts at the
-next slot: it opens no slot while a settled group is enabled, and its words of a bunch already
-opened are discarded.
+next slot: it opens no slot while another enabled group has had its first word, and its words
+of a bunch already opened are discarded.
 
 Each frame must be the next expected bunch, with these checks:
 
