@@ -2124,6 +2124,19 @@ module evb_tb;
     follow = 8'h80;
     raster_hits(7, passed, 10, 5);
     send(7, 0, eob_word(passed));
+    if (slot_freed) begin
+      // No bunch is in flight and groups 0 to 6 have had their first words, so group 7's words
+      // of the sent bunch open no slot: they wait in its FIFO with cg_ready[7] at 0 until
+      // another group opens one (Interface, Bunch alignment and When cg_ready[g] is 0)
+      longint frames_before = frames_seen;
+      wait_cycles(200);
+      if (groups_idle(8'h80) || cg_ready[7] !== 1'b0 || frames_seen != frames_before)
+        fail($sformatf("group 7 before its first word: after 200 cycles with no bunch in flight %s",
+                       groups_idle(8'h80) ? "its words of the sent bunch were all taken"
+                       : (frames_seen != frames_before) ? "a frame left"
+                       : "cg_ready[7] is not 0"));
+      note($sformatf("group 7's words of bunch %0d wait with cg_ready[7] at 0 and no bunch in flight", passed));
+    end
     for (int g = 0; g < 8; g++) begin
       raster_hits(g, next, 64 * g + 32, 4);
       send(g, 0, eob_word(next));
