@@ -233,7 +233,10 @@ cycles, and every run prints ``FIGURE cycles``. DR-n are the findings of the des
        0 to 6 complete, and is enabled while that frame is stalled with ``frame_ready`` at 0,
        and again, with a new bunch, after the frame was sent. It sends the rest of the bunch and
        the next bunch with the others: the first bunch must be sent once without group 7, the
-       second whole and flagged ``partial``. Group 7 is then enabled after 20 of its 30 hits of a
+       second whole and flagged ``partial``. After the frame was sent, no bunch is in flight and
+       groups 0 to 6 have had their first words, so group 7's words of the sent bunch must wait
+       200 cycles with ``cg_ready[7]`` at 0 and no frame leaving. Group 7 is then enabled after
+       20 of its 30 hits of a
        bunch, and the frame must hold the last 10 and be flagged ``partial``. Then one bunch of
        4,080 hits must be stored whole, so no page was lost.
      - DR-5, DR-3
@@ -350,9 +353,8 @@ has reached the core copy. The four runs above and ``apb_cdc`` run in ``make ben
 Results
 -------
 
-Against the RTL and testbench of commit 33ea18b in the open simulator (Verilator). The team's
-simulator ran the twelve runs on each unit's change before they were merged, not on the merged
-RTL:
+Against the RTL of commit 81695b2 and the testbench of commit 84d9962 in the open simulator
+(Verilator), by ``make bench``. Every run passes, and ``apb_cdc`` passes as well:
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +375,7 @@ RTL:
    * - random
      - pass
      -
-     - 7,889
+     - 7,829
    * - core_reset
      - pass
      -
@@ -385,23 +387,23 @@ RTL:
    * - enable
      - pass
      -
-     - 9,753
+     - 9,949
    * - lost_eob
-     - fail
+     - pass
      -
      - 20,151
    * - one_page
      - pass
      -
-     - 31,102
+     - 31,098
    * - capacity
      - pass
      - ``store_hits_at_overflow`` 4096, ``fill_hits_per_cycle`` 1.999
      - 13,404
    * - backlog
      - pass
-     - ``store_hits_at_wait`` 3978
-     - 18,403
+     - ``store_hits_at_wait`` 4032
+     - 18,327
    * - equal_address
      - pass
      -
@@ -410,6 +412,18 @@ RTL:
      - pass
      -
      - 9,096
+   * - apb_reset_first
+     - pass
+     -
+     - 2,449
+   * - silent_group
+     - pass
+     -
+     - 7,975
+   * - small_frames
+     - pass
+     - ``two_word_frames`` 32 words in 32 cycles, ``random_frames`` 111 words in 111 cycles
+     - 2,133
 
 The ``backlog`` run first failed against an earlier text of the Interface document, which
 bounded a group at 32 bunches ahead of the oldest bunch not yet sent. The block counts the window
@@ -443,14 +457,22 @@ run counted 24 cut frames and no whole one after the cut at the third word. With
 in place it finds every frame in every run, and in ``core_reset`` the one cut frame and the six
 frames behind it.
 
-The ``lost_eob`` run is a listed miss:
+The ``lost_eob`` run failed on the RTL of commit 33ea18b:
 ``BENCH FAIL lost_eob: bunch 2652: partial flag 0, expected 1``. The reference model flags the
 first bunch of its case as partial, since every group's first word after the core reset lands in
-it, but the sequencer does not yet set header bit 14. Every other check of the run passes, the
-counters included, because a wrong partial flag fails the run only at its end. While it fails,
-sign-off's coverage check does not measure, since it needs every run to pass. With the expected
-flag held at 0 for that frame alone, the runs reach 1,053 of 1,054 lines (99.9%) and 488 of 490
-branches (99.6%), the same two branches as below left open.
+it, but the sequencer did not set header bit 14 then. Commit 6ae4eab added the flag, and the run
+passes in the table above.
+
+The wait check of the ``enable`` run was seen to fail on a mutant of the arbiter that lets a
+group open a slot before its first word while another group has had its own (the term
+``~(joining[g] & any_settled)`` removed from ``want_open``), which the run passed without the
+check. The check passes in the four-state simulator as well (``make -f tb/bench.mk bench-sim`` with
+``BENCH_RUNS=enable``, 9,953 cycles). It fails on the mutant thus:
+
+.. code-block:: text
+
+   BENCH FAIL enable: group 7 before its first word: after 200 cycles with no bunch in flight its
+   words of the sent bunch were all taken
 
 The link stall and the phase at 25% of the ``backlog`` run failed on the RTL before hits could
 wait for pages, with ``HITS_OVERFLOW`` at 336 after the stall and at 1,106 after the phase at
@@ -460,8 +482,8 @@ with at most 41 such bunches, one page each, in the store. The store now waits w
 stored, where it held 4,128 before and dropped the rest.
 
 The twelve runs of sign-off's bench take about 6 s together in the open simulator (after a build
-of about 60 s) and about 15 s in the team's simulator, and the sixteen runs of ``make bench``
-about 10 s. The latency of 9 cycles counts the edges from the
+of about 60 s) and about 15 s in the four-state simulator, and the sixteen runs of ``make bench``
+14 s in the run above. The latency of 9 cycles counts the edges from the
 transfer of the last EOB marker to the edge that puts the header on ``frame_data``.
 
 Coverage and mutants
