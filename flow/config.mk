@@ -80,8 +80,13 @@ export EVB_UNIT_NET_FANOUT = 16
 export EVB_UNIT_GROW_PASSES = 6
 export EVB_APB_MARGIN = 50
 export EVB_HEADS_DROP = 60
-export EVB_MOUTH_WIDTH = 0
-export EVB_MOUTH_BANDS = middle_band
+# Keep the placer out of the north band for 50 um beside the column. Cluster
+# logic spilled there on base layout 15 and took the tracks by which the FIFO
+# nets of groups 4 to 7 enter the column, leaving 77 tracks of overflow at its
+# north-east corner; 100 um pushed it back into the column's middle-band mouth
+# (runs/signoff_base_11.rst).
+export EVB_MOUTH_WIDTH = 50
+export EVB_MOUTH_BANDS = north_band
 
 # Pins
 export EVB_PIN_LAYER_EW = met3
