@@ -792,3 +792,47 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0 (sign-off)
      - 924,448, 925,237
      - signoff_base_10.rst
+   * - placements of layout 15's netlist with the north band's mouths kept free: 40, 50, 60 and
+       100 um, and 100 um on the north and middle bands
+     - 0b82d2c (working tree)
+     - detailed placement and the own checks at placement
+     - +0.80 to +1.47 (repair)
+     - -
+     - -
+     - 0 at 40, 50 and 60 um; 471 at 100 um; 39 on both bands
+     - -
+     - -
+     - signoff_base_11.rst
+   * - base layout 16: 50 um mouths in the north band, full sign-off with ``--record``
+     - 0b82d2c
+     - full sign-off, SIGNOFF OPEN (die goal); own clock tree (3.032, 0.453 ns at ss), scan and reset
+       pass, utilization fails (32.51%); hand-off 13 checks pass
+     - +1.124
+     - 0
+     - +0.121
+     - 0 at placement
+     - 0
+     - 912,769
+     - signoff_base_11.rst
+   * - narrow ECO on base layout 16, first full sign-off (killed by the kernel's out-of-memory
+       handler)
+     - 0b82d2c
+     - every check up to ``corners`` passed, killed 15 minutes in beside the base sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff_narrow_7.rst
+   * - narrow ECO on base layout 16, full sign-off with ``--record`` run again alone
+     - 0b82d2c
+     - full sign-off, SIGNOFF OPEN (die goal); own clock tree (3.032, 0.522 ns at ss), scan and reset
+       pass, utilization fails (35.95%); hand-off 13 checks and the pin-order comparison pass
+     - +1.123
+     - 0
+     - +0.102
+     - -
+     - 0
+     - 913,183
+     - signoff_narrow_7.rst
