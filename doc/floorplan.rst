@@ -153,7 +153,15 @@ memory row, where only the pair gaps leave tracks (runs/topology_1.rst).
 
 Rows are cut 4 um around each memory (``EVB_MACRO_HALO``), and soft placement
 blockages fill the pair gaps beside the memories, so that the placer does not
-pack the channels that the address pins and met4 straps need.
+pack the channels that the address pins and met4 straps need. Soft blockages
+also keep the placer out of the north band for 50 um on each side of the
+center column (``EVB_MOUTH_WIDTH``, ``EVB_MOUTH_BANDS``), outside the FIFO
+fences. Above the memories next to the column, that strip is the only way
+between the column and each half of the north band, for the FIFO nets and the
+memories' read control pins. Cluster logic that spilled into it took those
+tracks and left 77 tracks of overflow at the column's north-east corner on
+base layout 15. At 40 to 60 um no overflow is left, and at 100 um the logic is
+pushed into the middle band's east mouth (runs/signoff_base_11.rst).
 
 Two settings give other arrangements for trials, and their defaults give the
 plan above. With ``EVB_TOPOLOGY = west`` the two rows stand as one block

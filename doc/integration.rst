@@ -121,43 +121,43 @@ every flop and memory clock pin:
      - ``pclk`` insertion, skew (ns)
    * - base
      - ss_100C_1v60
-     - 2.66
-     - 3.11, 0.50
-     - 1.34
-     - 1.43, 0.05
+     - 2.60
+     - 3.03, 0.45
+     - 1.41
+     - 1.51, 0.05
    * - base
      - tt_025C_1v80
-     - 1.46
-     - 1.69, 0.26
-     - 0.75
-     - 0.81, 0.03
+     - 1.44
+     - 1.67, 0.26
+     - 0.79
+     - 0.85, 0.03
    * - base
      - ff_n40C_1v95
-     - 0.97
-     - 1.11, 0.17
-     - 0.51
-     - 0.55, 0.03
+     - 0.96
+     - 1.10, 0.18
+     - 0.53
+     - 0.57, 0.02
    * - narrow
      - ss_100C_1v60
-     - 2.66
-     - 3.12, 0.55
-     - 1.16
-     - 1.28, 0.13
+     - 2.60
+     - 3.03, 0.52
+     - 1.12
+     - 1.21, 0.06
    * - narrow
      - tt_025C_1v80
-     - 1.46
-     - 1.69, 0.28
-     - 0.65
-     - 0.72, 0.07
+     - 1.44
+     - 1.67, 0.27
+     - 0.63
+     - 0.67, 0.03
    * - narrow
      - ff_n40C_1v95
-     - 0.97
-     - 1.11, 0.18
-     - 0.44
-     - 0.49, 0.05
+     - 0.96
+     - 1.10, 0.18
+     - 0.42
+     - 0.46, 0.03
 
-The mean arrivals are sign-off's, over the registers on port paths (runs/signoff_base_10.rst,
-runs/signoff_narrow_6.rst). Insertion is the latest arrival at any flop or memory clock pin, and
+The mean arrivals are sign-off's, over the registers on port paths (runs/signoff_base_11.rst,
+runs/signoff_narrow_7.rst). Insertion is the latest arrival at any flop or memory clock pin, and
 skew the spread, from ``make clock-tree``. The specification holds ``clk`` to 3.2 ns and 0.6 ns
 at every corner.
 
@@ -229,14 +229,14 @@ What is an estimate
 Status
 ------
 
-The current layouts, base layout 15 and the narrow ECO on it in the 5.348 mm2 outline (the
-design, constraints and flow of commit 2b2bcae), are not signed off and not declared as a
+The current layouts, base layout 16 and the narrow ECO on it in the 5.348 mm2 outline (the
+design, constraints and flow of commit 0b82d2c), are not signed off and not declared as a
 release. Both read SIGNOFF OPEN in their full sign-off runs, with only the die goal of the outline
 declared at RTL freeze open: every check of timing, clocks, electrical rules, DRC, LVS, antennas,
-the frozen pins and logic of the narrow outline, and IR drop passes (runs/signoff_base_10.rst,
-runs/signoff_narrow_6.rst). The die goal, the routed utilization (32.90% base, 36.40% narrow)
-and the congestion check at placement are listed in signoff/pending, and the README says what
-each view rests on. The pins and outline are those of release 1.2.
+the frozen pins and logic of the narrow outline, and IR drop passes (runs/signoff_base_11.rst,
+runs/signoff_narrow_7.rst). The die goal and the routed utilization (32.51% base, 35.95% narrow)
+are listed in signoff/pending, and the README says what each view rests on. The pins and outline
+are those of release 1.2.
 
 Release 1.2 (commit df582b5, base layout 14) stays as declared, but its RTL has four defects at
 the ports that the current RTL mends: ``STATUS`` bit 0 after an APB reset, the timeout of a silent

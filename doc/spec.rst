@@ -568,10 +568,11 @@ farthest sink.
      - 3.20
 
 The budget holds no margin of its own, so the balance delays (below) must not
-lie on the farthest sink's path. In base layout 15 that path reads 0.63, 0.70,
-0.63 and 0.48 ns to an allocator gate copy and 0.68 ns through its two leaf
-levels, 3.11 ns in all, with the trunk and the leaf levels over their shares and
-the total within it (runs/signoff_base_10.rst; layout 14 read 3.17 ns).
+lie on the farthest sink's path. In base layout 16 that path reads 0.62, 0.67,
+0.62 and 0.48 ns to the clock gate of a FIFO entry of group 5 and 0.66 ns
+through its two leaf levels, 3.03 ns in all, with the trunk 0.02 ns over its
+share and the total within it (runs/signoff_base_11.rst; layout 15 read
+3.11 ns).
 
 A tap serves at most 96 sinks within 200 um (width plus height), so that it
 drives at most four leaf clusters, and leaf clusters hold at most 24 sinks

@@ -8,25 +8,26 @@ limits, masks and counters. It is built in sky130 (sky130_fd_sc_hd and sky130_sr
 80 MHz as one flat level, `evb`, in two outlines: the base outline and a narrow one that an ECO
 cuts from it.
 
-![Routed base outline](runs/images/layout_base_15.png)
+![Routed base outline](runs/images/layout_base_16.png)
 
-The routed base layout 15 with its clock tree drawn: two rows of four SRAMs at the north and south
+The routed base layout 16 with its clock tree drawn: two rows of four SRAMs at the north and south
 core edges, the allocator cluster in the center column and the wide middle band, the FIFOs under
 the north pins, the APB block at the east edge.
 
 ## Status
 
-The current layouts are **base layout 15** and the narrow outline's ECO on it, built by the
-design, constraints and flow of commit 2b2bcae in the 5.348 mm2 outline of release 1.2. Their RTL
+The current layouts are **base layout 16** and the narrow outline's ECO on it, built by the
+design, constraints and flow of commit 0b82d2c in the 5.348 mm2 outline of release 1.2. Their RTL
 mends four defects at the ports: `STATUS` bit 0 after an APB reset, the timeout of a silent group,
 idle link cycles inside frames of few hits, and a counter read across a core reset, each with a
 bench run that failed before the mend (runs/port_cases.rst). Both layouts read **SIGNOFF OPEN**
 in their full sign-off runs, with the die goal of the outline declared at RTL freeze open and
-every other check passed (runs/signoff_base_10.rst, runs/signoff_narrow_6.rst), and again in
-`make signoff` from a clean clone of commit 6f54392, which rebuilt both layouts to the byte and
-matched the recorded figures. They are **not signed off** and not declared as a release;
-`signoff run --release` was not run on them. The own routed utilization checks fail in both
-outlines, and the own congestion check at placement fails on the base.
+every other check passed (runs/signoff_base_11.rst, runs/signoff_narrow_7.rst). They are **not
+signed off** and not declared as a release; neither `signoff run --release` nor `make signoff`
+from a clean clone was run on them. The own routed utilization checks fail in both outlines.
+Layout 16 differs from layout 15 in one floorplan setting: the placer is kept out of the north
+band for 50 um on each side of the center column, which clears the own congestion check at
+placement (77 tracks of overflow on layout 15, none on layout 16).
 
 **Release 1.2** is declared at commit df582b5, not signed off: the RTL of commit b390c12, base
 layout 14 in the same outline and the narrow ECO on it (runs/release_1_2.rst,
@@ -38,9 +39,10 @@ north and south core edges around a wide middle band, the met4 straps stand four
 apart, and the allocator's entries form their own write positions. No outline smaller than
 5.348 mm2 routed without overflow: 5.276 mm2 left one track, 5.21 mm2 72 and the 42% outline
 (4.52 mm2) 4,806, all at the cluster's wiring from the center column into the middle band. With
-the mended RTL's 40,000 um2 of added cells, the same outline's placement leaves 77 tracks at the
-column's north-east corner; the flow passes no edge short of tracks on to detailed routing, which
-ends with no violation.
+the mended RTL's 40,000 um2 of added cells, the same outline's placement left 77 tracks at the
+column's north-east corner (layout 15), and with the north band's mouths kept free of cells it
+leaves none (layout 16, runs/signoff_base_11.rst). Whether that also lets a smaller outline route
+was not tried.
 
 **Release 1.1** was declared at commit 3cbfcdf (base layout 13 in the 5.494 mm2 outline and the
 narrow ECO on it), not signed off, with the die goal as its one miss (runs/release_1_1.rst), and
@@ -59,42 +61,41 @@ they were declared.
 | mutants caught, overall and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 | coverage, lines and branches | at least 90% each | 99.9%, 99.4% | sign-off `coverage` |
 | synthesized cells | at most 70,000 | 59,788 at FIFO depth 4 | sign-off `size`, doc/spec.rst |
-| setup and hold, every mode and corner, routed | not negative | +1.065 ns, +0.138 ns | runs/signoff_base_10.rst |
-| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_base_10.rst |
-| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.11, 0.50 ns at ss_100C_1v60; 1.69, 0.26 ns at tt_025C_1v80; 1.11, 0.17 ns at ff_n40C_1v95 | `make clock-tree`, runs/signoff_base_10.rst |
-| clock slew at tt_025C_1v80 | at most 150 ps | 104.7 ps | runs/signoff_base_10.rst |
-| static IR drop | at most 3% per rail | 0.69% (12.4 mV) at 138.5 mW | runs/signoff_base_10.rst |
-| DRC, LVS, antennas | clean | clean | runs/signoff_base_10.rst |
-| global routing overflow at placement | none | 77 tracks at the column's north-east corner, **not met** | `make checks`, runs/signoff_base_10.rst |
+| setup and hold, every mode and corner, routed | not negative | +1.124 ns, +0.121 ns | runs/signoff_base_11.rst |
+| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_base_11.rst |
+| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.03, 0.45 ns at ss_100C_1v60; 1.67, 0.26 ns at tt_025C_1v80; 1.10, 0.18 ns at ff_n40C_1v95 | `make clock-tree`, runs/signoff_base_11.rst |
+| clock slew at tt_025C_1v80 | at most 150 ps | 107.3 ps | runs/signoff_base_11.rst |
+| static IR drop | at most 3% per rail | 0.67% (12.0 mV) at 137.7 mW | runs/signoff_base_11.rst |
+| DRC, LVS, antennas | clean | clean | runs/signoff_base_11.rst |
+| global routing overflow at placement | none | none | `make checks`, runs/signoff_base_11.rst |
 | die, declared at RTL freeze | at most 4.877 mm2, about 3:1 | 5.348 mm2 (4.05 x 1.32 mm, 3.06:1), **not met** | runs/outline_3.rst |
-| routed utilization | 40% to 44% | 32.90%, **not met** | `make utilization-routed` |
+| routed utilization | 40% to 44% | 32.51%, **not met** | `make utilization-routed` |
 | scan shift, four-state reset on the routed netlist | every chain, no unknown control output | 8 chains clean, no unknown output | `make scan-sim`, `make reset-sim` |
 
-Every figure of this table comes from base layout 15, built with the flow of commit 2b2bcae in a
-worktree of the branch that held the mends (its RTL, flow, constraints and scripts equal those of
-this commit): the sign-off and bench figures from its recorded full sign-off and those of `make`
-targets from the own checks on the same layout and sign-off's extraction of it
-(runs/signoff_base_10.rst), the `small_frames` figures from `make bench` at commit 81695b2
-(runs/port_cases.rst).
+Every figure of this table comes from base layout 16, built with the design, constraints and
+flow of commit 0b82d2c (the RTL of commit 81695b2): the sign-off and bench figures from its
+recorded full sign-off and those of `make` targets from the own checks on the same layout and
+sign-off's extraction of it (runs/signoff_base_11.rst), the `small_frames` figures from `make
+bench` at commit 81695b2 (runs/port_cases.rst).
 
 ### Narrow outline
 
 | target | limit | measured | source |
 |---|---|---|---|
-| frozen logic and north, west and south pins | unchanged from the base | unchanged; 83 east pins moved with the edge | runs/signoff_narrow_6.rst |
-| setup and hold, every mode and corner, routed | not negative | +1.153 ns, +0.105 ns | runs/signoff_narrow_6.rst |
-| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_narrow_6.rst |
-| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.12, 0.55 ns at ss_100C_1v60; 1.69, 0.28 ns at tt_025C_1v80; 1.11, 0.18 ns at ff_n40C_1v95 | `make narrow-checks`, runs/signoff_narrow_6.rst |
-| clock slew at tt_025C_1v80 | at most 150 ps | 104.7 ps | runs/signoff_narrow_6.rst |
-| static IR drop | at most 3% per rail | 0.62% (11.2 mV) at 138.4 mW | runs/signoff_narrow_6.rst |
-| DRC, LVS, antennas | clean | clean | runs/signoff_narrow_6.rst |
-| die | at most 4.567 mm2 (the declared outline less the strip) | 5.047 mm2 (3.82 x 1.32 mm), **not met** | runs/signoff_narrow_6.rst |
-| routed utilization | 45% to 49% | 36.40%, **not met** | `make narrow-checks` |
+| frozen logic and north, west and south pins | unchanged from the base | unchanged; 83 east pins moved with the edge | runs/signoff_narrow_7.rst |
+| setup and hold, every mode and corner, routed | not negative | +1.123 ns, +0.102 ns | runs/signoff_narrow_7.rst |
+| transition, capacitance, fanout | Liberty's and 0.5 ns | met | runs/signoff_narrow_7.rst |
+| clock insertion delay and skew (clk), every corner | at most 3.2 ns, 0.6 ns | 3.03, 0.52 ns at ss_100C_1v60; 1.67, 0.27 ns at tt_025C_1v80; 1.10, 0.18 ns at ff_n40C_1v95 | `make narrow-checks`, runs/signoff_narrow_7.rst |
+| clock slew at tt_025C_1v80 | at most 150 ps | 107.3 ps | runs/signoff_narrow_7.rst |
+| static IR drop | at most 3% per rail | 0.60% (10.8 mV) at 137.5 mW | runs/signoff_narrow_7.rst |
+| DRC, LVS, antennas | clean | clean | runs/signoff_narrow_7.rst |
+| die | at most 4.567 mm2 (the declared outline less the strip) | 5.047 mm2 (3.82 x 1.32 mm), **not met** | runs/signoff_narrow_7.rst |
+| routed utilization | 45% to 49% | 35.95%, **not met** | `make narrow-checks` |
 | scan shift, four-state reset | every chain, no unknown control output | 8 chains clean, no unknown output | `make narrow-checks` |
 
-The narrow figures come from the ECO on base layout 15 with the flow of commit 2b2bcae in the
-same worktree: the sign-off figures from its recorded full sign-off and those of
-`make narrow-checks` from the own checks on the same layout (runs/signoff_narrow_6.rst).
+The narrow figures come from the ECO on base layout 16 with the flow of commit 0b82d2c: the
+sign-off figures from its recorded full sign-off and those of `make narrow-checks` from the own
+checks on the same layout (runs/signoff_narrow_7.rst).
 
 ## What is closed and what is open
 
@@ -120,28 +121,32 @@ Open, each listed in `signoff/pending` with its figure:
   (4.52 mm2 of die) still left 4,806 tracks of overflow at placement, 5.21 mm2 left 72 and
   5.276 mm2 one at the middle band's mouth east of the column, and 5.348 mm2 is the smallest
   rung that routed without overflow (runs/outline_2.rst, runs/outline_3.rst);
-- the routed utilization, 32.90% against 40 to 44% (base) and 36.40% against 45 to 49%
-  (narrow), which follows from the same outline;
-- the own congestion check at placement, 77 tracks of overflow at the column's north-east corner
-  with the mended RTL (none on layout 14); no placement change was tried
-  (runs/signoff_base_10.rst).
+- the routed utilization, 32.51% against 40 to 44% (base) and 35.95% against 45 to 49%
+  (narrow), which follows from the same outline.
 
-Not run on the current layouts: `signoff run --release` and a release declaration.
+The own congestion check at placement, which failed on layout 15 with 77 tracks of overflow,
+passes on layout 16 and has left `signoff/pending` (runs/signoff_base_11.rst).
 
-Weaknesses that pass their checks: the clock insertion delay keeps 0.086 ns of margin at
-ss_100C_1v60 by the own check (3.114 against 3.2 ns), and the farthest sink hangs under an
-allocator gate copy whose seven registers still take two leaf levels; the trunk and those levels
-are over their budget shares (runs/signoff_base_10.rst); the repair after global routing met 941
-slew misses and the routed ECO's three rounds 382, whose buffers cost setup margin; the RTL match
-rests on 20,000 random cycles, not a proof, for 18 of its 31,962 compare points in the base run
-and 21 in the narrow one (the compressor's CRC registers); the flow's global routing ends with
-704 tracks over its adjusted capacity, all on gcell edges with free tracks; timing and power
-through the page memories are estimates on their typical-only view; the router's antenna check
-and sign-off's read met4 memory pins differently, so the routed ECO takes sign-off's antenna
-report of the routed layout as its input (runs/outline_3.rst); a placement's overflow moves by
-up to a factor of two with small changes of its inputs, so the outline ladder rests on one
-placement a rung; the four new runs stand outside sign-off's bench, so its gate-level runs and
-mutants do not use them, and their gaps are listed in runs/port_cases.rst.
+Not run on the current layouts: `signoff run --release`, `make signoff` from a clean clone, and a
+release declaration.
+
+Weaknesses that pass their checks: the clock skew keeps 0.147 ns of margin at ss_100C_1v60 in
+the base and 0.078 ns in the narrow outline by the own check (0.453 and 0.522 against 0.6 ns), and
+the insertion 0.168 ns (3.032 against 3.2 ns); the trunk's spine segment is 0.02 ns over its
+budget share (runs/signoff_base_11.rst, runs/signoff_narrow_7.rst); the repair after global
+routing met 277 slew misses and the routed ECO's own reading, which adds the router's sign-off
+aim, leaves 20 pins of the clock trunk at 0.50 to 0.51 ns against 0.5 ns, where sign-off reads no
+pin over its limit (worst 0.381 ns at ss_100C_1v60); the north band's mouth width rests on three
+placements that passed (40, 50 and 60 um), not on a margin; the RTL match rests on 20,000 random
+cycles, not a proof, for 16 of its 31,962 compare points in the base run and 18 in the narrow one
+(the compressor's CRC registers); the flow's global routing ends with 168 tracks over its
+adjusted capacity, all on gcell edges with free tracks; timing and power through the page
+memories are estimates on their typical-only view; the router's antenna check and sign-off's
+read met4 memory pins differently, so the routed ECO takes sign-off's antenna report of the
+routed layout as its input (runs/outline_3.rst); a placement's overflow moves by up to a factor
+of two with small changes of its inputs, so the outline ladder rests on one placement a rung; the
+four new runs stand outside sign-off's bench, so its gate-level runs and mutants do not use them,
+and their gaps are listed in runs/port_cases.rst.
 
 ## Running it
 
@@ -156,15 +161,18 @@ commit 4642e6c alone on the machine.
 extraction, builds the narrow outline's ECO on that layout, and runs every check of `signoff run`
 on `signoff/evb.toml` and `signoff/evb_narrow.toml` in both modes at every corner, one after the
 other, each followed by the own checks on the same layout. From a clean clone of commit 6f54392
-it took 1 h 27 min: 12 minutes for synthesis and the base layout, 35 for the base sign-off, 4 for
-its own checks, 1 for the narrow ECO, 32 for the narrow sign-off and 3 for its own checks; it
-exits with status 2, since the own utilization checks fail (runs/signoff_base_10.rst). A single
-sign-off took 28 to 46 minutes, its DRC check ending last, longer with a second beside it.
-These times were measured on the development machine, 15 cores of an Intel Xeon at 2.0 GHz
-with 47 GB. Two whole sign-offs beside each other took up to 44 GB of it (runs/release_1_2.rst),
-and two with the router's runs, or with the own checks' simulations, beside them overran it
-(runs/release_1_0.rst, runs/signoff_base_10.rst), so run at most two at once and nothing else
-beside them.
+(layout 15) it took 1 h 27 min: 12 minutes for synthesis and the base layout, 35 for the base
+sign-off, 4 for its own checks, 1 for the narrow ECO, 32 for the narrow sign-off and 3 for its
+own checks; it exits with status 2, since the own utilization checks fail
+(runs/signoff_base_10.rst). It was not run from a clean clone on layout 16. A single sign-off
+took 28 to 70 minutes, its DRC check ending last, longer with a second beside it (layout 16's
+narrow sign-off took 70 minutes alone, runs/signoff_narrow_7.rst). These times were measured on
+the development machine, 15 cores of an Intel Xeon at 2.0 GHz with 47 GB. Two whole sign-offs
+beside each other took up to 44 GB of it (runs/release_1_2.rst), and overran it three times: with
+the router's runs or the own checks' simulations beside them (runs/release_1_0.rst,
+runs/signoff_base_10.rst), and once with nothing beside them, when the kernel stopped layout 16's
+first narrow sign-off (runs/signoff_narrow_7.rst). Run one sign-off at a time unless the machine
+has more memory.
 
 | command | what it does |
 |---|---|
