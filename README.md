@@ -154,8 +154,8 @@ and their gaps are listed in runs/port_cases.rst.
 lock,design,bench,mutants,coverage`, the sixteen runs of `make bench` and the register block's
 own testbench, synthesis, the flow through global placement with its gate check, the floorplan
 check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed
-layout. `.ci/run` calls it, and from a clean clone with an empty HOME it took 5.7 minutes at
-commit 4642e6c alone on the machine.
+layout. `.ci/run` calls it, and from a clean clone with an empty HOME it took 8.4 minutes at
+commit 0780a8a alone on the machine (5.7 minutes at commit 4642e6c).
 
 `make signoff` synthesizes and builds the base layout with its routed ECO on sign-off's
 extraction, builds the narrow outline's ECO on that layout, and runs every check of `signoff run`
