@@ -836,3 +836,13 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0
      - 913,183
      - signoff_narrow_7.rst
+   * - base layout 16, ``signoff run --release``
+     - a5708f0
+     - full sign-off with the release bars, SIGNOFF FAIL (die goal alone), ``record`` 22 of 22
+     - +1.124
+     - 0
+     - +0.121
+     - -
+     - 0
+     - 912,769
+     - signoff_base_11.rst

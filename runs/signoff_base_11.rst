@@ -214,7 +214,24 @@ each of the three models). The models' worst slacks are setup +0.96 ns at ss_100
 Not run
 -------
 
-``signoff run --release`` and ``make signoff`` from a clean clone were not run on layout 16, and
-no release is declared on it. Whether the mouths kept free would let an outline smaller than
+Release bars
+------------
+
+``signoff run signoff/evb.toml --release --out build/signoff/release_base`` on layout 16 at
+commit a5708f0 (23:00 to 00:06 UTC, 66 minutes, beside a CI run of a clean clone for its first
+12 minutes), after its recorded run:
+
+::
+
+  PASS  drc          3 of 3 items passed, 3916 s
+  FAIL  goals        4 of 5 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF FAIL evb (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt,
+  levels, faults
+
+The release bars turn the open die goal into a failure and fail nothing else, and ``record``
+finds every figure within its tolerance of the recorded run. The bars were not run on the
+narrow outline, ``make signoff`` was not run from a clean clone on layout 16, and no release is
+declared on it. Whether the mouths kept free would let an outline smaller than
 5.348 mm2 route was not tried. The narrow outline's sign-off, own checks and hand-off views on
 this layout are in runs/signoff_narrow_7.rst.

@@ -23,8 +23,8 @@ idle link cycles inside frames of few hits, and a counter read across a core res
 bench run that failed before the mend (runs/port_cases.rst). Both layouts read **SIGNOFF OPEN**
 in their full sign-off runs, with the die goal of the outline declared at RTL freeze open and
 every other check passed (runs/signoff_base_11.rst, runs/signoff_narrow_7.rst). They are **not
-signed off** and not declared as a release; neither `signoff run --release` nor `make signoff`
-from a clean clone was run on them. The own routed utilization checks fail in both outlines.
+signed off** and not declared as a release; `signoff run --release` was run on the base alone
+(SIGNOFF FAIL on the die goal alone), and `make signoff` was not run from a clean clone. The own routed utilization checks fail in both outlines.
 Layout 16 differs from layout 15 in one floorplan setting: the placer is kept out of the north
 band for 50 um on each side of the center column, which clears the own congestion check at
 placement (77 tracks of overflow on layout 15, none on layout 16).
@@ -127,8 +127,9 @@ Open, each listed in `signoff/pending` with its figure:
 The own congestion check at placement, which failed on layout 15 with 77 tracks of overflow,
 passes on layout 16 and has left `signoff/pending` (runs/signoff_base_11.rst).
 
-Not run on the current layouts: `signoff run --release`, `make signoff` from a clean clone, and a
-release declaration.
+`signoff run --release` on base layout 16 reads SIGNOFF FAIL on the die goal alone, with
+`record` 22 of 22 (runs/signoff_base_11.rst). Not run on the current layouts: `signoff run
+--release` on the narrow outline, `make signoff` from a clean clone, and a release declaration.
 
 Weaknesses that pass their checks: the clock skew keeps 0.147 ns of margin at ss_100C_1v60 in
 the base and 0.078 ns in the narrow outline by the own check (0.453 and 0.522 against 0.6 ns), and
