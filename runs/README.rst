@@ -846,3 +846,24 @@ clocks unless a record says otherwise; a dash means the stage did not produce th
      - 0
      - 912,769
      - signoff_base_11.rst
+   * - ``make congestion-classes`` on layout 15's rebuilt placement: cause of the 77 tracks
+     - 114c425
+     - congestion check's global route taken apart by region, layer and class of net
+     - -
+     - -
+     - -
+     - 77 at placement, all in the north band's door above memory 4
+     - -
+     - -
+     - signoff_base_11.rst
+   * - base layout 16, ``signoff run --only electrical`` on the routed ECO, read against the
+       ECO's own slew misses on the clock trunk
+     - 0b82d2c (working tree)
+     - electrical check alone, 19 of 19 items passed, worst slew 0.381 ns at ss_100C_1v60
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff_base_11.rst

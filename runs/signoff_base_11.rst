@@ -99,9 +99,10 @@ ECO's own reading finds 18, 18 and 20 misses and inserts 13, 7, 2 and 1 buffers.
 setup slack goes from +1.09 to +1.12 ns, and hold stays at +0.12 ns. The misses it leaves are 20
 pins of the clock trunk (the branches under ``clock_spine_194``, ``clock_spine_202`` and
 ``clock_spine_214``) at 0.50 to 0.51 ns against 0.5 ns. The ECO reads them with the router's
-sign-off aim, which adds factors of its own. Sign-off's electrical check reads no pin over its
-limit in any mode or corner; its worst slew at ss_100C_1v60 is 0.381 ns, at a memory address
-pin. The ECO's ``6_final.def`` is 437bf6a7..., the flow's eb6a6d76... (SHA-256).
+sign-off aim, which adds factors of its own. Sign-off's electrical check, run alone on the ECO's layout
+(``signoff run signoff/evb.toml --only electrical``, 19 of 19 items passed) and again in the full
+sign-off, reads no pin over its limit in any mode or corner; its worst slew at ss_100C_1v60 is
+0.381 ns, at a memory address pin. The ECO's ``6_final.def`` is 437bf6a7..., the flow's eb6a6d76... (SHA-256).
 
 Sign-off
 --------

@@ -111,8 +111,9 @@ with its own sign-off configuration and `[frozen]` table, the hand-off views of 
 the integration notes, full sign-off runs of both outlines, the study of the 42% outline with its
 four attempts and the outline ladder (runs/congestion_cause.rst, runs/grid_1.rst,
 runs/memory_buses_1.rst, runs/rtl_table_split.rst, runs/topology_1.rst, runs/outline_2.rst,
-runs/outline_3.rst), the smallest routable outline taken on as the base, and releases 1.0, 1.1
-and 1.2 as declared.
+runs/outline_3.rst), the smallest routable outline taken on as the base, the own congestion check at
+placement on base layout 16 (runs/signoff_base_11.rst), and releases 1.0, 1.1 and 1.2 as
+declared.
 
 Open, each listed in `signoff/pending` with its figure:
 
